@@ -8,7 +8,7 @@ file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 
 # libraries, RVT first so that its units count and its cells lead, macros last
-foreach flavour {RVT LVT SLVT} {
+foreach flavour $::env(SYNTH_FLAVOURS) {
   foreach family {SEQ INVBUF SIMPLE AO OA} {
     read_liberty $kit/lib/asap7sc7p5t_${family}_${flavour}_SS.lib
   }
@@ -18,12 +18,13 @@ foreach macro_lib $::env(SYNTH_MACRO_LIBS) {
 }
 
 read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
-foreach suffix {R L SL} {
+foreach flavour $::env(SYNTH_FLAVOURS) {
+  set suffix [dict get {RVT R LVT L SLVT SL} $flavour]
   read_lef $kit/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
 }
 
 # Flops and clock gates stay RVT, and scan flops come with the layout.
-set_dont_use {*DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL SDF*}
+set_dont_use -quiet {*DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL SDF*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
