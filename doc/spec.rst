@@ -1,0 +1,703 @@
+=============================
+Zeravshan-FSQ specification
+=============================
+
+Zeravshan-FSQ is the fault stall queue on one host-write port of the I/O MMU. The network processor has
+four such ports, one per host-write DMA cluster. Writes from the cluster pass through the queue to the
+host fabric at one beat per cycle. When the ATS unit reports a translation fault on a stream, the later
+writes of that stream are parked in on-chip SRAM, and when parking runs short, whole write groups are
+spilled to a pinned ring in host DRAM over an AXI4 manager port. When the fault is resolved, the queue
+fetches the stream's ring records back and the ordering merge sends refilled, parked and live beats so
+that every stream leaves in its arrival order. Streams without a fault keep flowing past one that has
+one, unless a shared resource is full, as described below.
+
+The block is one flat level, ``zfsq``, in ASAP7 at 1.1 GHz, with about 50,000 standard cells (an
+estimate) and 22 SRAM macros, on a restricted cell list. At that size a flat run takes a few minutes
+of placement, so partitions would only add port budgets and abstracts. Everything seen at the ports
+and registers is specified in doc/interface.rst, which this document does not repeat. Here we explain
+how the block meets it and derive its main sizes and margins.
+
+
+Beats, streams and write groups
+===============================
+
+A beat is 384 bits: 256 bits of data, 32 byte enables and a 96-bit header. Inside the block a beat is
+packed as ``{hdr, be, data}``. The queue reads three header fields (stream, seq and last) and carries
+every bit to egress unchanged. There are 256 streams, and each stream numbers its beats modulo 2^16.
+
+A write group is one to four beats of one stream, sent one after another at ingress and closed by a beat
+with ``last`` set. Four beats (128 bytes) is the largest group, because a spill record holds one group
+and its metadata in one 256-byte burst. The group is the unit of every decision in the block: a group
+goes live or parks as a whole, is spilled as a whole and leaves egress as a whole. Because a group may
+pause at ingress, the block also has the notion of an open group, one whose closing beat has not arrived
+yet. Only one group is open at ingress at a time.
+
+Two ingress mistakes close a group early and count as protocol errors: another stream's beat arriving
+inside an open group, and a fourth beat without ``last``. In both cases the block closes the group and
+carries on, so a misbehaving source costs a counter increment and never a hang. The exact rules are in
+doc/interface.rst, section Beats and write groups.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 50 16
+
+   * - unit
+     - module
+     - job
+     - estimate
+   * - ingress classifier
+     - ``zfsq_classifier``
+     - skid buffer and ingress register, per-stream faulted and backlog flags in flops, ATS event
+       intake, live or park decision, protocol errors
+     - 6,000 cells
+   * - parking buffer
+     - ``zfsq_park``
+     - two banks of parking SRAM, group-slot allocator, per-stream parked and ring lists in the queue
+       map, bank arbitration
+     - 9,000
+   * - spill engine
+     - ``zfsq_spill``
+     - victim choice, record assembly, AXI AW, W and B, ring slot pool, descriptor writes
+     - 7,000
+   * - refill engine
+     - ``zfsq_refill``
+     - drain queue and scheduling, descriptor walk, AXI AR and R, read-tag table, landing buffer and its
+       slot state
+     - 11,000 at 32 tags
+   * - ordering merge
+     - ``zfsq_merge``
+     - order map, sequence loop, drain register, three-way 384-bit select, egress register and credits
+     - 9,000
+   * - register port
+     - ``zfsq_regs``
+     - ``reg_clk`` handshake bridge, registers and counters in ``core_clk``
+     - 4,000
+
+Leaf wrappers stand between the logic and the library: ``zfsq_sram_256x64``, ``zfsq_sram_2p_128x64``
+and ``zfsq_sram_64x256`` for the macros, ``zfsq_clock_gate`` for the integrated clock gate, and
+``zfsq_sync`` and ``zfsq_reset_sync`` for the synchronizers. The number of outstanding refill reads,
+``REFILL_TAGS``, is planned at 32 and may be set from 16 to 32. It is the parameter that moves the
+size most, and it is fixed after the first synthesis to bring the cell count nearest 50,000.
+
+Live path
+---------
+
+The live path has six register stages. A beat accepted at edge 0 into an empty skid buffer is in I0
+after edge 0 and in E0 after edge 5, so ``eg_valid`` is high for it in the sixth cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - I0
+     - ingress register, behind a two-entry skid buffer so that ``in_ready`` comes from a flop
+   * - I1
+     - read the stream's flags (a 256-to-1 select), decide live or park at the group's first beat, and
+       present the order-map read address
+   * - M1
+     - the order map returns the stream's next expected seq (about 240 ps after the edge, an estimate
+       from the typical-only macro model), registered; the stream is compared with the three pending
+       updates
+   * - M2
+     - the sequence loop: compare, select the next expected value, load the write-back register
+   * - M3
+     - 384-bit source select (live, parked head, landed head) from registered source heads
+   * - E0
+     - egress register, with the credit check
+
+The classifier decides live or park as the first beat of a group leaves I0, from the stream's faulted
+and backlog flags. An ATS event is registered at the edge that accepts it and bypassed into the decision
+of the following cycle, so a group decided after that edge already sees it. The later beats of a group
+follow the decision of its first beat, which is what keeps a group whole when a fault arrives in the
+middle of it.
+
+The sequence loop
+-----------------
+
+The merge keeps each stream's next expected seq in the order map, one 64-bit row per stream, and uses it
+to count gaps and to load the drain register. A live beat of a stream without a backlog always leaves.
+Its seq plus one becomes the next expected value, and if its seq was not the expected one, the gap counter
+rises. After a core reset every stream is unsynchronised, and its first beat sets the expected value
+without a gap.
+
+For back-to-back beats of one stream, the compare, the select of the next expected value and its
+write-back must close in one cycle. This loop cannot be pipelined away, because the next beat of the same
+stream needs its result in the following cycle, and the 7-cycle latency leaves no room for a replay.
+
+**Why three pending updates.** The order map is read at the edge that starts M1. It returns the old word
+when a row is read and written at the same edge, and it is written from a registered write-back. Take
+live beats A1, B, C and A2 back to back, where A1 and A2 are of stream 5. When A2 is read at edge ``t``,
+A1 is three stages ahead: it left M2 at ``t-1``, sat in the write-back register, and is written at edge
+``t``, which the same-edge read does not see. The updates of B and C are missed in the same way. So a beat
+in M2 can miss the updates of the three beats ahead of it, and the merge keeps those three pending
+updates with their streams. The stream compares against them are made in M1, one stage early, so the
+loop itself only sees a four-input mux: the order-map word or one of three pending values. A beat held
+in M1 or M2 by a stall snoops every write-back into its held value, since a held beat misses one more
+update for every cycle it waits.
+
+**The drain register.** A drain beat must be compared with its own stream's expected value, while the
+single read port of the order map is busy with the live stream. The merge therefore keeps a dedicated
+drain register for the draining stream. It is loaded from the order map when the drain starts, after
+the stream's last pending update, and written back when the drain stops. The loop has two paths: the
+live path compares the live head with the order-map value, and the drain path compares the draining
+stream's head with the drain register. Without this register, stream 9 draining at seq 40 while stream
+5 runs live at seq 40 would match stream 5's value, advance row 5, and leave stream 5's live beats
+mismatched from then on.
+
+**Precomputed seq+1.** Every head carries its seq plus one, computed a stage earlier, so the loop selects
+the next expected value and never adds. That leaves about 12 gate levels. At the slow corner an RVT gate
+costs about 35 ps, or about 420 ps for the loop, against roughly 800 ps left of the 909 ps period after
+27 ps of setup uncertainty and the flops' clock-to-output and setup. It is still the tightest path in the
+block, so it is placed as one compact cluster beside the order map and may use LVT or SLVT cells. The
+384-bit data never enters the loop. Only the registered select drives the M3 mux.
+
+Source select and egress
+------------------------
+
+The merge arbitrates per group. Once a source's group has started at egress, the merge holds the grant
+until that group's closing beat, so no beat of another group can come between. When a live group and a
+drain group are both ready, the merge alternates between the live and the drain source, so a drain gets
+at least half of the egress groups under full live load. Within a drain, landed beats go first while the
+stream has ring or landed records not yet sent, then parked beats. The live latency bound applies
+without contention only.
+
+``eg_valid`` is raised only with a credit in hand. The egress credit counter starts at ``EG_CREDITS``
+(32), and each ``eg_credit`` pulse returns one. When credits run out, E0 holds its beat and the hold
+travels back through the live path to ``in_ready``.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 22 45 16
+
+   * - memory
+     - macros
+     - organisation
+     - owner
+   * - parking data
+     - 8 × fakeram_256x64
+     - two banks of four macros side by side, 256 beats of 256 bits per bank, one beat per access
+     - ``zfsq_park``
+   * - parking metadata
+     - 4 × fakeram_256x64
+     - two per bank beside the data, 128 bits (byte enables and header) per beat
+     - ``zfsq_park``
+   * - spill descriptors
+     - 2 × fakeram_256x64
+     - 512 entries of 64 bits, one per ring slot; slot bit 8 selects the macro
+     - ``zfsq_spill``, read by ``zfsq_refill``
+   * - order map
+     - 2 × fakeregfile_128x64
+     - 64 bits per stream; stream bit 7 selects the macro
+     - ``zfsq_merge``
+   * - queue map
+     - 2 × fakeregfile_128x64
+     - 64 bits per stream: heads, tails and counts of the parked and ring lists
+     - ``zfsq_park``
+   * - landing buffer
+     - 4 × fakeram7_64x256
+     - 32 landing slots of one record each
+     - ``zfsq_refill``
+
+The four sequence-map macros give 128 bits to each of the 256 streams. They are split into two 64-bit
+halves so that the merge (order map) and the queue manager (queue map) each own a read and a write port.
+After a core reset both maps are cleared by a sweep of 128 cycles, one row of each macro per cycle. The
+parking, landing and descriptor rows are always written before they are read, so they need no sweep.
+
+**Parking.** Parking is managed in group slots of four beats, 64 slots per bank and 128 in all. Slot
+``s`` of a bank takes rows ``4s`` to ``4s+3`` of each of its six macros. The classifier writes a group
+into one bank, and reads by the merge and by the spill engine use the other bank in the same cycle. A
+write to a bank has priority, and a read of that bank waits a cycle. Each slot has an open flag, so the
+spill engine never takes a group whose closing beat has not arrived. Parking-slot next pointers are in
+flops.
+
+**Queue manager.** The queue map is updated by one read-modify-write pipeline inside ``zfsq_park``. Every
+list operation (append a closed group, move a spilled group to the ring list, pop a drained group or
+record, free a slot) enters one operation queue with a fixed priority: appends first, and every other
+kind with a bounded wait. The pipeline bypasses every update that a later read can miss, for the same
+reason as the order map. Without the bypass, two one-beat groups of one faulted stream parked on
+consecutive cycles would both link onto the old tail, and the first group would be lost. Each ring
+record's next pointer is written into its predecessor's descriptor when the record joins the list.
+
+**Landing buffer.** A landing slot holds one record. Slot ``k`` takes rows ``2k`` and ``2k+1`` of each of
+the four macros, and the record's beats are placed so that every beat's data and its metadata lie in
+different macros. The merge can then read a full 384-bit beat in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record beat
+     - contents
+     - macro
+     - row
+   * - 0 to 3
+     - data of group beats 0 to 3
+     - 0 to 3
+     - ``2k``
+   * - 4
+     - metadata of group beats 0 and 1
+     - 2
+     - ``2k+1``
+   * - 5
+     - metadata of group beats 2 and 3
+     - 0
+     - ``2k+1``
+   * - 6 and 7
+     - not stored (only their responses are checked)
+     -
+     -
+
+Group beat 0 is read from macros 0 and 2, beat 1 from 1 and 2, beat 2 from 2 and 0, and beat 3 from 3
+and 0. An R beat is written from its input register into one macro. If that macro is also read by the
+merge in that cycle, the write wins and the merge waits a cycle, so ``axi_rready`` never has to fall.
+
+The fakeram and fakeregfile models are typical-only. Sign-off derates them by 10%, and every timing and
+power figure here that rests on them (the 240 ps order-map read, the macros' hold and power) is an
+estimate. fakeram7_64x256 ships only an empty stub and the fakeregfile model has other ports, so the
+project has its own behavioural models of all three macros in macros/.
+
+
+Host ring and spill records
+===========================
+
+The ring holds up to 512 records of 256 bytes at ``RING_BASE + 256 × slot``. Its base and size are
+registers, and spilling stays off until software has set them and enabled it. A record is one AXI4
+write burst of eight 32-byte beats, always full, with every strobe set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - AXI beat
+     - contents
+   * - 0 to 3
+     - data of group beats 0 to 3, zero where the group is shorter
+   * - 4
+     - byte enables and header of group beats 0 and 1
+   * - 5
+     - byte enables and header of group beats 2 and 3
+   * - 6
+     - record header: stream, first seq, beat count, ring slot
+   * - 7
+     - zero
+
+The bit positions are in doc/interface.rst, section Spill records. A record carries 128 bytes of data in
+256 bytes, so half of every spill and refill is metadata and padding. Every spill write uses AXI ID 0, so
+the B responses return in issue order.
+
+A spilled group stays at the head of its stream's parked list until its B response. On OKAY it moves to
+the tail of the stream's ring list and its parking slot is freed. So no refill can read a record that is
+not yet in host memory: AXI4 does not order a read behind a write to the same address, and without this
+rule a resume right after a spill could fetch the slot's old contents. If the merge takes the group
+from parking before the response arrives, the ring slot is released at the response. A ring slot is freed
+when the last beat of its record has left egress, so it is never reused while its record may still be
+read.
+
+A refill read takes one tag per record, eight beats and 256 bytes. The read tag table is held in flops,
+and each tag owns a landing slot from its AR until its record has been sent or dropped.
+
+
+Fault, resume and drain
+=======================
+
+A fault event marks its stream as faulted. Every group of that stream decided after the event parks, and
+beats already past the decision leave normally. A stream with a backlog (parked groups, ring records or
+landed records) also parks its new groups when it is not faulted, so that no beat overtakes an older one.
+A resume clears the faulted flag and queues the stream for draining.
+
+The merge drains one stream at a time, in drain-queue order: first its landed records, then its parked
+groups. The refill engine walks the ring lists of the queued streams in the same order, oldest record
+first, and goes on into the next streams while tags and landing slots are free, so the tags stay busy
+when streams have only a few records each. Landing slots carry their stream. Eight streams resumed
+together with four records each would otherwise keep at most four tags busy and refill at about 1 GB/s.
+
+The spill engine evicts only closed parked groups, and of each stream the oldest one not yet spilled, so a
+stream's ring records are always older than its parked groups. It evicts groups of faulted streams and of
+resumed streams whose drain has not started. A drain that meets a fault stops at the next record or group
+boundary, and its landed records are dropped and fetched again later, so landing slots can never all be
+held by faulted streams.
+
+A drain never waits for a missing seq once its heads are present. It takes the oldest head and counts a
+gap. The stream returns to live only when its backlog is empty, counting a group that parks in the same
+cycle, and the classifier reads that state in the cycle in which it decides. When parking is full and the
+spill engine cannot free a slot (ring full, spilling disabled, or writes still outstanding), a beat that
+must park waits at ingress and ``in_ready`` falls for every stream. The registers count those cycles.
+
+Rules from the second review
+----------------------------
+
+A second review of the plan worked more cases through it and added six rules. The design review record
+(doc/design_review.rst) gives the failing case of each.
+
+1. **Landing slots cannot deadlock a drain.** When the draining stream needs a landing slot and none is
+   free, the refill engine drops the youngest record fetched ahead for another stream and fetches it again
+   later. Otherwise all 32 slots could hold records of streams queued behind the drain, which cannot leave
+   until the drain ends.
+2. **Groups leave egress whole and contiguous.** The merge arbitrates per group and holds the grant to the
+   group's closing beat. Fault and return-to-live decisions apply at a group's first beat only, and only
+   closed groups are drained.
+3. **Spill order after an error.** A group moves to the ring list only in parked-list order. After a spill
+   error, OKAY responses of the same stream's later groups still in flight are ignored, their ring slots
+   are released, and those groups are spilled again after the failed one, or stay parked behind it if it
+   finally fails. Otherwise a later group could reach the ring while an earlier one stays parked, and the
+   drain, which sends ring records first, would reverse them.
+4. **Drain turns are bounded.** A drain turn ends after ``DRAIN_TURN_GROUPS`` (8) groups or records when
+   another stream is queued, and the stream rejoins the tail of the queue. A stream whose source keeps
+   parking new groups then cannot hold the merge for ever. A turn also ends when all that is left is a
+   parked group that is still open and another stream is queued.
+5. **Draining and failed streams can spill too.** The oldest closed parked group of a draining stream that
+   still has ring or landed records, and of a failed stream, may be spilled. It joins the tail of the
+   stream's ring list, behind the records the drain has yet to send. Without this, a long drain or a failed
+   stream could fill parking with groups that nobody may evict, and ``in_ready`` would fall for every
+   stream.
+6. **A drain starts after its stream's last live beat.** A drain starts only when no live beat of that
+   stream is between I1 and M2, and the drain register is loaded after that stream's last pending
+   order-map update. A parked group already presented at the parked head and partly sent is never spilled.
+
+Drain handshakes
+----------------
+
+The refill engine owns the drain queue and picks the draining stream. It asks the merge to start a drain
+and holds the request until the merge acknowledges. The merge acknowledges once no live beat of the
+stream is in I1, M1 or M2 and it has loaded the drain register, and drain heads are presented from then
+on. To end a turn, the refill engine asks the merge to stop at a group boundary, saying whether it sees no
+backlog left (final) or the turn is merely over (turn limit, fault or failure). The merge writes the drain
+register back to the order map at the stop. A final stop returns the stream to live unless the classifier
+parks a first beat of that stream in the acknowledge cycle. In that case the drain goes on and takes the
+new group. The classifier clears the stream's backlog flag in the cycle of a stop that returns it to live.
+
+Quiesce
+-------
+
+``CTRL.quiesce`` lets software stop the AXI side cleanly, for example before a core reset. No new AW or AR
+is raised while it is set, retries included, and every burst already started completes. ``STATUS.idle``
+reports when nothing is outstanding on AXI and all egress credits have returned. Live traffic, parking and
+drains of what is already on chip go on.
+
+
+Error handling
+==============
+
+An AXI write error (SLVERR or DECERR on B) is retried to the same slot, up to ``SPILL_TRIES`` (4) writes
+in all. After the last failure the ring slot is returned, the group stays parked and is never chosen
+again, and ``SPILL_FAILURES`` counts it. The group leaves by the stream's next drain, and the stream's
+later groups stay parked behind it (rule 3).
+
+A read error on any beat of a record drops the record from its landing slot, and the record is read again,
+up to ``REFILL_TRIES`` (4) reads in all. Each landing slot keeps an error bit for this. A persistent error
+marks the stream as failed in ``FAILED0`` to ``FAILED7``, stops its drain before the bad record and moves
+on to the next stream. No beat of an errored read ever reaches egress.
+
+A failed stream keeps its backlog. Its new groups park and may be spilled (rule 5). It is not drained
+again until software discards it through ``DISCARD``. A discard runs like a drain whose beats are dropped
+instead of sent, releases the stream's ring slots without reading them, and ends with an ordinary final
+drain stop at which the merge marks the stream unsynchronised. A discard of a stream that is not failed
+is ignored. Retry counts, counters and the outcome of each case at the ports are in doc/interface.rst,
+section AXI errors and failed streams.
+
+Protocol mistakes by the peers are handled where they can be: ingress group errors close the group, and
+ATS events of a reserved kind are ignored, each with a counter. AXI responses with an unexpected ID are
+outside the contract with the interconnect and are not handled.
+
+
+Resets
+======
+
+Both resets, ``core_rst_n`` and ``reg_rst_n``, are asserted asynchronously and released through a
+two-flop reset synchronizer (``zfsq_reset_sync``) in their own domain. Every other flop has a synchronous
+reset or none, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset alone would
+leave ``in_ready`` high until the first edge after ``core_rst_n`` falls, and a beat accepted at that edge
+would be lost. So every ready and valid output is ANDed with its domain's synchronized reset, whose
+assertion is asynchronous, and no port offers or accepts a transfer from the moment its reset is
+asserted.
+
+After ``core_rst_n`` the order and queue maps are swept for 128 cycles, and ``in_ready``, ``ats_ready``,
+``axi_bready``, ``axi_rready`` and the register acknowledge stay low until the sweep ends.
+
+**Minimum lengths.** ``core_rst_n`` must stay low for 4 ``core_clk`` cycles and ``reg_rst_n`` for 4
+``reg_clk`` cycles, with the clocks running. In both domains the reset synchronizer needs two edges, and
+every synchronously reset flop then sees at least two edges in reset. The register handshake needs more
+only on the ``reg_clk`` side: the bridge must leave reset with the core side idle. The core side sees the
+request level fall through its two-flop synchronizer and drops its acknowledge level within about five
+``core_clk`` cycles (4.5 ns), far inside the 40 ns of the ``reg_rst_n`` minimum. On the ``core_clk`` side
+the acknowledge level is cleared by the reset and stays low through the 128-cycle sweep (116 ns), more
+than the three ``reg_clk`` edges the bridge needs to see it low.
+
+**core_rst_n alone** clears the whole ``core_clk`` domain: parked beats, ring bookkeeping, the drain
+queue, flags, registers and counters. At the chip level it is applied together with the reset of the AXI
+interconnect port, the DMA cluster's ingress side and the egress receiver, because an AXI burst or a
+credit in flight cannot be completed or recounted by a block in reset. A core reset between W beats 2 and
+3 of a spill would otherwise leave the interconnect waiting for five more beats, which the next record
+would supply. The testbench resets its peer models with ``core_rst_n``. The register bridge's ``reg_clk``
+side keeps its state, and a request still waiting for its acknowledge is performed after the sweep.
+
+**reg_rst_n alone** returns the ``reg_clk`` side of the bridge to idle and drops ``csr_ack``. The core
+side sees the request level fall and returns to idle too. A write already performed in ``core_clk`` stays
+performed, the data of a read in flight is lost, and core traffic is not affected.
+
+**Both together**, in any overlap, each meeting its own minimum, leave the block as after a core reset,
+with the bridge idle on both sides. The four-phase handshake survives a reset of either side alone because
+each side returns to its idle level and waits for the other. The outcome of every access that meets a
+reset is in doc/interface.rst, section Resets.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - everything except the request side of the register bridge
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - the request side of the register bridge
+
+The registers live in the ``core_clk`` domain. The ``reg_clk`` side registers each request, and its level
+crosses to ``core_clk`` through a two-flop synchronizer (``zfsq_sync``), with address and data held
+stable while the request is up. The core side performs the access once, holds the read data in a register
+and raises an acknowledge level, which returns through another two-flop synchronizer. The read data is
+captured on the ``reg_clk`` side only after the synchronized acknowledge is seen, by which time it has
+been stable for at least one ``reg_clk`` cycle. These are the only crossings in the block.
+
+The modes are ``func`` and ``shift``. Shift runs both clocks at 10 ns with ``scan_mode`` and ``scan_en``
+high. There are 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``): 15 on ``core_clk``, balanced to
+within one flop, and one on ``reg_clk``. No chain crosses a clock, so no lockup latch is needed, and
+latches are banned anyway. The ASAP7 scan flop SDFHx1 has only an inverted output, so every chain inverts
+at each stage, and the shift test accounts for it. Scan flops replace the synthesized flops after the
+floorplan, and the chains are stitched by placement after a first global placement, so in the RTL
+``scan_out`` is tied to 0.
+
+Clock gates sit behind ``zfsq_clock_gate`` on wide register groups (the 384-bit skid buffer and pipeline
+registers, for example), with their test enable on ``scan_en`` so that every flop shifts. In
+``scan_mode`` each reset synchronizer is bypassed and its domain's reset follows the pin, so the resets
+are controllable from the tester. ``scan_mode`` and ``scan_en`` are 0 in ``func``.
+
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The 22 macros take 17,180 um²:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um²)
+   * - fakeram_256x64
+     - 16.72 × 42.0
+     - 14
+     - 9,831
+   * - fakeregfile_128x64
+     - 8.36 × 33.6
+     - 4
+     - 1,124
+   * - fakeram7_64x256
+     - 33.25 × 46.8
+     - 4
+     - 6,224
+
+The logic is estimated at 9,500 um² after scan, clock tree and repair. At the required 56% utilization the
+core needs (17,180 + 9,500) / 0.56 = 47,640 um², which at 1.5:1 is 268 × 178 um. The outline is fixed at
+RTL freeze from the measured area, and the README reports the measured utilization.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+   * - west
+     - ingress
+     - 386
+   * - east
+     - egress 386, AXI4 766
+     - 1,152
+   * - north
+     - ATS 34, register port 77, clocks, resets and test 38
+     - 149
+
+The east edge is the tight one: 1,152 pins on 178 um is 155 nm a pin, about three M4 tracks (48 nm
+pitch) each. The pins are spread over M4 and M6, the horizontal layers that reach a vertical edge, which
+leaves room between them. Every port is registered inside the block next to its pins.
+
+Macro rows
+----------
+
+The macros sit in two rows along the south and north edges. Every macro has all its pins on its left
+edge, on M4, so the macros stand in mirrored pairs whose pin edges face one shared channel. Parking bank
+0 (four data and two metadata macros) is on the south row and bank 1 on the north row, both in the west
+half beside the classifier that writes them. Each row holds 6 × 16.72 = 100 um of parking macros. The
+landing buffer is split into two pairs (66.5 um each) at the east end of each row, beside the AXI read
+channel that fills it. Both rows stop about 30 um short of the east edge, which carries 1,152 pins. The
+46.8 um landing macros set the row height, so the central band between the rows is about 84 um tall.
+
+The order map, queue map and descriptor macros stand in the central band near the merge, the queue manager
+and the spill and refill engines. The band holds the logic in data-flow order from west to east:
+classifier, queue manager, spill and refill, merge, and the egress and AXI registers. The merge sits in
+the east third, about equally far from parking bank 1, the landing pairs and the live pipeline, so its
+384-bit source buses run along the band and only short stubs reach the macro pins. That select and its
+fanout are the main congestion risk, because its three sources sit apart. Signals may cross the macros on
+M5 to M7, since the macros block M1 to M4 only. The north pins stand in the gap between bank 1 and the
+north landing pair.
+
+The macros' data, address and control inputs need about 50 ps of hold at every corner (an estimate from
+the typical-only models), so each of their 2,668 non-clock inputs will get two to five integer hold
+buffers in the pin channels, 5,000 to 13,000 cells on top of the synthesized count. The channels are
+sized for that.
+
+Power grid and IR drop
+----------------------
+
+The grid uses M1 followpins, M2, M5 and M6 straps over the logic and over every macro (whose supply
+stripes are on M4), and M7 to M9. M8 and M9 carry power only, and the block's supply pins are its M9
+straps. Signals use M1 to M7.
+
+Sign-off counts each macro's Liberty power (about 3 mW at its clock pin at 1.1 GHz) plus the
+specification's 3.5 mW per active macro, so the macros count about 157 mW and the block about 200 mW.
+Both are estimates on the typical-only macro models. At 0.7 V that is about 286 mA per rail. The IR budget
+is 3% of 0.7 V, 21 mV of static drop, so the grid from the M9 pins to the farthest cell must stay under
+about 21 mV / 286 mA = 73 mΩ effective. The block is one flat level, so the whole budget is its own. The
+drop in the chip's grid above the M9 pins belongs to the integration.
+
+Clock tree
+----------
+
+``core_clk`` enters on the north edge and drives one tree over the whole core. The tree builder would put
+the 22 macros on a separate macro tree, clocked well ahead of the flops, which costs read-path slack and
+doubles the hold buffers at the macro inputs. So the macros' clock pins are taken off before clock tree
+synthesis and hung on the register tree afterwards, with a small early offset that helps both the read
+paths and input hold. The tree uses integer-drive RVT buffers, since the restricted list has no
+fractional ones. The port registers on each edge are kept within the sign-off skew limit of the mean
+clock arrival, because the port budgets are counted from that mean. ``reg_clk`` drives a small tree for
+the bridge's request side and its scan chain.
+
+
+Restricted cells and threshold voltages
+=======================================
+
+Product engineering restricts the cell list for yield. A build script derives the restricted Liberty and
+LEF set from the kit by removing cells, so the kit's decks apply unchanged. It bans:
+
+- every fractional drive, any drive written with a ``p`` (such as xp33 or x1p5), clock gates included;
+- AO, OA, AOI and OAI cells of five inputs or more;
+- full adders, half adders and majority cells (FAx1, HAxp5 and the MAJ cells);
+- every latch except the one inside the ICG cells.
+
+Fill and tap cells stay. The hold buffers (HB*xp67) are fractional, so hold is fixed with integer buffers.
+Synthesis names RVT first, so flops and clock buffers are RVT, and LVT or SLVT is used only where the slow
+corner needs it. SLVT is held to 32% of instances. A compliance script checks the final netlist, the clock
+tree, hold and tie cells included, against the generated list and the SLVT count, and must find no banned
+instance.
+
+
+Sizes and margins
+=================
+
+**Port budgets.** Every port is registered inside the block, so each budget is the period less the outside
+delay, less 27 ps of setup uncertainty, for the input buffer, the wire and the port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside delay
+     - left of the period
+     - after uncertainty
+   * - ingress
+     - 360 ps
+     - 549 ps
+     - 522 ps
+   * - egress
+     - 410 ps
+     - 499 ps
+     - 472 ps
+   * - AXI4 manager
+     - 455 ps
+     - 454 ps
+     - 427 ps
+   * - ATS events
+     - 410 ps
+     - 499 ps
+     - 472 ps
+   * - register port
+     - 4.0 ns on ``reg_clk``
+     - 6.0 ns
+     - 5.97 ns
+
+The AXI port is the tightest, and its 427 ps still leave room for an input buffer and a short wire when
+each port register stands beside its pin.
+
+**Latency.** The live path has six register stages, so a beat accepted at edge 0 leaves at edge 5: a live
+latency of 5 cycles against the specification's 7. The two spare cycles are kept for wire pipelining
+between the pins and the merge if the layout needs it.
+
+**Throughput.** Live traffic moves one beat per cycle, 256 data bits × 1.1 GHz = 281.6 Gb/s (35.2 GB/s).
+The workload run of the testbench measures it.
+
+**Spill rate.** A record takes eight W beats for at most four beats of data, so the AXI write channel can
+absorb a faulted stream at half the line rate with four-beat groups, and at an eighth with one-beat
+groups. A group also keeps its parking slot until its B response, so with a 1 us write round trip the 128
+slots cap spilling at 128 groups per microsecond, about 16 GB/s of data. Parking (512 beats, 16 KB)
+covers the difference only for a short burst: a single faulted stream at line rate in four-beat groups
+fills it in about 1,000 cycles, after which ``in_ready`` follows the spill rate.
+
+**Refill rate.** A refill moves ``REFILL_TAGS`` × 256 bytes per host round trip. At 32 tags and a 1 us
+round trip that is 8.2 GB/s, of which half (4.1 GB/s) is write data. At 16 tags it is 4.1 GB/s and 2.0
+GB/s. A drain is therefore several times slower than live traffic, which is why the merge alternates
+drain and live groups rather than letting a drain wait behind live traffic. The landing buffer's 32 slots
+match the largest tag count, since each tag owns a slot from its AR on.
+
+**Credits.** ``EG_CREDITS`` is 32. A beat sent in cycle ``t`` needs its credit back by cycle ``t + 32``
+for the egress to run at one beat per cycle. If the fabric returns a credit within 24 cycles of the beat,
+the block's own part of the loop (the ``eg_credit`` input register, the counter and the stages between
+the credit check and ``eg_valid``) has 8 cycles. A fabric that returns credits more slowly gets 32 beats
+per credit loop, not one per cycle.
+
+**Reset and sweep.** The sweep takes 128 cycles, 116 ns at 1.1 GHz, and a register access takes a few
+``reg_clk`` cycles, so software sees the core ready about 0.2 us after ``core_rst_n`` rises.
+
+
+Protocol models
+===============
+
+The ordering and replay rules are the main job of this block, so they are model-checked in Murphi, and
+``make model`` runs the models outside CI.
+
+murphi/message.m models the messages between ingress, parking, the spill engine, host memory, the refill
+engine and the merge, at the smallest size at which requests collide: two streams of three beats each in
+groups of one or two beats, three parking slots, two ring slots, two landing slots and a live pipeline
+two beats deep. Host memory completes writes in any order and may fail them, and R may return before the
+B of an earlier write to the same slot. The model checks that every ring slot and parking slot has
+exactly one owner, that a landed record holds data that was written and matches its descriptor, that ring
+records are older than parked groups, that each stream leaves egress in order with every beat once and
+every group whole, and that everything drains. Its writer folded the read tags into the landing slots,
+since a tag is held exactly while its slot waits for R, and lets any landed record of another stream be
+dropped when the draining stream needs a slot, which covers the youngest-first choice of rule 1. It
+leaves out ingress protocol errors, persistent read errors (failed streams and discard), the queue
+manager's read-modify-write pipeline, quiesce and resets, which the testbench covers.
+
+murphi/merge_pipeline.m models the merge cycle by cycle, with the order map, the three pending updates,
+the drain register and only the stalls and bypasses stated here, and checks the sequence loop against
+review cases R1 and R2 and the drain start of rule 6. Every counterexample that a model finds becomes a
+testbench case.
