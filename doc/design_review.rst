@@ -1,0 +1,147 @@
+===============================
+Zeravshan-FSQ design review
+===============================
+
+The plan of the fault stall queue was reviewed against the requirements before design work began, by
+reviewers who had no part in it. They worked concrete cases through the plan step by step and reported
+only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
+changed plan added S1 to S6. Every fix below is in the specification (doc/spec.rst) and, where it shows
+at the ports, in doc/interface.rst. The last column names the testbench run or Murphi model that covers
+each case. Each run must fail on the unfixed behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - critical
+     - Live beats A1, B, C, A2 back to back, A1 and A2 of one stream. The order map returns old data on a
+       same-edge write and is written from a registered write-back, so A2 misses three updates, not two,
+       and the live path stops. Each stall cycle misses one more.
+     - Three pending updates with their stream compares in M1, a four-input loop mux, and held beats snoop
+       every write-back.
+     - live_rr; murphi/merge_pipeline.m
+   * - R2
+     - critical
+     - Stream 9 drains at seq 40 while stream 5 runs live at seq 40. One order-map value served both, so
+       the drain beat advanced row 5 and stream 5 never matched again.
+     - A drain register for the draining stream, loaded at drain start and written back at the stop; live
+       and drain paths in the loop; every head carries a precomputed seq+1.
+     - drain_collide; murphi/merge_pipeline.m
+   * - R3
+     - critical
+     - Spill to slot s, resume 0.1 us later, AR to slot s. AXI4 does not order the read behind the write,
+       so the slot's old contents leave egress as the stream's data.
+     - One write ID so B returns in order. A spilled group stays parked until its B OKAY and only then
+       joins the ring list.
+     - spill_order; murphi/message.m
+   * - R4
+     - major
+     - Eight streams resumed together with four records each. Draining one stream at a time keeps at most
+       four tags busy, refills at about 1 GB/s, and parking fills behind it.
+     - The refill engine fetches ahead into the next queued streams while tags and slots are free; groups
+       of resumed streams not yet draining may be spilled.
+     - workload
+   * - R5
+     - critical
+     - Two one-beat groups of one faulted stream park on consecutive cycles. The second append reads the
+       queue-map row before the first one's write lands, and the first group is lost.
+     - One read-modify-write queue manager with bypasses, fed by one operation queue with a fixed priority
+       and bounded waits; next pointers in flops.
+     - park_b2b; murphi/message.m checks list order but leaves out the queue manager's pipeline
+   * - R6
+     - critical
+     - Stream 9 expects seq 41 and receives 42, after a lost beat or a core reset alone. No source matches
+       and every stream stops behind that beat.
+     - A live beat without a backlog always leaves and sets the expected value, counting a gap. After a
+       core reset streams are unsynchronised. A drain takes its oldest head once all heads are present.
+     - seq_gap; reset_core
+   * - R7
+     - critical
+     - A core reset between W beats 2 and 3 of a spill leaves the interconnect waiting for five more beats,
+       which the next record supplies. Stale responses and credits survive the reset.
+     - ``core_rst_n`` resets the whole core domain at chip level, with the AXI port, ingress source and
+       egress receiver; a quiesce bit allows a clean stop.
+     - reset_core (mid-burst, and after quiesce)
+   * - R8
+     - major
+     - With synchronous resets, ``in_ready`` stays high until the edge after ``core_rst_n`` falls, and a
+       beat accepted at that edge is lost. The same holds for the other ready and valid outputs.
+     - Every ready and valid output is ANDed with its domain's asynchronously asserted synchronized reset.
+     - reset_core; reset_reg; reset_both
+   * - R9
+     - critical
+     - A B error left the record's fate open, and an R error passed undefined data to egress.
+     - Bounded write retries, then the slot is returned and the group stays parked. Bounded re-reads, then
+       the stream is failed and the drain moves on. A register command discards a failed stream.
+     - axi_errors
+   * - R10
+     - major
+     - A faulted stream's group pauses after two beats while parking is full, is the oldest group, and is
+       spilled with two beats; its last two beats land in a freed slot.
+     - An open flag per parking slot; only closed groups are spilled.
+     - review_cases
+   * - R11
+     - major
+     - The locked cell ceiling of 100,000 lets synthesis reach 150,000 cells against an estimate of 50,000.
+     - None: the 50,000 is an estimate, and synthesis settings alone move it by half. The design is held to
+       it by ``REFILL_TAGS`` and the README's own count.
+     - pending (first synthesis count in runs/)
+   * - R12
+     - minor
+     - The IR budget left out the macros' Liberty power: with it the block draws about 200 mW, about
+       286 mA per rail, against the plan's 170 mA.
+     - The grid is sized for the full figure, and the specification says how sign-off counts.
+     - pending (sign-off IR check on the first full layout)
+   * - S1
+     - critical
+     - Every landing slot holds a record fetched ahead for a stream queued behind the drain, and the
+       draining stream's next record has nowhere to land. No slot frees until that drain ends.
+     - The refill engine drops the youngest record fetched ahead for another stream and fetches it again
+       later.
+     - review_cases; murphi/message.m
+   * - S2
+     - major
+     - Per-beat arbitration puts a drain beat between two beats of a live group, and a fault or return to
+       live decided mid-group splits a group between the live and parked paths.
+     - The merge arbitrates per group and holds the grant to the closing beat. Decisions apply at a
+       group's first beat, and only closed groups are drained.
+     - drain_collide; murphi/message.m
+   * - S3
+     - critical
+     - Groups G1 and G2 of one stream are spilled; G1 gets SLVERR and G2 OKAY. G2 joins the ring while G1
+       stays parked, and the drain, ring records first, sends G2 before G1.
+     - Groups join the ring list only in parked-list order. OKAYs behind an error are ignored, their slots
+       released and the groups spilled again after G1, or kept parked behind it.
+     - spill_order; axi_errors; murphi/message.m
+   * - S4
+     - major
+     - A draining stream whose source keeps parking new groups never empties its backlog, and other
+       resumed streams never start.
+     - Drain turns end after 8 groups or records when another stream is queued, and the stream rejoins the
+       tail of the queue.
+     - review_cases
+   * - S5
+     - major
+     - A long drain or a failed stream keeps parking groups that may not be spilled, parking fills, and
+       ``in_ready`` falls for every stream.
+     - The oldest closed parked group of a draining stream that still has ring or landed records, and of a
+       failed stream, may be spilled to the tail of its ring list.
+     - review_cases; axi_errors
+   * - S6
+     - critical
+     - A resume starts a drain while the stream's last live beat is still in M1 or M2. The drain register
+       is loaded before that beat's update, and a partly sent parked head could be spilled and sent twice.
+     - A drain starts only when no live beat of the stream is in I1 to M2, and loads the drain register
+       after its last pending update. A partly sent parked group is never spilled.
+     - drain_collide
+
+Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
+inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin
+channels. The first sequence loop was about 20 gate levels, some 860 ps in RVT at the slow corner, so the
+loop was reworked to select precomputed seq+1 values in about 12 levels.
