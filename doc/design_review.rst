@@ -5,7 +5,7 @@ Zeravshan-FSQ design review
 The plan of the fault stall queue was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan step by step and reported
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
-changed plan added S1 to S6. Every fix below is in the specification (doc/spec.rst) and, where it shows
+changed plan added S1 to S6. Each fix below is in the specification (doc/spec.rst) and, where it shows
 at the ports, in doc/interface.rst. The last column names the testbench run or Murphi model that covers
 each case. Each run must fail on the unfixed behaviour.
 
@@ -25,26 +25,26 @@ each case. Each run must fail on the unfixed behaviour.
        and the live path stops. Each stall cycle misses one more.
      - Three pending updates with their stream compares in M1, a four-input loop mux, and held beats snoop
        every write-back.
-     - live_rr; murphi/merge_pipeline.m
+     - live_rr, murphi/merge_pipeline.m
    * - R2
      - critical
      - Stream 9 drains at seq 40 while stream 5 runs live at seq 40. One order-map value served both, so
        the drain beat advanced row 5 and stream 5 never matched again.
-     - A drain register for the draining stream, loaded at drain start and written back at the stop; live
-       and drain paths in the loop; every head carries a precomputed seq+1.
-     - drain_collide; murphi/merge_pipeline.m
+     - A drain register for the draining stream, loaded at drain start and written back at the stop.
+       The loop has a live and a drain path, and each head carries a precomputed seq+1.
+     - drain_collide, murphi/merge_pipeline.m
    * - R3
      - critical
      - Spill to slot s, resume 0.1 us later, AR to slot s. AXI4 does not order the read behind the write,
        so the slot's old contents leave egress as the stream's data.
      - One write ID so B returns in order. A spilled group stays parked until its B OKAY and only then
        joins the ring list.
-     - spill_order; murphi/message.m
+     - spill_order, murphi/message.m
    * - R4
      - major
      - Eight streams resumed together with four records each. Draining one stream at a time keeps at most
        four tags busy, refills at about 1 GB/s, and parking fills behind it.
-     - The refill engine fetches ahead into the next queued streams while tags and slots are free; groups
+     - The refill engine fetches ahead into the next queued streams while tags and slots are free. Groups
        of resumed streams not yet draining may be spilled.
      - workload
    * - R5
@@ -52,28 +52,28 @@ each case. Each run must fail on the unfixed behaviour.
      - Two one-beat groups of one faulted stream park on consecutive cycles. The second append reads the
        queue-map row before the first one's write lands, and the first group is lost.
      - One read-modify-write queue manager with bypasses, fed by one operation queue with a fixed priority
-       and bounded waits; next pointers in flops.
-     - park_b2b; murphi/message.m checks list order but leaves out the queue manager's pipeline
+       and bounded waits. Next pointers are in flops.
+     - park_b2b (murphi/message.m checks list order but leaves out the queue manager's pipeline)
    * - R6
      - critical
      - Stream 9 expects seq 41 and receives 42, after a lost beat or a core reset alone. No source matches
        and every stream stops behind that beat.
      - A live beat without a backlog always leaves and sets the expected value, counting a gap. After a
        core reset streams are unsynchronised. A drain takes its oldest head once all heads are present.
-     - seq_gap; reset_core
+     - seq_gap, reset_core
    * - R7
      - critical
      - A core reset between W beats 2 and 3 of a spill leaves the interconnect waiting for five more beats,
        which the next record supplies. Stale responses and credits survive the reset.
      - ``core_rst_n`` resets the whole core domain at chip level, with the AXI port, ingress source and
-       egress receiver; a quiesce bit allows a clean stop.
+       egress receiver. A quiesce bit allows a clean stop.
      - reset_core (mid-burst, and after quiesce)
    * - R8
      - major
      - With synchronous resets, ``in_ready`` stays high until the edge after ``core_rst_n`` falls, and a
        beat accepted at that edge is lost. The same holds for the other ready and valid outputs.
      - Every ready and valid output is ANDed with its domain's asynchronously asserted synchronized reset.
-     - reset_core; reset_reg; reset_both
+     - reset_core, reset_reg, reset_both
    * - R9
      - critical
      - A B error left the record's fate open, and an R error passed undefined data to egress.
@@ -83,8 +83,8 @@ each case. Each run must fail on the unfixed behaviour.
    * - R10
      - major
      - A faulted stream's group pauses after two beats while parking is full, is the oldest group, and is
-       spilled with two beats; its last two beats land in a freed slot.
-     - An open flag per parking slot; only closed groups are spilled.
+       spilled with two beats, and its last two beats land in a freed slot.
+     - An open flag per parking slot, and only closed groups are spilled.
      - review_cases
    * - R11
      - major
@@ -104,25 +104,25 @@ each case. Each run must fail on the unfixed behaviour.
        draining stream's next record has nowhere to land. No slot frees until that drain ends.
      - The refill engine drops the youngest record fetched ahead for another stream and fetches it again
        later.
-     - review_cases; murphi/message.m
+     - review_cases, murphi/message.m
    * - S2
      - major
      - Per-beat arbitration puts a drain beat between two beats of a live group, and a fault or return to
        live decided mid-group splits a group between the live and parked paths.
      - The merge arbitrates per group and holds the grant to the closing beat. Decisions apply at a
        group's first beat, and only closed groups are drained.
-     - drain_collide; murphi/message.m
+     - drain_collide, murphi/message.m
    * - S3
      - critical
-     - Groups G1 and G2 of one stream are spilled; G1 gets SLVERR and G2 OKAY. G2 joins the ring while G1
+     - Groups G1 and G2 of one stream are spilled. G1 gets SLVERR and G2 OKAY. G2 joins the ring while G1
        stays parked, and the drain, ring records first, sends G2 before G1.
      - Groups join the ring list only in parked-list order. OKAYs behind an error are ignored, their slots
        released and the groups spilled again after G1, or kept parked behind it.
-     - spill_order; axi_errors; murphi/message.m
+     - spill_order, axi_errors, murphi/message.m
    * - S4
      - major
-     - A draining stream whose source keeps parking new groups never empties its backlog, and other
-       resumed streams never start.
+     - A draining stream whose source keeps parking new groups does not empty its backlog, and other
+       resumed streams wait indefinitely.
      - Drain turns end after 8 groups or records when another stream is queued, and the stream rejoins the
        tail of the queue.
      - review_cases
@@ -132,7 +132,7 @@ each case. Each run must fail on the unfixed behaviour.
        ``in_ready`` falls for every stream.
      - The oldest closed parked group of a draining stream that still has ring or landed records, and of a
        failed stream, may be spilled to the tail of its ring list.
-     - review_cases; axi_errors
+     - review_cases, axi_errors
    * - S6
      - critical
      - A resume starts a drain while the stream's last live beat is still in M1 or M2. The drain register

@@ -4,8 +4,8 @@ Zeravshan-FSQ interface
 
 Zeravshan-FSQ passes host writes from one DMA cluster to the host fabric, one 384-bit beat per
 ``core_clk`` cycle. Streams that the ATS unit has faulted are held back on chip and, when parking
-runs short, in a ring in host memory that the block reaches over its AXI4 manager port. Every beat
-leaves exactly as it arrived, and the beats of one stream leave in the order in which they arrived.
+runs short, in a ring in host memory that the block reaches over its AXI4 manager port. Each beat
+leaves as it arrived, and the beats of one stream leave in the order in which they arrived.
 This document gives what is seen at the ports and registers. The specification (doc/spec.rst)
 explains how the block achieves it.
 
@@ -16,7 +16,7 @@ valid and ready are both high at that edge.
 Ports
 =====
 
-Every input is registered inside the block, and every output comes from a register, except that
+All inputs are registered inside the block, and all outputs come from registers, except that
 the ready and valid outputs are also gated by the reset of their domain (section Resets).
 
 .. list-table::
@@ -52,17 +52,17 @@ the ready and valid outputs are also gated by the reset of their domain (section
      - in
      - 1
      - static
-     - scan test mode; 0 in functional operation
+     - scan test mode, 0 in functional operation
    * - ``scan_en``
      - in
      - 1
      - both
-     - scan shift enable; 0 in functional operation
+     - scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
      - 16
      - both
-     - scan chain inputs; bits 14 to 0 on ``core_clk``, bit 15 on ``reg_clk``
+     - scan chain inputs, bits 14 to 0 on ``core_clk`` and bit 15 on ``reg_clk``
    * - ``scan_out``
      - out
      - 16
@@ -361,7 +361,7 @@ Egress and credits
 The egress port has no ready signal. Each cycle in which ``eg_valid`` is high delivers one beat and
 uses one credit. Each cycle in which ``eg_credit`` is high returns one credit. The credit counter
 resets to ``EG_CREDITS`` (32) and ``eg_valid`` is raised only with a credit in hand, so at most 32
-beats are ever waiting for their credits. The counter never goes above 32, and a credit pulse that
+beats are ever waiting for their credits. The counter stops at 32, and a credit pulse that
 would take it above 32 is ignored. A credit pulse and a beat in the same cycle leave the counter
 unchanged. A credit pulse in a cycle in which the core is in reset is lost, which matches a receiver
 that is reset with the block.
@@ -379,8 +379,8 @@ ATS events
 
 An event is transferred at an edge at which ``ats_valid`` and ``ats_ready`` are both high, one event
 per transfer. The source keeps ``ats_valid`` and ``ats_event`` stable until that edge.
-``ats_ready`` is high whenever the core is out of reset and the sweep has ended, so events are never
-held back at other times.
+``ats_ready`` is high whenever the core is out of reset and the sweep has ended, and it is not lowered
+at other times.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ held back at other times.
 
 An event of a reserved kind changes nothing and adds one to ``ATS_ERRORS``.
 
-**Fault.** The stream becomes faulted at the edge that accepts the event. Every group whose first beat
+**Fault.** The stream becomes faulted at the edge that accepts the event. Each group whose first beat
 is decided after that edge parks, and a group whose first beat was decided earlier goes on live to its
 closing beat. A first beat is decided in the cycle in which it leaves the ingress register, which is
 the cycle after the edge that accepted it when the pipeline is not held. At the ports this means:
@@ -466,9 +466,9 @@ may be offered before, with or after its AW. W bursts follow the order of their 
    * - field
      - value
    * - ``axi_awid``
-     - 0 for every spill write
+     - 0 for all spill writes
    * - ``axi_arid``
-     - the refill tag, 0 to ``REFILL_TAGS`` minus 1; a tag is not reused until the last beat of its
+     - the refill tag, 0 to ``REFILL_TAGS`` minus 1. A tag is not reused until the last beat of its
        read has been accepted
    * - ``axi_awlen``, ``axi_arlen``
      - 7 (eight beats)
@@ -489,13 +489,13 @@ may be offered before, with or after its AW. W bursts follow the order of their 
    * - ``axi_awaddr``, ``axi_araddr``
      - ``RING_BASE + 256 * slot``, where slot is below ``RING_SLOTS``
 
-``RING_BASE`` is 256-byte aligned, so a record never crosses a 4 KB boundary. Software must place the
-ring so that the last slot's address does not wrap past 2^64. The choice of a free slot is the
-block's own, and a testbench accepts any slot below ``RING_SLOTS`` that is not in use.
+``RING_BASE`` is 256-byte aligned, so a record cannot cross a 4 KB boundary. Software must place the
+ring so that the last slot's address does not wrap past 2^64. The block chooses the free slot, and a
+testbench accepts any slot below ``RING_SLOTS`` that is not in use.
 
 OKAY (2'b00) and EXOKAY (2'b01) are success, SLVERR (2'b10) and DECERR (2'b11) are errors.
 ``axi_bready`` and ``axi_rready`` are high whenever the core is out of reset and the sweep has ended,
-so the interconnect is never held back on B or R. ``axi_bid`` is expected to be 0, and ``axi_rid``
+so the interconnect is not held back on B or R. ``axi_bid`` is expected to be 0, and ``axi_rid``
 is expected to name a tag with a read outstanding. The block's behaviour after any other ID, or after
 a response without a request, is undefined. Read data of different tags may interleave beat by beat,
 and the beats of one tag arrive in order.
@@ -555,14 +555,14 @@ A spill writes one closed parked group as one record, an eight-beat burst to one
 
 Byte enables and header of a missing beat are zero. Each 128-bit half of beats 4 and 5 is the
 ``{hdr, be}`` part of one beat. A refill takes the group's beats from record beats 0 to 5 and its
-stream and beat count from the block's own descriptor of the slot. Beats 6 and 7 are written for
+stream and beat count from the block's descriptor of the slot. Beats 6 and 7 are written for
 software and are not checked on a refill.
 
 The spill engine takes only closed parked groups, and of each stream the oldest that is not yet in the
 ring. It takes groups of faulted streams, of streams queued for a drain that has not started, of a
 draining stream that still has ring or landed records (the group joins the end of the ring list, behind
 those records), and of failed streams. A group that a drain has started to send is never spilled.
-Which stream it picks, and how long before parking is full it starts, is the block's own choice.
+Which stream it picks, and how long before parking is full it starts, is left to the block.
 
 A spilled group stays parked until its B response. On success it joins the tail of its stream's ring
 list and its parking slot is freed. Groups join a ring list only in the order of their stream's parked
@@ -576,7 +576,7 @@ AXI errors and failed streams
 **Write errors.** A record whose B response is an error is written again to the same slot. A group is
 written at most ``SPILL_TRIES`` (4) times. Each write after the first adds one to ``SPILL_RETRIES``. If
 the fourth write fails too, the ring slot is returned, the group stays parked, ``SPILL_FAILURES`` rises
-by one, and the group is never chosen for a spill again. It leaves by the stream's next drain. After an
+by one, and the group is not chosen for a spill again. It leaves by the stream's next drain. After an
 error on one group, successful responses for the same stream's later groups that were already in
 flight are ignored, their ring slots are released, and those groups are spilled again after the failed
 group has been written. If the failed group stays parked for good, the later groups stay parked behind
@@ -658,7 +658,7 @@ write. Counters are 32 bits wide and stop at 0xFFFFFFFF.
      - ``RING_BASE_LO``
      - RW
      - 0
-     - [31:8] ring base address bits 31 to 8; [7:0] read 0
+     - [31:8] ring base address bits 31 to 8, [7:0] read 0
    * - 0x004
      - ``RING_BASE_HI``
      - RW
@@ -713,7 +713,7 @@ write. Counters are 32 bits wide and stop at 0xFFFFFFFF.
      - ``DISCARD``
      - WO
      - 0
-     - [7:0] stream whose backlog is dropped; ignored unless the stream is failed. Reads 0
+     - [7:0] stream whose backlog is dropped, ignored unless the stream is failed. Reads 0
    * - 0x00F
      - ``PARKED_GROUPS``
      - RO
@@ -731,7 +731,7 @@ write. Counters are 32 bits wide and stop at 0xFFFFFFFF.
      - one bit per stream: stream ``32*i + b`` is bit ``b`` of register ``0x018 + i``
 
 The expected seq of a stream is the seq of its previous beat at egress plus one, modulo 2^16.
-``GAP_COUNT`` counts every egress beat whose seq differs from that value. The first beat of a stream
+``GAP_COUNT`` counts each egress beat whose seq differs from that value. The first beat of a stream
 to leave egress after a core reset, or after a discard of the stream, sets the value and is not
 counted.
 
@@ -742,7 +742,7 @@ value. Spilling happens only while ``spill_enable`` is 1, ``quiesce`` is 0 and `
 in the ring until drained.
 
 While ``quiesce`` is 1, no new AW or AR is raised, retries and repeated spills included. An AW or AR
-already presented stays until it is accepted, and every burst already started completes its W beats and
+already presented stays until it is accepted, and each burst already started completes its W beats and
 responses. Parking, live traffic and drains of records already landed and of parked groups go on.
 ``STATUS.idle`` then rises once nothing is outstanding on AXI and all 32 egress credits are back.
 Groups and records that could not be spilled or fetched stay where they are until ``quiesce`` is
@@ -776,15 +776,15 @@ behind it is in reset.
      - 4 ``reg_clk`` cycles
      - the ``reg_clk`` side of the register bridge
 
-Four cycles cover the synchronizer's two flops and give every synchronously reset flop at least two
+Four cycles cover the synchronizer's two flops and give each synchronously reset flop at least two
 edges in reset. For ``reg_rst_n`` they also cover the handshake: the core side sees the request fall
 and drops its acknowledge within about five ``core_clk`` cycles, far inside 40 ns, so the bridge leaves
 reset with both sides idle.
 
-**After core_rst_n.** Every register returns to its reset value. ``in_ready``, ``ats_ready``,
+**After core_rst_n.** All registers return to their reset values. ``in_ready``, ``ats_ready``,
 ``axi_bready`` and ``axi_rready`` rise once the sweep has ended, within 136 ``core_clk`` cycles of the
 rising edge of ``core_rst_n``, and the core side completes no register access before then.
-``eg_valid`` and the AXI valid outputs stay low until there is something to send. Every stream is
+``eg_valid`` and the AXI valid outputs stay low until there is something to send. All streams are
 unsynchronised. ``core_rst_n`` is the reset of the whole ``core_clk`` domain at the chip level: the AXI
 interconnect port, the ingress source and the egress receiver are reset with it, because an AXI burst
 or a credit in flight cannot be finished or recounted by a block in reset.
@@ -802,7 +802,7 @@ performed stays performed. The data of a read in flight is lost. Core traffic is
 ``csr_req`` is ignored while ``reg_rst_n`` is asserted. A request that is high when the bridge leaves
 reset, or that is raised in the first cycle after it, is a new request and is performed.
 
-**Both together.** Each reset must meet its own minimum length, and they may overlap in any way. The
+**Both together.** Each reset must meet its minimum length, and they may overlap in any way. The
 register port completes no access until both domains are out of reset and the sweep has ended.
 
 In ``scan_mode`` each reset synchronizer is bypassed, and its domain's reset follows the pin directly.
@@ -825,15 +825,15 @@ outcome is "order free", a testbench accepts every order the table allows.
    * - a drain read and a spill read of the same parking bank in one cycle
      - Order free: one waits a cycle. Only timing changes at the ports.
    * - an R beat written into a landing macro that the merge reads in the same cycle
-     - The write wins and the merge read waits one cycle, so ``axi_rready`` never falls for it.
+     - The write wins and the merge read waits one cycle, so ``axi_rready`` does not fall for it.
    * - the draining stream needs a landing slot and every slot holds a record of another stream
      - The youngest record fetched ahead for another stream is dropped and fetched again later. A drain
-       never waits for a landing slot that only another drain can free.
+       does not wait for a landing slot that only another drain can free.
    * - a fault and a resume of one stream
      - Taken in the order of arrival, one per edge. Resume then fault in consecutive cycles: the stream
        ends faulted (section ATS events).
    * - a fault while the stream's group is part-way through ingress
-     - The group goes on live to its closing beat; the stream's next group parks.
+     - The group goes on live to its closing beat, and the stream's next group parks.
    * - a fault accepted at the edge that accepts the first beat of a group of that stream
      - The group goes live unless the pipeline is stalled, in which case either outcome is correct
        (section ATS events).
@@ -851,7 +851,7 @@ outcome is "order free", a testbench accepts every order the table allows.
        records while another stream waits.
    * - a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SLOTS`` while spilling is enabled or the
        ring is not empty
-     - Ignored; the register keeps its value.
+     - Ignored, and the register keeps its value.
    * - a write to ``DISCARD`` for a stream that is not failed
      - Ignored.
    * - a counter increment and a clearing write in one cycle

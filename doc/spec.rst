@@ -8,7 +8,7 @@ host fabric at one beat per cycle. When the ATS unit reports a translation fault
 writes of that stream are parked in on-chip SRAM, and when parking runs short, whole write groups are
 spilled to a pinned ring in host DRAM over an AXI4 manager port. When the fault is resolved, the queue
 fetches the stream's ring records back and the ordering merge sends refilled, parked and live beats so
-that every stream leaves in its arrival order. Streams without a fault keep flowing past one that has
+that each stream leaves in its arrival order. Streams without a fault keep flowing past one that has
 one, unless a shared resource is full, as described below.
 
 The block is one flat level, ``zfsq``, in ASAP7 at 1.1 GHz, with about 50,000 standard cells (an
@@ -23,18 +23,18 @@ Beats, streams and write groups
 
 A beat is 384 bits: 256 bits of data, 32 byte enables and a 96-bit header. Inside the block a beat is
 packed as ``{hdr, be, data}``. The queue reads three header fields (stream, seq and last) and carries
-every bit to egress unchanged. There are 256 streams, and each stream numbers its beats modulo 2^16.
+the whole beat to egress unchanged. There are 256 streams, and each stream numbers its beats modulo 2^16.
 
 A write group is one to four beats of one stream, sent one after another at ingress and closed by a beat
 with ``last`` set. Four beats (128 bytes) is the largest group, because a spill record holds one group
-and its metadata in one 256-byte burst. The group is the unit of every decision in the block: a group
+and its metadata in one 256-byte burst. The group is the unit of decision in the block: a group
 goes live or parks as a whole, is spilled as a whole and leaves egress as a whole. Because a group may
 pause at ingress, the block also has the notion of an open group, one whose closing beat has not arrived
 yet. Only one group is open at ingress at a time.
 
 Two ingress mistakes close a group early and count as protocol errors: another stream's beat arriving
 inside an open group, and a fourth beat without ``last``. In both cases the block closes the group and
-carries on, so a misbehaving source costs a counter increment and never a hang. The exact rules are in
+carries on, so a misbehaving source costs a counter increment rather than a hang. The exact rules are in
 doc/interface.rst, section Beats and write groups.
 
 
@@ -102,7 +102,7 @@ after edge 0 and in E0 after edge 5, so ``eg_valid`` is high for it in the sixth
        present the order-map read address
    * - M1
      - the order map returns the stream's next expected seq (about 240 ps after the edge, an estimate
-       from the typical-only macro model), registered; the stream is compared with the three pending
+       from the typical-only macro model), registered. The stream is compared with the three pending
        updates
    * - M2
      - the sequence loop: compare, select the next expected value, load the write-back register
@@ -122,9 +122,9 @@ The sequence loop
 
 The merge keeps each stream's next expected seq in the order map, one 64-bit row per stream, and uses it
 to count gaps and to load the drain register. A live beat of a stream without a backlog always leaves.
-Its seq plus one becomes the next expected value, and if its seq was not the expected one, the gap counter
-rises. After a core reset every stream is unsynchronised, and its first beat sets the expected value
-without a gap.
+Its seq plus one becomes the next expected value, and if its seq was not the expected one, the gap
+counter rises. After a core reset all streams are unsynchronised, and its first beat sets the expected
+value without a gap.
 
 For back-to-back beats of one stream, the compare, the select of the next expected value and its
 write-back must close in one cycle. This loop cannot be pipelined away, because the next beat of the same
@@ -134,14 +134,14 @@ stream needs its result in the following cycle, and the 7-cycle latency leaves n
 when a row is read and written at the same edge, and it is written from a registered write-back. Take
 live beats A1, B, C and A2 back to back, where A1 and A2 are of stream 5. When A2 is read at edge ``t``,
 A1 is three stages ahead: it left M2 at ``t-1``, sat in the write-back register, and is written at edge
-``t``, which the same-edge read does not see. The updates of B and C are missed in the same way. So a beat
-in M2 can miss the updates of the three beats ahead of it, and the merge keeps those three pending
+``t``, which the same-edge read does not see. The updates of B and C are missed in the same way. So a
+beat in M2 can miss the updates of the three beats ahead of it, and the merge keeps those three pending
 updates with their streams. The stream compares against them are made in M1, one stage early, so the
 loop itself only sees a four-input mux: the order-map word or one of three pending values. A beat held
 in M1 or M2 by a stall snoops every write-back into its held value, since a held beat misses one more
-update for every cycle it waits.
+update for each cycle it waits.
 
-**The drain register.** A drain beat must be compared with its own stream's expected value, while the
+**The drain register.** A drain beat must be compared with its stream's expected value, while the
 single read port of the order map is busy with the live stream. The merge therefore keeps a dedicated
 drain register for the draining stream. It is loaded from the order map when the drain starts, after
 the stream's last pending update, and written back when the drain stops. The loop has two paths: the
@@ -150,12 +150,12 @@ stream's head with the drain register. Without this register, stream 9 draining 
 5 runs live at seq 40 would match stream 5's value, advance row 5, and leave stream 5's live beats
 mismatched from then on.
 
-**Precomputed seq+1.** Every head carries its seq plus one, computed a stage earlier, so the loop selects
-the next expected value and never adds. That leaves about 12 gate levels. At the slow corner an RVT gate
-costs about 35 ps, or about 420 ps for the loop, against roughly 800 ps left of the 909 ps period after
-27 ps of setup uncertainty and the flops' clock-to-output and setup. It is still the tightest path in the
-block, so it is placed as one compact cluster beside the order map and may use LVT or SLVT cells. The
-384-bit data never enters the loop. Only the registered select drives the M3 mux.
+**Precomputed seq+1.** Each head carries its seq plus one, computed a stage earlier, so the loop selects
+the next expected value without an adder. That leaves about 12 gate levels. At the slow corner an RVT
+gate costs about 35 ps, or about 420 ps for the loop, against roughly 800 ps left of the 909 ps period
+after 27 ps of setup uncertainty and the flops' clock-to-output and setup. It is still the tightest path
+in the block, so it is placed as one compact cluster beside the order map and may use LVT or SLVT cells.
+The 384-bit data stays out of the loop. Only the registered select drives the M3 mux.
 
 Source select and egress
 ------------------------
@@ -193,11 +193,11 @@ Memories
      - ``zfsq_park``
    * - spill descriptors
      - 2 × fakeram_256x64
-     - 512 entries of 64 bits, one per ring slot; slot bit 8 selects the macro
+     - 512 entries of 64 bits, one per ring slot, and slot bit 8 selects the macro
      - ``zfsq_spill``, read by ``zfsq_refill``
    * - order map
      - 2 × fakeregfile_128x64
-     - 64 bits per stream; stream bit 7 selects the macro
+     - 64 bits per stream, and stream bit 7 selects the macro
      - ``zfsq_merge``
    * - queue map
      - 2 × fakeregfile_128x64
@@ -217,19 +217,19 @@ parking, landing and descriptor rows are always written before they are read, so
 ``s`` of a bank takes rows ``4s`` to ``4s+3`` of each of its six macros. The classifier writes a group
 into one bank, and reads by the merge and by the spill engine use the other bank in the same cycle. A
 write to a bank has priority, and a read of that bank waits a cycle. Each slot has an open flag, so the
-spill engine never takes a group whose closing beat has not arrived. Parking-slot next pointers are in
+spill engine does not take a group whose closing beat has not arrived. Parking-slot next pointers are in
 flops.
 
-**Queue manager.** The queue map is updated by one read-modify-write pipeline inside ``zfsq_park``. Every
+**Queue manager.** The queue map is updated by one read-modify-write pipeline inside ``zfsq_park``. Each
 list operation (append a closed group, move a spilled group to the ring list, pop a drained group or
-record, free a slot) enters one operation queue with a fixed priority: appends first, and every other
-kind with a bounded wait. The pipeline bypasses every update that a later read can miss, for the same
+record, free a slot) enters one operation queue with a fixed priority: appends first, and the other
+kinds with a bounded wait. The pipeline bypasses each update that a later read can miss, for the same
 reason as the order map. Without the bypass, two one-beat groups of one faulted stream parked on
 consecutive cycles would both link onto the old tail, and the first group would be lost. Each ring
 record's next pointer is written into its predecessor's descriptor when the record joins the list.
 
 **Landing buffer.** A landing slot holds one record. Slot ``k`` takes rows ``2k`` and ``2k+1`` of each of
-the four macros, and the record's beats are placed so that every beat's data and its metadata lie in
+the four macros, and the record's beats are placed so that each beat's data and its metadata lie in
 different macros. The merge can then read a full 384-bit beat in one cycle.
 
 .. list-table::
@@ -258,12 +258,12 @@ different macros. The merge can then read a full 384-bit beat in one cycle.
 
 Group beat 0 is read from macros 0 and 2, beat 1 from 1 and 2, beat 2 from 2 and 0, and beat 3 from 3
 and 0. An R beat is written from its input register into one macro. If that macro is also read by the
-merge in that cycle, the write wins and the merge waits a cycle, so ``axi_rready`` never has to fall.
+merge in that cycle, the write wins and the merge waits a cycle, so ``axi_rready`` does not have to fall.
 
 The fakeram and fakeregfile models are typical-only. Sign-off derates them by 10%, and every timing and
 power figure here that rests on them (the 240 ps order-map read, the macros' hold and power) is an
 estimate. fakeram7_64x256 ships only an empty stub and the fakeregfile model has other ports, so the
-project has its own behavioural models of all three macros in macros/.
+project has behavioural models of all three macros in macros/.
 
 
 Host ring and spill records
@@ -271,7 +271,7 @@ Host ring and spill records
 
 The ring holds up to 512 records of 256 bytes at ``RING_BASE + 256 × slot``. Its base and size are
 registers, and spilling stays off until software has set them and enabled it. A record is one AXI4
-write burst of eight 32-byte beats, always full, with every strobe set.
+write burst of eight 32-byte beats, always full, with all strobes set.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,7 @@ write burst of eight 32-byte beats, always full, with every strobe set.
      - zero
 
 The bit positions are in doc/interface.rst, section Spill records. A record carries 128 bytes of data in
-256 bytes, so half of every spill and refill is metadata and padding. Every spill write uses AXI ID 0, so
+256 bytes, so half of each spill and refill is metadata and padding. All spill writes use AXI ID 0, so
 the B responses return in issue order.
 
 A spilled group stays at the head of its stream's parked list until its B response. On OKAY it moves to
@@ -298,7 +298,7 @@ the tail of the stream's ring list and its parking slot is freed. So no refill c
 not yet in host memory: AXI4 does not order a read behind a write to the same address, and without this
 rule a resume right after a spill could fetch the slot's old contents. If the merge takes the group
 from parking before the response arrives, the ring slot is released at the response. A ring slot is freed
-when the last beat of its record has left egress, so it is never reused while its record may still be
+when the last beat of its record has left egress, so it is not reused while its record may still be
 read.
 
 A refill read takes one tag per record, eight beats and 256 bytes. The read tag table is held in flops,
@@ -308,7 +308,7 @@ and each tag owns a landing slot from its AR until its record has been sent or d
 Fault, resume and drain
 =======================
 
-A fault event marks its stream as faulted. Every group of that stream decided after the event parks, and
+A fault event marks its stream as faulted. Each group of that stream decided after the event parks, and
 beats already past the decision leave normally. A stream with a backlog (parked groups, ring records or
 landed records) also parks its new groups when it is not faulted, so that no beat overtakes an older one.
 A resume clears the faulted flag and queues the stream for draining.
@@ -319,11 +319,11 @@ first, and goes on into the next streams while tags and landing slots are free, 
 when streams have only a few records each. Landing slots carry their stream. Eight streams resumed
 together with four records each would otherwise keep at most four tags busy and refill at about 1 GB/s.
 
-The spill engine evicts only closed parked groups, and of each stream the oldest one not yet spilled, so a
-stream's ring records are always older than its parked groups. It evicts groups of faulted streams and of
-resumed streams whose drain has not started. A drain that meets a fault stops at the next record or group
-boundary, and its landed records are dropped and fetched again later, so landing slots can never all be
-held by faulted streams.
+The spill engine evicts only closed parked groups, and of each stream the oldest one not yet spilled, so
+a stream's ring records are always older than its parked groups. It evicts groups of faulted streams and
+of resumed streams whose drain has not started. A drain that meets a fault stops at the next record or
+group boundary, and its landed records are dropped and fetched again later, so landing slots cannot all
+be held by faulted streams.
 
 A drain never waits for a missing seq once its heads are present. It takes the oldest head and counts a
 gap. The stream returns to live only when its backlog is empty, counting a group that parks in the same
@@ -368,33 +368,34 @@ Drain handshakes
 The refill engine owns the drain queue and picks the draining stream. It asks the merge to start a drain
 and holds the request until the merge acknowledges. The merge acknowledges once no live beat of the
 stream is in I1, M1 or M2 and it has loaded the drain register, and drain heads are presented from then
-on. To end a turn, the refill engine asks the merge to stop at a group boundary, saying whether it sees no
-backlog left (final) or the turn is merely over (turn limit, fault or failure). The merge writes the drain
-register back to the order map at the stop. A final stop returns the stream to live unless the classifier
-parks a first beat of that stream in the acknowledge cycle. In that case the drain goes on and takes the
-new group. The classifier clears the stream's backlog flag in the cycle of a stop that returns it to live.
+on. To end a turn, the refill engine asks the merge to stop at a group boundary, saying whether it sees
+no backlog left (final) or the turn is merely over (turn limit, fault or failure). The merge writes the
+drain register back to the order map at the stop. A final stop returns the stream to live unless the
+classifier parks a first beat of that stream in the acknowledge cycle. In that case the drain goes on
+and takes the new group. The classifier clears the stream's backlog flag in the cycle of a stop that
+returns it to live.
 
 Quiesce
 -------
 
-``CTRL.quiesce`` lets software stop the AXI side cleanly, for example before a core reset. No new AW or AR
-is raised while it is set, retries included, and every burst already started completes. ``STATUS.idle``
-reports when nothing is outstanding on AXI and all egress credits have returned. Live traffic, parking and
-drains of what is already on chip go on.
+``CTRL.quiesce`` lets software stop the AXI side cleanly, for example before a core reset. No new AW or
+AR is raised while it is set, retries included, and every burst already started completes.
+``STATUS.idle`` reports when nothing is outstanding on AXI and all egress credits have returned. Live
+traffic, parking and drains of what is already on chip go on.
 
 
 Error handling
 ==============
 
 An AXI write error (SLVERR or DECERR on B) is retried to the same slot, up to ``SPILL_TRIES`` (4) writes
-in all. After the last failure the ring slot is returned, the group stays parked and is never chosen
+in all. After the last failure the ring slot is returned, the group stays parked and is not chosen
 again, and ``SPILL_FAILURES`` counts it. The group leaves by the stream's next drain, and the stream's
 later groups stay parked behind it (rule 3).
 
-A read error on any beat of a record drops the record from its landing slot, and the record is read again,
-up to ``REFILL_TRIES`` (4) reads in all. Each landing slot keeps an error bit for this. A persistent error
-marks the stream as failed in ``FAILED0`` to ``FAILED7``, stops its drain before the bad record and moves
-on to the next stream. No beat of an errored read ever reaches egress.
+A read error on any beat of a record drops the record from its landing slot, and the record is read
+again, up to ``REFILL_TRIES`` (4) reads in all. Each landing slot keeps an error bit for this. A
+persistent error marks the stream as failed in ``FAILED0`` to ``FAILED7``, stops its drain before the
+bad record and moves on to the next stream. No beat of an errored read ever reaches egress.
 
 A failed stream keeps its backlog. Its new groups park and may be spilled (rule 5). It is not drained
 again until software discards it through ``DISCARD``. A discard runs like a drain whose beats are dropped
@@ -412,10 +413,10 @@ Resets
 ======
 
 Both resets, ``core_rst_n`` and ``reg_rst_n``, are asserted asynchronously and released through a
-two-flop reset synchronizer (``zfsq_reset_sync``) in their own domain. Every other flop has a synchronous
+two-flop reset synchronizer (``zfsq_reset_sync``) in their own domain. The other flops have a synchronous
 reset or none, because no ASAP7 scan flop has an asynchronous reset. A synchronous reset alone would
 leave ``in_ready`` high until the first edge after ``core_rst_n`` falls, and a beat accepted at that edge
-would be lost. So every ready and valid output is ANDed with its domain's synchronized reset, whose
+would be lost. So each ready and valid output is ANDed with its domain's synchronized reset, whose
 assertion is asynchronous, and no port offers or accepts a transfer from the moment its reset is
 asserted.
 
@@ -424,7 +425,7 @@ After ``core_rst_n`` the order and queue maps are swept for 128 cycles, and ``in
 
 **Minimum lengths.** ``core_rst_n`` must stay low for 4 ``core_clk`` cycles and ``reg_rst_n`` for 4
 ``reg_clk`` cycles, with the clocks running. In both domains the reset synchronizer needs two edges, and
-every synchronously reset flop then sees at least two edges in reset. The register handshake needs more
+each synchronously reset flop then sees at least two edges in reset. The register handshake needs more
 only on the ``reg_clk`` side: the bridge must leave reset with the core side idle. The core side sees the
 request level fall through its two-flop synchronizer and drops its acknowledge level within about five
 ``core_clk`` cycles (4.5 ns), far inside the 40 ns of the ``reg_rst_n`` minimum. On the ``core_clk`` side
@@ -443,9 +444,9 @@ side keeps its state, and a request still waiting for its acknowledge is perform
 side sees the request level fall and returns to idle too. A write already performed in ``core_clk`` stays
 performed, the data of a read in flight is lost, and core traffic is not affected.
 
-**Both together**, in any overlap, each meeting its own minimum, leave the block as after a core reset,
-with the bridge idle on both sides. The four-phase handshake survives a reset of either side alone because
-each side returns to its idle level and waits for the other. The outcome of every access that meets a
+**Both together**, in any overlap, each meeting its minimum, leave the block as after a core reset, with
+the bridge idle on both sides. The four-phase handshake survives a reset of either side alone because
+each side returns to its idle level and waits for the other. The outcome of each access that meets a
 reset is in doc/interface.rst, section Resets.
 
 
@@ -475,13 +476,13 @@ been stable for at least one ``reg_clk`` cycle. These are the only crossings in 
 The modes are ``func`` and ``shift``. Shift runs both clocks at 10 ns with ``scan_mode`` and ``scan_en``
 high. There are 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``): 15 on ``core_clk``, balanced to
 within one flop, and one on ``reg_clk``. No chain crosses a clock, so no lockup latch is needed, and
-latches are banned anyway. The ASAP7 scan flop SDFHx1 has only an inverted output, so every chain inverts
+latches are banned anyway. The ASAP7 scan flop SDFHx1 has only an inverted output, so each chain inverts
 at each stage, and the shift test accounts for it. Scan flops replace the synthesized flops after the
 floorplan, and the chains are stitched by placement after a first global placement, so in the RTL
 ``scan_out`` is tied to 0.
 
 Clock gates sit behind ``zfsq_clock_gate`` on wide register groups (the 384-bit skid buffer and pipeline
-registers, for example), with their test enable on ``scan_en`` so that every flop shifts. In
+registers, for example), with their test enable on ``scan_en`` so that all flops shift. In
 ``scan_mode`` each reset synchronizer is bypassed and its domain's reset follows the pin, so the resets
 are controllable from the tester. ``scan_mode`` and ``scan_en`` are 0 in ``func``.
 
@@ -514,9 +515,9 @@ The 22 macros take 17,180 um²:
      - 4
      - 6,224
 
-The logic is estimated at 9,500 um² after scan, clock tree and repair. At the required 56% utilization the
-core needs (17,180 + 9,500) / 0.56 = 47,640 um², which at 1.5:1 is 268 × 178 um. The outline is fixed at
-RTL freeze from the measured area, and the README reports the measured utilization.
+The logic is estimated at 9,500 um² after scan, clock tree and repair. At the required 56% utilization
+the core needs (17,180 + 9,500) / 0.56 = 47,640 um², which at 1.5:1 is 268 × 178 um. The outline is
+fixed at RTL freeze from the measured area, and the README reports the measured utilization.
 
 Pins
 ----
@@ -539,12 +540,12 @@ Pins
 
 The east edge is the tight one: 1,152 pins on 178 um is 155 nm a pin, about three M4 tracks (48 nm
 pitch) each. The pins are spread over M4 and M6, the horizontal layers that reach a vertical edge, which
-leaves room between them. Every port is registered inside the block next to its pins.
+leaves room between them. Each port register stands next to its pin.
 
 Macro rows
 ----------
 
-The macros sit in two rows along the south and north edges. Every macro has all its pins on its left
+The macros sit in two rows along the south and north edges. Each macro has all its pins on its left
 edge, on M4, so the macros stand in mirrored pairs whose pin edges face one shared channel. Parking bank
 0 (four data and two metadata macros) is on the south row and bank 1 on the north row, both in the west
 half beside the classifier that writes them. Each row holds 6 × 16.72 = 100 um of parking macros. The
@@ -552,16 +553,16 @@ landing buffer is split into two pairs (66.5 um each) at the east end of each ro
 channel that fills it. Both rows stop about 30 um short of the east edge, which carries 1,152 pins. The
 46.8 um landing macros set the row height, so the central band between the rows is about 84 um tall.
 
-The order map, queue map and descriptor macros stand in the central band near the merge, the queue manager
-and the spill and refill engines. The band holds the logic in data-flow order from west to east:
+The order map, queue map and descriptor macros stand in the central band near the merge, the queue
+manager and the spill and refill engines. The band holds the logic in data-flow order from west to east:
 classifier, queue manager, spill and refill, merge, and the egress and AXI registers. The merge sits in
 the east third, about equally far from parking bank 1, the landing pairs and the live pipeline, so its
 384-bit source buses run along the band and only short stubs reach the macro pins. That select and its
-fanout are the main congestion risk, because its three sources sit apart. Signals may cross the macros on
-M5 to M7, since the macros block M1 to M4 only. The north pins stand in the gap between bank 1 and the
-north landing pair.
+fanout are the main congestion risk, because its three sources sit apart. Signals may cross the macros
+on M5 to M7, since the macros block M1 to M4 only. The north pins stand in the gap between bank 1 and
+the north landing pair.
 
-The macros' data, address and control inputs need about 50 ps of hold at every corner (an estimate from
+The macros' data, address and control inputs need about 50 ps of hold at each corner (an estimate from
 the typical-only models), so each of their 2,668 non-clock inputs will get two to five integer hold
 buffers in the pin channels, 5,000 to 13,000 cells on top of the synthesized count. The channels are
 sized for that.
@@ -569,16 +570,16 @@ sized for that.
 Power grid and IR drop
 ----------------------
 
-The grid uses M1 followpins, M2, M5 and M6 straps over the logic and over every macro (whose supply
+The grid uses M1 followpins, M2, M5 and M6 straps over the logic and over each macro (whose supply
 stripes are on M4), and M7 to M9. M8 and M9 carry power only, and the block's supply pins are its M9
 straps. Signals use M1 to M7.
 
 Sign-off counts each macro's Liberty power (about 3 mW at its clock pin at 1.1 GHz) plus the
 specification's 3.5 mW per active macro, so the macros count about 157 mW and the block about 200 mW.
-Both are estimates on the typical-only macro models. At 0.7 V that is about 286 mA per rail. The IR budget
-is 3% of 0.7 V, 21 mV of static drop, so the grid from the M9 pins to the farthest cell must stay under
-about 21 mV / 286 mA = 73 mΩ effective. The block is one flat level, so the whole budget is its own. The
-drop in the chip's grid above the M9 pins belongs to the integration.
+Both are estimates on the typical-only macro models. At 0.7 V that is about 286 mA per rail. The IR
+budget is 3% of 0.7 V, 21 mV of static drop, so the grid from the M9 pins to the farthest cell must stay
+under about 21 mV / 286 mA = 73 mΩ effective. The block is one flat level, so it takes the whole budget.
+The drop in the chip's grid above the M9 pins belongs to the integration.
 
 Clock tree
 ----------
@@ -604,18 +605,18 @@ LEF set from the kit by removing cells, so the kit's decks apply unchanged. It b
 - full adders, half adders and majority cells (FAx1, HAxp5 and the MAJ cells);
 - every latch except the one inside the ICG cells.
 
-Fill and tap cells stay. The hold buffers (HB*xp67) are fractional, so hold is fixed with integer buffers.
-Synthesis names RVT first, so flops and clock buffers are RVT, and LVT or SLVT is used only where the slow
-corner needs it. SLVT is held to 32% of instances. A compliance script checks the final netlist, the clock
-tree, hold and tie cells included, against the generated list and the SLVT count, and must find no banned
-instance.
+Fill and tap cells stay. The hold buffers (HB*xp67) are fractional, so hold is fixed with integer
+buffers. Synthesis names RVT first, so flops and clock buffers are RVT, and LVT or SLVT is used only
+where the slow corner needs it. SLVT is held to 32% of instances. A compliance script checks the final
+netlist, the clock tree, hold and tie cells included, against the generated list and the SLVT count, and
+must find no banned instance.
 
 
 Sizes and margins
 =================
 
-**Port budgets.** Every port is registered inside the block, so each budget is the period less the outside
-delay, less 27 ps of setup uncertainty, for the input buffer, the wire and the port register.
+**Port budgets.** All ports are registered inside the block, so each budget is the period less the
+outside delay, less 27 ps of setup uncertainty, for the input buffer, the wire and the port register.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +671,7 @@ match the largest tag count, since each tag owns a slot from its AR on.
 
 **Credits.** ``EG_CREDITS`` is 32. A beat sent in cycle ``t`` needs its credit back by cycle ``t + 32``
 for the egress to run at one beat per cycle. If the fabric returns a credit within 24 cycles of the beat,
-the block's own part of the loop (the ``eg_credit`` input register, the counter and the stages between
+the block's part of the loop (the ``eg_credit`` input register, the counter and the stages between
 the credit check and ``eg_valid``) has 8 cycles. A fabric that returns credits more slowly gets 32 beats
 per credit loop, not one per cycle.
 
@@ -688,8 +689,8 @@ murphi/message.m models the messages between ingress, parking, the spill engine,
 engine and the merge, at the smallest size at which requests collide: two streams of three beats each in
 groups of one or two beats, three parking slots, two ring slots, two landing slots and a live pipeline
 two beats deep. Host memory completes writes in any order and may fail them, and R may return before the
-B of an earlier write to the same slot. The model checks that every ring slot and parking slot has
-exactly one owner, that a landed record holds data that was written and matches its descriptor, that ring
+B of an earlier write to the same slot. The model checks that each ring slot and parking slot has
+one owner, that a landed record holds data that was written and matches its descriptor, that ring
 records are older than parked groups, that each stream leaves egress in order with every beat once and
 every group whole, and that everything drains. Its writer folded the read tags into the landing slots,
 since a tag is held exactly while its slot waits for R, and lets any landed record of another stream be
