@@ -358,13 +358,13 @@ ring records or landed records not yet sent), and otherwise goes live.
 Egress and credits
 ==================
 
-The egress port has no ready signal. Each cycle in which ``eg_valid`` is high delivers one beat and
-uses one credit. Each cycle in which ``eg_credit`` is high returns one credit. The credit counter
-resets to ``EG_CREDITS`` (32) and ``eg_valid`` is raised only with a credit in hand, so at most 32
-beats are ever waiting for their credits. The counter stops at 32, and a credit pulse that
-would take it above 32 is ignored. A credit pulse and a beat in the same cycle leave the counter
-unchanged. A credit pulse in a cycle in which the core is in reset is lost, which matches a receiver
-that is reset with the block.
+The egress port has no ready signal. Each cycle in which ``eg_valid`` is high delivers one beat and uses
+one credit. Each cycle in which ``eg_credit`` is high returns one credit. The credit counter resets to
+``EG_CREDITS`` (32) and ``eg_valid`` is raised only with a credit in hand, so at most 32 beats are ever
+waiting for their credits. The receiver returns one credit per beat it has received and no more, so the
+counter never exceeds 32. A credit pulse and a beat in the same cycle leave the counter unchanged. A
+credit pulse in a cycle in which the core is in reset is lost, which matches a receiver that is reset
+with the block.
 
 A beat of a stream without a backlog, accepted at ingress at edge 0 while the block is otherwise idle,
 is presented with ``eg_valid`` high after edge 5, so the live latency without contention is 5 cycles.
@@ -791,8 +791,9 @@ or a credit in flight cannot be finished or recounted by a block in reset.
 
 **core_rst_n alone.** The register port keeps its state. A request that has not been acknowledged is
 performed after the sweep, on the reset values. If the core had already performed it and its
-acknowledge was on its way to ``reg_clk``, the access may instead complete with the data read before
-the reset, and a write may take effect before the reset (and be cleared by it) or after the sweep. A
+acknowledge was on its way to ``reg_clk``, the access may instead complete at once. A read then returns
+either the value read before the reset or 0, since the core's read-data register is cleared by the
+reset, and a write may take effect before the reset (and be cleared by it) or after the sweep. A
 testbench accepts either outcome, and software programs the registers again after a core reset. An
 acknowledge already seen on ``csr_ack`` stays high until the host drops ``csr_req``.
 
@@ -870,7 +871,7 @@ outcome is "order free", a testbench accepts every order the table allows.
    * - ``eg_credit`` high in a cycle in which the core is in reset
      - Lost.
    * - ``eg_credit`` high while the counter is at 32
-     - Ignored.
+     - Cannot happen with a receiver that is reset with the block and returns one credit per beat.
    * - ``eg_credit`` high in a cycle in which a beat leaves
      - The counter is unchanged.
    * - a spill write and a refill read of the same ring slot
