@@ -85,7 +85,7 @@ each case. Each run must fail on the unfixed behaviour.
      - A faulted stream's group pauses after two beats while parking is full, is the oldest group, and is
        spilled with two beats, and its last two beats land in a freed slot.
      - An open flag per parking slot, and only closed groups are spilled.
-     - review_cases
+     - park_b2b
    * - R11
      - major
      - The locked cell ceiling of 100,000 lets synthesis reach 150,000 cells against an estimate of 50,000.
@@ -104,7 +104,7 @@ each case. Each run must fail on the unfixed behaviour.
        draining stream's next record has nowhere to land. No slot frees until that drain ends.
      - The refill engine drops the youngest record fetched ahead for another stream and fetches it again
        later.
-     - review_cases, murphi/message.m
+     - spill_order, murphi/message.m
    * - S2
      - major
      - Per-beat arbitration puts a drain beat between two beats of a live group, and a fault or return to
@@ -125,14 +125,14 @@ each case. Each run must fail on the unfixed behaviour.
        resumed streams wait indefinitely.
      - Drain turns end after 8 groups or records when another stream is queued, and the stream rejoins the
        tail of the queue.
-     - review_cases
+     - drain_collide
    * - S5
      - major
      - A long drain or a failed stream keeps parking groups that may not be spilled, parking fills, and
        ``in_ready`` falls for every stream.
      - The oldest closed parked group of a draining stream that still has ring or landed records, and of a
        failed stream, may be spilled to the tail of its ring list.
-     - review_cases, axi_errors
+     - spill_order, axi_errors
    * - S6
      - critical
      - A resume starts a drain while the stream's last live beat is still in M1 or M2. The drain register
