@@ -614,9 +614,9 @@ The register port is a four-phase request and acknowledge handshake on ``reg_clk
 
 The request crosses to ``core_clk`` over a two-flop synchronizer and the acknowledge comes back over
 another, so with the core out of reset and swept, ``csr_ack`` rises within eight ``reg_clk`` cycles of
-the first edge that samples ``csr_req`` high. ``csr_ack``, once high, stays high until ``csr_req``
-falls or ``reg_rst_n`` is asserted. A write takes effect in the ``core_clk`` domain before ``csr_ack``
-rises. A read returns the value at the ``core_clk`` edge at which it is performed.
+the first edge that samples ``csr_req`` high. ``csr_ack``, once high, stays high until after ``csr_req``
+has fallen, unless ``reg_rst_n`` is asserted. A write takes effect in the ``core_clk`` domain before
+``csr_ack`` rises. A read returns the value at the ``core_clk`` edge at which it is performed.
 
 ``csr_addr`` is a word index. Unlisted addresses read 0 and ignore writes. Fields not listed read 0,
 and writes to them are ignored.
@@ -795,7 +795,7 @@ acknowledge was on its way to ``reg_clk``, the access may instead complete at on
 either the value read before the reset or 0, since the core's read-data register is cleared by the
 reset, and a write may take effect before the reset (and be cleared by it) or after the sweep. A
 testbench accepts either outcome, and software programs the registers again after a core reset. An
-acknowledge already seen on ``csr_ack`` stays high until the host drops ``csr_req``.
+acknowledge already seen on ``csr_ack`` stays high until after the host drops ``csr_req``.
 
 **reg_rst_n alone.** ``csr_ack`` falls and the bridge returns to idle. A request in flight is
 performed in the core if its level had crossed before the reset, and is lost otherwise. A write that was
