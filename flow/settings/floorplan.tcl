@@ -1,0 +1,35 @@
+# Floorplan stage
+
+# Cells, taps and macros fill 56% of the core, which is 1.5 times as wide as tall.
+# Flops count at the size of their scan twins, since the scan stage swaps them.
+set core_utilization 0.56
+set core_aspect 1.5
+set core_margin 2.16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# Macro groups, found by master and instance name
+set macro_groups {
+  bank0       {fakeram_256x64 {bank\W*0}}
+  bank1       {fakeram_256x64 {bank\W*1}}
+  descriptors {fakeram_256x64 {spill|desc}}
+  order_map   {fakeregfile_128x64 {merge|order|omap}}
+  queue_map   {fakeregfile_128x64 {park|queue|qmap}}
+  landing     {fakeram7_64x256 {.}}
+}
+
+# Mirrored pairs face their pins across a channel. Rows in the channel keep 14 um
+# after the halo, or the tap step drops them and the hold buffers have no room.
+set pin_channel 16.0
+set macro_halo 1.0
+set east_gap 30.0
+
+# Centres of the band's pairs, as shares of the core width
+set band_pair_x {queue_map 0.36 descriptors 0.56 order_map 0.76}
+
+set tap_distance 25
+
+# Pins: ingress west, egress and AXI east, the rest north between bank 1 and the
+# north landing pair, widened over the macros where that gap is narrow.
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set north_pin_span_min 40.0
