@@ -1,0 +1,41 @@
+# Placement stage: timing-driven global placement, design repair, legalisation
+
+source flow/settings.tcl
+source flow/settings/place.tcl
+
+read_db $build_dir/scan.odb
+source flow/views.tcl
+source flow/constraints.tcl
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# stop on unconstrained paths and open supplies
+with_output_to_variable setup_issues { check_setup -verbose }
+if {[regexp -nocase {unconstrained|unclocked|no clock|loop} $setup_issues]} {
+  puts $setup_issues
+  error "the constraints leave paths unchecked"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# timing at the slow corner, with derates and uncertainty from the SDC
+estimate_parasitics -placement
+report_design_area
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
