@@ -11,6 +11,13 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_([A-Z]+)$")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF)")
+KINDS = [
+    ("flops", re.compile(r"^(DFF|SDF)")),
+    ("clock gates", re.compile(r"^ICG")),
+    ("buffers", re.compile(r"^(BUF|HB)")),
+    ("inverters", re.compile(r"^(INV|CKINV)")),
+    ("tie cells", re.compile(r"^TIE")),
+]
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -154,6 +161,7 @@ def main():
     # sort every leaf cell
     flavour_counts = Counter()
     register_counts = Counter()
+    kind_counts = Counter()
     physical = 0
     macros = Counter()
     banned = Counter()
@@ -171,6 +179,9 @@ def main():
             flavour_counts[flavour] += number
             if REGISTER.match(cell):
                 register_counts[flavour] += number
+            for kind, pattern in KINDS:
+                if pattern.match(cell):
+                    kind_counts[kind] += number
         elif cell in arguments.macros:
             macros[cell] += number
         else:
@@ -186,7 +197,8 @@ def main():
         number = flavour_counts[flavour]
         percent = 100.0 * number / logic if logic else 0.0
         print(f"{flavour:8s} {number:8d} {percent:6.1f}% {register_counts[flavour]:7d}")
-    print(f"{'logic':8s} {logic:8d}")
+    print(f"{'logic':8s} {logic:8d} {'':7s} {sum(register_counts.values()):7d}")
+    print(", ".join(f"{kind} {kind_counts[kind]}" for kind, _ in KINDS))
     print(f"fill, decap and tap cells {physical}, macros {sum(macros.values())}")
 
     failures = []
