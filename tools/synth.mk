@@ -63,7 +63,7 @@ $(SYNTH_NETLIST): $(KIT_ALLOWED) $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl too
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_FLAVOURS="$(SYNTH_FLAVOURS)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	grep -E "FLOW-04[0-2]|PROOF-001|SDC-00[0-9]" $(SYNTH_DIR)/synth.log || true
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST) $(KIT_ALLOWED) scripts/check_cells.py
 	$(PYTHON3) scripts/check_cells.py $(SYNTH_NETLIST) --top $(SYNTH_TOP) --allowed $(KIT_ALLOWED) \
