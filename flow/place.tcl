@@ -9,6 +9,7 @@ source flow/constraints.tcl
 set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density $place_density
+source flow/stitch.tcl
 
 estimate_parasitics -placement
 repair_design
