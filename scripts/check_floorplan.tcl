@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
 
 set def_file [setting_from_env CHECK_DEF $build_dir/place.def]
 read_lef $tech_lef
@@ -290,6 +291,79 @@ if {$scan == 0} { fail "no scan flops" }
 if {!$plain && !$loose_enables && $scan} {
   pass "$scan scan flops on scan_en, $asynchronous asynchronous-reset flops left out of scan"
 }
+
+# scan chains: scan_in[c] through scan flops of one clock to scan_out[c]
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# scan inputs and the scan output port reached from a net through buffers and inverters
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set chained 0
+set chain_faults 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set wanted_clock [expr {$chain == 15 ? "reg_clk" : "core_clk"}]
+  set loads [chain_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  set last ""
+  while {[llength $loads] == 1 && [lindex $loads 0] ne "scan_out\[$chain\]"} {
+    set last [lindex $loads 0]
+    if {[string match scan_out* $last]} break
+    incr length
+    if {[clock_source [$last findITerm CLK]] ne $wanted_clock} { incr chain_faults; fail "chain $chain: [$last getName] is not on $wanted_clock" }
+    set loads [chain_loads [[$last findITerm QN] getNet]]
+    if {$length > 100000} break
+  }
+  if {[lindex $loads 0] ne "scan_out\[$chain\]" || [llength $loads] != 1} {
+    incr chain_faults
+    fail "chain $chain breaks after $length flops"
+    continue
+  }
+  if {$last ne "" && [string match $synchronizer_first_stages [$last getName]]} {
+    incr chain_faults
+    fail "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  incr chained $length
+}
+if {$chained != $scan} { fail "$chained of $scan scan flops are on the 16 chains" }
+if {!$chain_faults && $chained == $scan} { pass "16 chains hold all $scan scan flops, one clock each" }
 
 if {$failures} {
   puts "floorplan check: $failures failures in $def_file"
