@@ -11,6 +11,7 @@
     "rtl/zfsq_classifier.sv",
     "rtl/zfsq_merge.sv",
     "rtl/zfsq_regs.sv",
+    "rtl/zfsq_park_bank.sv",
     "rtl/zfsq_park.sv",
     "rtl/zfsq_spill.sv",
     "rtl/zfsq_refill.sv",
@@ -18,24 +19,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "zfsq_tb",
-    "files": ["tb/zfsq_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/zfsq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/zfsq_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
