@@ -361,8 +361,8 @@ Egress and credits
 The egress port has no ready signal. Each cycle in which ``eg_valid`` is high delivers one beat and uses
 one credit. Each cycle in which ``eg_credit`` is high returns one credit. The credit counter resets to
 ``EG_CREDITS`` (32) and ``eg_valid`` is raised only with a credit in hand, so at most 32 beats are ever
-waiting for their credits. The receiver returns one credit per beat it has received and no more, so the
-counter never exceeds 32. A credit pulse and a beat in the same cycle leave the counter unchanged. A
+waiting for their credits. The counter stops at 32, and a credit pulse that would take it
+above 32 is ignored. A credit pulse and a beat in the same cycle leave the counter unchanged. A
 credit pulse in a cycle in which the core is in reset is lost, which matches a receiver that is reset
 with the block.
 
@@ -871,7 +871,7 @@ outcome is "order free", a testbench accepts every order the table allows.
    * - ``eg_credit`` high in a cycle in which the core is in reset
      - Lost.
    * - ``eg_credit`` high while the counter is at 32
-     - Cannot happen with a receiver that is reset with the block and returns one credit per beat.
+     - Ignored.
    * - ``eg_credit`` high in a cycle in which a beat leaves
      - The counter is unchanged.
    * - a spill write and a refill read of the same ring slot
