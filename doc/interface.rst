@@ -444,9 +444,8 @@ the streams queued behind the draining one while read tags and landing slots are
 A drain starts only after the last live beat of its stream has left the merge's sequence stages, so no
 drained beat ever leaves ahead of a live beat of the same stream that arrived before it. A drain takes
 only closed groups. Its turn ends after 8 groups or records (``DRAIN_TURN_GROUPS``) if another stream
-is queued, and the stream then rejoins the tail of the queue. The turn also ends, with the stream
-rejoining the tail, when all that is left of its backlog is a parked group that is still open and
-another stream is queued. With no other stream queued, the drain waits for that group to close.
+is queued, and the stream then rejoins the tail of the queue. When all that is left of the backlog is
+a parked group that is still open, the drain waits for that group to close.
 
 A stream returns to live when its backlog is empty. If a first beat of the stream parks in the same
 cycle in which its drain would end, the drain goes on and takes that group too. Its later groups go
@@ -494,11 +493,12 @@ ring so that the last slot's address does not wrap past 2^64. The block chooses 
 testbench accepts any slot below ``RING_SLOTS`` that is not in use.
 
 OKAY (2'b00) and EXOKAY (2'b01) are success, SLVERR (2'b10) and DECERR (2'b11) are errors.
-``axi_bready`` and ``axi_rready`` are high whenever the core is out of reset and the sweep has ended,
-so the interconnect is not held back on B or R. ``axi_bid`` is expected to be 0, and ``axi_rid``
-is expected to name a tag with a read outstanding. The block's behaviour after any other ID, or after
-a response without a request, is undefined. Read data of different tags may interleave beat by beat,
-and the beats of one tag arrive in order.
+``axi_rready`` is high whenever the core is out of reset and the sweep has ended, so the interconnect is
+not held back on R. ``axi_bready`` is high while a spill write is outstanding, except in cycles in which
+the block is still recording an earlier response, so a B response may wait a few cycles. ``axi_bid`` is
+expected to be 0, and ``axi_rid`` is expected to name a tag with a read outstanding. The block's
+behaviour after any other ID, or after a response without a request, is undefined. Read data of
+different tags may interleave beat by beat, and the beats of one tag arrive in order.
 
 Spill records
 -------------
@@ -554,9 +554,9 @@ A spill writes one closed parked group as one record, an eight-beat burst to one
      - zero
 
 Byte enables and header of a missing beat are zero. Each 128-bit half of beats 4 and 5 is the
-``{hdr, be}`` part of one beat. A refill takes the group's beats from record beats 0 to 5 and its
-stream and beat count from the block's descriptor of the slot. Beats 6 and 7 are written for
-software and are not checked on a refill.
+``{hdr, be}`` part of one beat. A refill takes the group's beats from record beats 0 to 5 and the beat
+count from bits [26:24] of beat 6. It takes the stream from the block's descriptor of the slot and
+does not check the rest of beat 6 or beat 7.
 
 The spill engine takes only closed parked groups, and of each stream the oldest that is not yet in the
 ring. It takes groups of faulted streams, of streams queued for a drain that has not started, of a
@@ -592,12 +592,14 @@ read ever reaches egress.
 
 A failed stream keeps its backlog. Its new groups park, and its oldest closed parked groups may be
 spilled. It is not queued for a drain while it is failed, and its backlog stays until software discards
-it by writing its number to ``DISCARD``. The discard drops the stream's parked groups and landed
-records, releases its ring slots without reading them, and drops any group of the stream that parks
-while it runs. When the discard ends, the stream's failed bit clears and the stream is unsynchronised,
-so its next beat at egress sets its expected sequence number without a gap count. A discard of a stream
-that is not failed, or whose discard is already running, is ignored. A fault during a discard sets the
-faulted flag and does not stop the discard.
+it by writing its number to ``DISCARD``. The discard runs like a drain whose beats are dropped instead
+of sent: it reads each of the stream's ring records once and drops it whatever its response, then drops
+the parked groups, including any group of the stream that parks while it runs. A read error during a
+discard is neither retried nor counted. When the discard ends, the stream's failed bit clears and the
+stream is unsynchronised, so its next beat at egress sets its expected sequence number without a gap
+count. A discard of a stream that is not failed, or whose discard is already running, is ignored. A
+fault during a discard stops it at the next group or record boundary, as it stops a drain. The stream
+stays failed with what is left of its backlog, and software writes ``DISCARD`` again.
 
 
 Register port
@@ -741,12 +743,12 @@ value. Spilling happens only while ``spill_enable`` is 1, ``quiesce`` is 0 and `
 0. Clearing ``spill_enable`` stops new spills. Writes already started complete, and their records stay
 in the ring until drained.
 
-While ``quiesce`` is 1, no new AW or AR is raised, retries and repeated spills included. An AW or AR
-already presented stays until it is accepted, and each burst already started completes its W beats and
-responses. Parking, live traffic and drains of records already landed and of parked groups go on.
-``STATUS.idle`` then rises once nothing is outstanding on AXI and all 32 egress credits are back.
-Groups and records that could not be spilled or fetched stay where they are until ``quiesce`` is
-cleared.
+While ``quiesce`` is 1, no new spill or record fetch starts. A spill or fetch that started earlier runs
+to its end, including its retries after error responses and the repeated writes that follow a write
+error. An AW or AR already presented stays until it is accepted. Parking, live traffic and drains of
+records already landed and of parked groups go on. ``STATUS.idle`` then rises once nothing is
+outstanding on AXI and all 32 egress credits are back. Groups and records that could not be spilled or
+fetched stay where they are until ``quiesce`` is cleared.
 
 
 Resets
@@ -878,7 +880,7 @@ outcome is "order free", a testbench accepts every order the table allows.
      - Cannot meet: a slot is read only after its write's successful B response, and written again only
        after its record has left egress or been discarded.
    * - ``quiesce`` set with AXI transfers in flight
-     - Bursts already started complete with their responses. No new AW or AR is raised, retries
-       included. ``STATUS.idle`` rises when nothing is outstanding and all credits are back.
+     - Spills and fetches already started run to their end, retries included. No new spill or fetch
+       starts. ``STATUS.idle`` rises when nothing is outstanding and all credits are back.
    * - ``spill_enable`` cleared with spill writes in flight
      - They complete, and their groups join the ring on success.

@@ -228,9 +228,10 @@ reason as the order map. Without the bypass, two one-beat groups of one faulted 
 consecutive cycles would both link onto the old tail, and the first group would be lost. Each ring
 record's next pointer is written into its predecessor's descriptor when the record joins the list.
 
-**Landing buffer.** A landing slot holds one record. Slot ``k`` takes rows ``2k`` and ``2k+1`` of each of
-the four macros, and the record's beats are placed so that each beat's data and its metadata lie in
-different macros. The merge can then read a full 384-bit beat in one cycle.
+**Landing buffer.** A landing slot holds one record. Slot ``k`` takes row ``k`` of each of the four
+macros for its data and row ``32+k`` for its metadata, and the record's beats are placed so that each
+beat's data and its metadata lie in different macros. The merge can then read a full 384-bit beat in one
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -242,17 +243,17 @@ different macros. The merge can then read a full 384-bit beat in one cycle.
    * - 0 to 3
      - data of group beats 0 to 3
      - 0 to 3
-     - ``2k``
+     - ``k``
    * - 4
      - metadata of group beats 0 and 1
      - 2
-     - ``2k+1``
+     - ``32+k``
    * - 5
      - metadata of group beats 2 and 3
      - 0
-     - ``2k+1``
+     - ``32+k``
    * - 6 and 7
-     - not stored (only their responses are checked)
+     - not stored. Beat 6 gives the group's beat count, and both responses are checked
      -
      -
 
@@ -301,8 +302,10 @@ from parking before the response arrives, the ring slot is released at the respo
 when the last beat of its record has left egress, so it is not reused while its record may still be
 read.
 
-A refill read takes one tag per record, eight beats and 256 bytes. The read tag table is held in flops,
-and each tag owns a landing slot from its AR until its record has been sent or dropped.
+A refill read takes one tag per record, eight beats and 256 bytes. The refill engine knows the record's
+stream from the ring list it walks and takes the group's beat count from the record header. The read tag
+table is held in flops, and each tag owns a landing slot from its AR until its record has been sent or
+dropped.
 
 
 Fault, resume and drain
@@ -351,8 +354,9 @@ A second review of the plan worked more cases through it and added six rules. Th
    drain, which sends ring records first, would reverse them.
 4. **Drain turns are bounded.** A drain turn ends after ``DRAIN_TURN_GROUPS`` (8) groups or records when
    another stream is queued, and the stream rejoins the tail of the queue. A stream whose source keeps
-   parking new groups then cannot hold the merge for ever. A turn also ends when all that is left is a
-   parked group that is still open and another stream is queued.
+   parking new groups then cannot hold the merge for ever. A drain whose only backlog left is a parked
+   group that is still open waits for it to close. Only the source can end that wait, and while its
+   group is open no other stream's beat arrives at ingress either.
 5. **Draining and failed streams can spill too.** The oldest closed parked group of a draining stream that
    still has ring or landed records, and of a failed stream, may be spilled. It joins the tail of the
    stream's ring list, behind the records the drain has yet to send. Without this, a long drain or a failed
@@ -378,8 +382,8 @@ returns it to live.
 Quiesce
 -------
 
-``CTRL.quiesce`` lets software stop the AXI side cleanly, for example before a core reset. No new AW or
-AR is raised while it is set, retries included, and every burst already started completes.
+``CTRL.quiesce`` lets software stop the AXI side cleanly, for example before a core reset. No new spill
+or record fetch starts while it is set. Those already started run to their end, retries included.
 ``STATUS.idle`` reports when nothing is outstanding on AXI and all egress credits have returned. Live
 traffic, parking and drains of what is already on chip go on.
 
@@ -398,11 +402,12 @@ persistent error marks the stream as failed in ``FAILED0`` to ``FAILED7``, stops
 bad record and moves on to the next stream. No beat of an errored read ever reaches egress.
 
 A failed stream keeps its backlog. Its new groups park and may be spilled (rule 5). It is not drained
-again until software discards it through ``DISCARD``. A discard runs like a drain whose beats are dropped
-instead of sent, releases the stream's ring slots without reading them, and ends with an ordinary final
-drain stop at which the merge marks the stream unsynchronised. A discard of a stream that is not failed
-is ignored. Retry counts, counters and the outcome of each case at the ports are in doc/interface.rst,
-section AXI errors and failed streams.
+again until software discards it through ``DISCARD``. A discard runs like a drain whose beats are
+dropped instead of sent. It reads each ring record once, whatever the response, so a bad record cannot
+hold it up, and ends with an ordinary final drain stop at which the merge marks the stream
+unsynchronised. A fault stops a discard as it stops a drain, and the stream stays failed until software
+discards it again. A discard of a stream that is not failed is ignored. Retry counts, counters and the
+outcome of each case at the ports are in doc/interface.rst, section AXI errors and failed streams.
 
 Protocol mistakes by the peers are handled where they can be: ingress group errors close the group, and
 ATS events of a reserved kind are ignored, each with a counter. AXI responses with an unexpected ID are
