@@ -555,8 +555,8 @@ A spill writes one closed parked group as one record, an eight-beat burst to one
 
 Byte enables and header of a missing beat are zero. Each 128-bit half of beats 4 and 5 is the
 ``{hdr, be}`` part of one beat. A refill takes the group's beats from record beats 0 to 5 and the beat
-count from bits [26:24] of beat 6. It takes the stream from the block's descriptor of the slot and
-does not check the rest of beat 6 or beat 7.
+count from bits [26:24] of beat 6. It knows the stream from the ring list it walks and does not
+check the rest of beat 6 or beat 7.
 
 The spill engine takes only closed parked groups, and of each stream the oldest that is not yet in the
 ring. It takes groups of faulted streams, of streams queued for a drain that has not started, of a
@@ -565,10 +565,11 @@ those records), and of failed streams. A group that a drain has started to send 
 Which stream it picks, and how long before parking is full it starts, is left to the block.
 
 A spilled group stays parked until its B response. On success it joins the tail of its stream's ring
-list and its parking slot is freed. Groups join a ring list only in the order of their stream's parked
-list. A refill reads a record only after its B response was a success, so no read ever overtakes the
-write of the same slot. A ring slot is freed when the last beat of its record has left egress, and is
-not written again before that.
+list and its parking slot is freed. If a drain takes the group from parking before the response, the
+record is never read and its ring slot is released at the response. Groups join a ring list only in the
+order of their stream's parked list. A refill reads a record only after its B response was a success, so
+no read ever overtakes the write of the same slot. A ring slot is freed when the last beat of its record
+has left egress, and is not written again before that.
 
 AXI errors and failed streams
 -----------------------------
