@@ -59,11 +59,10 @@ proc macro_y {row height} {
 
 # A pair starts at x: the west macro mirrored (pins east), the channel, the east
 # macro upright (pins west). Returns the x just past the pair.
-proc place_pair {left right x row} {
-  upvar #0 pin_channel pin_channel
+proc place_pair {left right x row channel} {
   lassign [macro_size $left] width height
   set x_left [snap_up $x 0.108]
-  set x_right [snap_up [expr {$x_left + $width + $pin_channel}] 0.108]
+  set x_right [snap_up [expr {$x_left + $width + $channel}] 0.108]
   place_macro -macro_name [$left getName] -location [list $x_left [macro_y $row $height]] -orientation MY -exact
   lassign [macro_size $right] width_right height_right
   place_macro -macro_name [$right getName] -location [list $x_right [macro_y $row $height_right]] -orientation R0 -exact
@@ -74,7 +73,7 @@ proc place_pair {left right x row} {
 foreach {group row} {bank0 south bank1 north} {
   set x $core_lx
   foreach {left right} [sorted_macros $group] {
-    set x [place_pair $left $right $x $row]
+    set x [place_pair $left $right $x $row $pin_channel]
   }
   set bank_end($group) $x
 }
@@ -82,9 +81,9 @@ foreach {group row} {bank0 south bank1 north} {
 # landing pairs end east_gap short of the east edge
 set landing [sorted_macros landing]
 lassign [macro_size [lindex $landing 0]] landing_width
-set landing_x [expr {$core_ux - $east_gap - 2 * $landing_width - $pin_channel}]
-place_pair [lindex $landing 0] [lindex $landing 1] $landing_x south
-place_pair [lindex $landing 2] [lindex $landing 3] $landing_x north
+set landing_x [expr {$core_ux - $east_gap - 2 * $landing_width - $landing_channel}]
+place_pair [lindex $landing 0] [lindex $landing 1] $landing_x south $landing_channel
+place_pair [lindex $landing 2] [lindex $landing 3] $landing_x north $landing_channel
 set north_gap_lx $bank_end(bank1)
 set north_gap_ux [snap $landing_x 0.108]
 if {$north_gap_ux - $north_gap_lx < 0} {
@@ -96,7 +95,7 @@ dict for {group share} $band_pair_x {
   lassign [sorted_macros $group] left right
   lassign [macro_size $left] width
   set x [expr {$core_lx + $share * ($core_ux - $core_lx) - $width - $pin_channel / 2.0}]
-  place_pair $left $right $x band
+  place_pair $left $right $x band $pin_channel
 }
 
 foreach inst [$block getInsts] {

@@ -20,6 +20,10 @@ set macro_groups {
 # Mirrored pairs face their pins across a channel. Rows in the channel keep 14 um
 # after the halo, or the tap step drops them and the hold buffers have no room.
 set pin_channel 16.0
+
+# The landing pair brings 1,042 pins into its channel, more than 16 um of M3, M5
+# and M7 tracks can carry out of it.
+set landing_channel 24.0
 set macro_halo 1.0
 set east_gap 30.0
 
