@@ -104,14 +104,15 @@ dict for {name box} $boxes {
     if {$other_orient eq $orient} continue
     set other_pin_x [expr {$other_orient eq "R0" ? $olx : $oux}]
     set overlap [expr {min($uy, $ouy) - max($ly, $oly)}]
-    if {abs(abs($pin_x - $other_pin_x) - $pin_channel) < 0.25 && $overlap > 0} { set partner_found 1 }
+    set channel [expr {[string match *land* $name] ? $landing_channel : $pin_channel}]
+    if {abs(abs($pin_x - $other_pin_x) - $channel) < 0.25 && $overlap > 0} { set partner_found 1 }
   }
   if {!$partner_found} {
     incr unpaired
-    fail "$name faces no macro across a $pin_channel um pin channel"
+    fail "$name faces no macro across its pin channel"
   }
 }
-if {!$unpaired} { pass "22 macros in mirrored pairs facing $pin_channel um channels" }
+if {!$unpaired} { pass "22 macros in mirrored pairs facing channels of $pin_channel um ($landing_channel um between landing macros)" }
 
 # Rows along the edges: every row macro is flush with the south or the north edge.
 set east_limit [expr {$core_xMax - $east_gap + 0.5}]
