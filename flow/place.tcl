@@ -17,9 +17,11 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-# stop on unconstrained paths and open supplies
-with_output_to_variable setup_issues { check_setup -verbose }
-if {[regexp -nocase {unconstrained|unclocked|no clock|loop} $setup_issues]} {
+# stop on unconstrained ports and paths, and on open supplies
+with_output_to_variable setup_issues {
+  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops
+}
+if {[regexp -nocase {unconstrained|missing|no clock|loop} $setup_issues]} {
   puts $setup_issues
   error "the constraints leave paths unchecked"
 }
