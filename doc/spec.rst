@@ -545,7 +545,8 @@ Pins
 
 The east edge is the tight one: 1,152 pins on 178 um is 155 nm a pin, about three M4 tracks (48 nm
 pitch) each. The pins are spread over M4 and M6, the horizontal layers that reach a vertical edge, which
-leaves room between them. Each port register stands next to its pin.
+leaves room between them. The north pins use the vertical layers M5 and M7. Each port register stands
+next to its pin.
 
 Macro rows
 ----------
@@ -553,10 +554,12 @@ Macro rows
 The macros sit in two rows along the south and north edges. Each macro has all its pins on its left
 edge, on M4, so the macros stand in mirrored pairs whose pin edges face one shared channel. Parking bank
 0 (four data and two metadata macros) is on the south row and bank 1 on the north row, both in the west
-half beside the classifier that writes them. Each row holds 6 × 16.72 = 100 um of parking macros. The
-landing buffer is split into two pairs (66.5 um each) at the east end of each row, beside the AXI read
-channel that fills it. Both rows stop about 30 um short of the east edge, which carries 1,152 pins. The
-46.8 um landing macros set the row height, so the central band between the rows is about 84 um tall.
+half beside the classifier that writes them. The landing buffer is split into two pairs at the east end
+of each row, beside the AXI read channel that fills it. A parking pair shares a 16 um pin channel, and a
+landing pair a 24 um one, because each landing pair brings 1,042 pins into its channel. A row is then 3
+× (2 × 16.72 + 16) + (2 × 33.25 + 24) = 239 um long, so starting at the west edge it stops about 30 um
+short of the east edge, which carries 1,152 pins. The 46.8 um landing macros set the row height, so the
+central band between the rows is about 84 um tall.
 
 The order map, queue map and descriptor macros stand in the central band near the merge, the queue
 manager and the spill and refill engines. The band holds the logic in data-flow order from west to east:
