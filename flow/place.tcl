@@ -30,6 +30,7 @@ check_power_grid -net VSS
 
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
+write_verilog -remove_cells [list $tap_cell] $build_dir/place.v
 
 # timing at the slow corner, with derates and uncertainty from the SDC
 estimate_parasitics -placement
