@@ -60,6 +60,51 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $reg_chain [chain_order $reg_flops]
 
+# second stage of a synchronizer: the flop whose data input the first stage drives,
+# directly or through its reset gate
+proc second_stage {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || $load eq $inst} continue
+        if {[string match SDF* [[$load getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} { return $load }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# A synchronizer's first stage feeds only its second stage, so the chain takes them
+# as a pair and never ends between them.
+set first_stages {}
+dict for {chain flops} $chains {
+  foreach inst $flops {
+    if {[string match $synchronizer_first_stages [$inst getName]]} { lappend first_stages $inst }
+  }
+}
+foreach first $first_stages {
+  set second [second_stage $first]
+  if {$second eq ""} { error "synchronizer stage [$first getName] drives no second stage" }
+  dict for {chain flops} $chains {
+    set at [lsearch -exact $flops $second]
+    if {$at >= 0} { dict set chains $chain [lreplace $flops $at $at] }
+  }
+  dict for {chain flops} $chains {
+    set at [lsearch -exact $flops $first]
+    if {$at >= 0} { dict set chains $chain [linsert $flops [expr {$at + 1}] $second] }
+  }
+}
+
 proc output_net {inst} {
   upvar #0 block block
   set iterm [$inst findITerm QN]
@@ -73,12 +118,6 @@ proc output_net {inst} {
 
 dict for {chain flops} $chains {
   if {![llength $flops]} { error "scan chain $chain has no flops" }
-
-  # move a synchronizer's first stage off the end of the chain
-  set last [lindex $flops end]
-  if {[string match $synchronizer_first_stages [$last getName]]} {
-    set flops [linsert [lrange $flops 0 end-1] end-1 $last]
-  }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $flops {
