@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   incr gates
   if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-    puts "Warning: clock gate [$inst getName] has its test enable off scan_en"
+    error "clock gate [$inst getName] has its test enable off scan_en"
   }
 }
 puts "Scan: $gates clock gates"
