@@ -53,7 +53,7 @@ each case. Each run must fail on the unfixed behaviour.
        queue-map row before the first one's write lands, and the first group is lost.
      - One read-modify-write queue manager with bypasses, fed by one operation queue with a fixed priority
        and bounded waits. Next pointers are in flops.
-     - park_b2b (murphi/message.m checks list order but leaves out the queue manager's pipeline)
+     - park_groups (murphi/message.m checks list order but leaves out the queue manager's pipeline)
    * - R6
      - critical
      - Stream 9 expects seq 41 and receives 42, after a lost beat or a core reset alone. No source matches
@@ -73,7 +73,7 @@ each case. Each run must fail on the unfixed behaviour.
      - With synchronous resets, ``in_ready`` stays high until the edge after ``core_rst_n`` falls, and a
        beat accepted at that edge is lost. The same holds for the other ready and valid outputs.
      - Every ready and valid output is ANDed with its domain's asynchronously asserted synchronized reset.
-     - reset_core, reset_reg, reset_both
+     - reset_core, reset_reg, reset_random
    * - R9
      - critical
      - A B error left the record's fate open, and an R error passed undefined data to egress.
@@ -85,7 +85,7 @@ each case. Each run must fail on the unfixed behaviour.
      - A faulted stream's group pauses after two beats while parking is full, is the oldest group, and is
        spilled with two beats, and its last two beats land in a freed slot.
      - An open flag per parking slot, and only closed groups are spilled.
-     - park_b2b
+     - park_groups
    * - R11
      - major
      - The locked cell ceiling of 100,000 lets synthesis reach 150,000 cells against an estimate of 50,000.
