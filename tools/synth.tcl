@@ -28,9 +28,9 @@ set_dont_use -quiet {*DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
-# Low-Vt twins count as larger, so that SLVT is taken only where the slow corner needs it.
-if {[info exists ::env(SYNTH_LEAK_PRICE)] && $::env(SYNTH_LEAK_PRICE) ne ""} {
-  set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+# figures of the layout estimate, such as leak_price for the low-Vt twins
+if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne ""} {
+  set_layout_estimate -figures $::env(SYNTH_FIGURES)
 }
 
 # registers as written, for the register-by-register checks
@@ -47,6 +47,11 @@ read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 
 # the constraints source the sign-off helper from its own folder
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Port budgets count from the registers' mean clock arrival, which the helper can only
+# name once the tree is built. Without a latency gatesyn counts them from the clock
+# source and takes the whole estimated tree off every output, so set it to zero here.
+set_clock_latency 0 [all_clocks]
 
 synthesize -stages $out/stages
 
