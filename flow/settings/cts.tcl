@@ -1,0 +1,23 @@
+# Clock tree stage
+
+# Clock wires are estimated on M5, which the tree's upper nets take: the platform's
+# default of 51 ohm/um is about 2.5 times M5's and overstates insertion delay.
+set clock_wire_layer M5
+
+# Integer-drive RVT buffers only, so the tree stays on the restricted list and off
+# the SLVT count.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+
+# Macro clock pins hang on the register tree this far ahead of the mean register
+# arrival (ps), through one buffer each, which helps their read paths and input hold.
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_offset 20
+set macro_clock_tolerance 15
+set macro_clock_pad_buffer BUFx2_ASAP7_75t_R
+
+# repair margins (ps); the macros' inputs need about 50 ps of hold at every corner,
+# which Liberty gives, and the margin covers extraction against estimates
+set setup_margin 10
+set hold_margin 12
