@@ -54,7 +54,15 @@ $(KIT_ALLOWED): scripts/restrict_cells.py
 
 synth: $(SYNTH_DIR)/cells.txt
 
-$(SYNTH_NETLIST): $(KIT_ALLOWED) $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
+# settings that change the netlist without touching a file
+FORCE:
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@echo "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(SYNTH_FLAVOURS) $(SYNTH_FIGURES) $(THREADS)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNTH_NETLIST): $(KIT_ALLOWED) $(SYNTH_FILES) $(SYNTH_SDC) $(wildcard constraints/*.sdc) \
+  $(SYNTH_DIR)/settings.txt tools/synth.tcl tools/synth.mk
 	@test -f $(SYNTH_SDC) || { echo "error: constraints $(SYNTH_SDC) are missing"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
