@@ -13,6 +13,10 @@ source flow/stitch.tcl
 
 estimate_parasitics -placement
 repair_design
+
+# With ideal clocks the misses left are a few ps on ripple carries of the counters and
+# on reset-to-ready paths, where sizing and threshold swaps are enough.
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
