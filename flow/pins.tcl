@@ -33,4 +33,4 @@ set_io_pin_constraint -pin_names $ingress_ports -region left:$west_low-$west_hig
 set_io_pin_constraint -pin_names $east_ports -region right:*
 set_io_pin_constraint -pin_names $north_ports -region top:$north_low-$north_high
 
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
