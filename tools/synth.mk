@@ -58,7 +58,7 @@ synth: $(SYNTH_DIR)/cells.txt
 FORCE:
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@echo "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(SYNTH_FLAVOURS) $(SYNTH_FIGURES) $(THREADS)" > $@.new
+	@echo "$(SYNTH_TOP) $(SYNTH_PARAMETERS) $(SYNTH_FLAVOURS) $(SYNTH_FIGURES)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_NETLIST): $(KIT_ALLOWED) $(SYNTH_FILES) $(SYNTH_SDC) $(wildcard constraints/*.sdc) \
