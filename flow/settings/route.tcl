@@ -12,5 +12,11 @@ set route_hold_margin 10
 # the slow corner (ps), since each try of detailed routing is long.
 set detail_gate_wns -20
 
-# fill after routing, plain filler cells only
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill after routing, plain filler cells only. Every flavour is listed, since a gap
+# takes the filler of its neighbours' threshold implant.
+set fill_cells {}
+foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+
+# ECO round on extracted wires (ps)
+set eco_setup_margin 0
+set eco_hold_margin 5
