@@ -1,0 +1,82 @@
+# Back end on laypnr: clock tree, routing, ECO round, finishing and hand-off views.
+# The GDS merge runs in KLayout and the clock report in OpenROAD, from the DEF.
+
+ROUTE_THREADS ?= 8
+# 1 goes on to detailed routing past the global-route gate (overflow or setup)
+ROUTE_FORCE ?= 0
+ROUTE_ENV = $(FLOW_ENV) THREADS=$(ROUTE_THREADS) ROUTE_FORCE=$(ROUTE_FORCE)
+ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl
+VIEW_CORNERS := slow fast
+PYTHON_EXE ?= python3
+GDS_CELLS := $(foreach suffix,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(suffix)_220121a.gds)
+GDS_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: cts route eco finish gds abstract clock-report final-cells backend
+
+# run a stage on the router with the back end's own thread count
+define run_route_stage
+	@mkdir -p $(FLOW_DIR)
+	@echo "$(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log"
+	@$(ROUTE_ENV) $(PNR) -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || \
+	  { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/stamps/cts.inputs: FORCE
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/cts.tcl
+
+$(FLOW_DIR)/cts.odb: $(BUILD)/stamps/cts.inputs $(FLOW_DIR)/place.odb
+	$(call run_route_stage,cts)
+
+$(BUILD)/stamps/route.inputs: FORCE
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/route.tcl
+
+$(FLOW_DIR)/route.odb: $(BUILD)/stamps/route.inputs $(FLOW_DIR)/cts.odb
+	$(call run_route_stage,route)
+
+$(BUILD)/stamps/eco.inputs: FORCE
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/eco.tcl
+
+$(FLOW_DIR)/eco.odb: $(BUILD)/stamps/eco.inputs $(FLOW_DIR)/route.odb
+	$(call run_route_stage,eco)
+
+$(BUILD)/stamps/finish.inputs: FORCE
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/finish.tcl
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/eco.odb
+	$(call run_route_stage,finish)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_DIR)/final.def --lef $(GDS_LEFS) \
+	  --cells $(GDS_CELLS) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fake.*' \
+	  --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
+# one session per corner, so that no corner's delays leak into another's view
+$(BUILD)/stamps/abstract.inputs: FORCE
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/abstract.tcl
+
+$(FLOW_DIR)/views/zfsq.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/zfsq_$(corner).lib) &: \
+  $(BUILD)/stamps/abstract.inputs $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$(PNR) flow/abstract.tcl > $(FLOW_DIR)/abstract_$$corner.log"; \
+	  $(ROUTE_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/abstract.tcl > $(FLOW_DIR)/abstract_$$corner.log 2>&1 || \
+	    { tail -30 $(FLOW_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
+
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+finish: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+abstract: $(FLOW_DIR)/views/zfsq.lef
+backend: gds abstract clock-report final-cells
+
+# skew, insertion delay and clock slew at every corner and mode, on the final layout
+clock-report: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
+	@$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final.spef \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep -E '^(clock|FAIL|ok)' $(FLOW_DIR)/clock_report.log; exit $$status
+
+final-cells: $(FLOW_DIR)/final.v $(KIT_ALLOWED)
+	$(PYTHON3) scripts/check_cells.py $(FLOW_DIR)/final.v --top $(SYNTH_TOP) --allowed $(KIT_ALLOWED) \
+	  --macros $(MACROS)
