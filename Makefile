@@ -2,7 +2,7 @@
 
 BUILD := build
 THREADS ?= 4
-REFILL_TAGS ?= 32
+REFILL_TAGS ?= 16
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/zfsq.toml
