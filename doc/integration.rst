@@ -69,12 +69,12 @@ beats ahead of the credits it gets back. It returns one credit per ``eg_credit``
 line rate of 281.6 Gb/s it must return each credit within 24 cycles of the beat.
 
 **AXI4.** The interconnect sees one manager with 5-bit IDs, 64-bit addresses and 256-bit data. Spill
-writes all use ID 0. Refill reads use IDs 0 to ``REFILL_TAGS`` minus 1 (planned at 32, and the README
-gives the value built), each with at most one read outstanding, and read data of different IDs may
-interleave. Each burst is eight beats of 32 bytes to a 256-byte aligned address. The block keeps
-``axi_rready`` high and takes B responses within a few cycles, so it does not hold up the interconnect
-on responses. A burst that gets an error response is repeated, up to four tries in all, and a final
-failure is reported in the registers.
+writes all use ID 0. Refill reads use IDs 0 to ``REFILL_TAGS`` minus 1 (``REFILL_TAGS`` is 16), each
+with at most one read outstanding, and read data of different IDs may interleave. Each burst is eight
+beats of 32 bytes to a 256-byte aligned address. The block keeps ``axi_rready`` high and takes B
+responses within a few cycles, so it does not hold up the interconnect on responses. A burst that gets
+an error response is repeated, up to four tries in all, and a final failure is reported in the
+registers.
 
 **ATS.** The ATS unit sends one event per ``ats_valid`` and ``ats_ready`` handshake: a fault or a resume,
 with the stream number. ``ats_ready`` is high whenever the block is out of reset and its sweep has ended.

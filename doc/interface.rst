@@ -203,7 +203,7 @@ the ready and valid outputs are also gated by the reset of their domain (section
      - out
      - 5
      - core_clk
-     - refill read tag, 0 to ``REFILL_TAGS`` minus 1
+     - refill read tag, 0 to ``REFILL_TAGS`` minus 1 (``REFILL_TAGS`` is 16)
    * - ``axi_araddr``
      - out
      - 64

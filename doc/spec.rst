@@ -80,8 +80,8 @@ Units and pipeline
 Leaf wrappers stand between the logic and the library: ``zfsq_sram_256x64``, ``zfsq_sram_2p_128x64``
 and ``zfsq_sram_64x256`` for the macros, ``zfsq_clock_gate`` for the integrated clock gate, and
 ``zfsq_sync`` and ``zfsq_reset_sync`` for the synchronizers. The number of outstanding refill reads,
-``REFILL_TAGS``, is planned at 32 and may be set from 16 to 32. It is the parameter that moves the
-size most, and it is fixed after the first synthesis to bring the cell count nearest 50,000.
+``REFILL_TAGS``, was planned at 32 and may be set from 16 to 32. After the first synthesis it is set to
+16, the end of its range nearest the 50,000-cell estimate, and the README gives the synthesized count.
 
 Live path
 ---------
@@ -671,11 +671,12 @@ slots cap spilling at 128 groups per microsecond, about 16 GB/s of data. Parking
 covers the difference only for a short burst: a single faulted stream at line rate in four-beat groups
 fills it in about 1,000 cycles, after which ``in_ready`` follows the spill rate.
 
-**Refill rate.** A refill moves ``REFILL_TAGS`` × 256 bytes per host round trip. At 32 tags and a 1 us
-round trip that is 8.2 GB/s, of which half (4.1 GB/s) is write data. At 16 tags it is 4.1 GB/s and 2.0
-GB/s. A drain is therefore several times slower than live traffic, which is why the merge alternates
-drain and live groups rather than letting a drain wait behind live traffic. The landing buffer's 32 slots
-match the largest tag count, since each tag owns a slot from its AR on.
+**Refill rate.** A refill moves ``REFILL_TAGS`` × 256 bytes per host round trip. At the chosen 16 tags
+and a 1 us round trip that is 4.1 GB/s, of which half (2.0 GB/s) is write data. At 32 tags it would be
+8.2 GB/s and 4.1 GB/s. A drain is therefore many times slower than live traffic (35.2 GB/s), which is
+why the merge alternates drain and live groups rather than letting a drain wait behind live traffic. Each
+tag owns a landing slot from its AR on, so the 32 landing slots cover the largest tag count, and at 16
+tags the other 16 hold landed records that wait for their drain.
 
 **Credits.** ``EG_CREDITS`` is 32. A beat sent in cycle ``t`` needs its credit back by cycle ``t + 32``
 for the egress to run at one beat per cycle. If the fabric returns a credit within 24 cycles of the beat,
@@ -695,18 +696,28 @@ The ordering and replay rules are the main job of this block, so they are model-
 
 murphi/message.m models the messages between ingress, parking, the spill engine, host memory, the refill
 engine and the merge, at the smallest size at which requests collide: two streams of three beats each in
-groups of one or two beats, three parking slots, two ring slots, two landing slots and a live pipeline
-two beats deep. Host memory completes writes in any order and may fail them, and R may return before the
-B of an earlier write to the same slot. The model checks that each ring slot and parking slot has
-one owner, that a landed record holds data that was written and matches its descriptor, that ring
-records are older than parked groups, that each stream leaves egress in order with every beat once and
-every group whole, and that everything drains. Its writer folded the read tags into the landing slots,
-since a tag is held exactly while its slot waits for R, and lets any landed record of another stream be
-dropped when the draining stream needs a slot, which covers the youngest-first choice of rule 1. It
-leaves out ingress protocol errors, persistent read errors (failed streams and discard), the queue
+groups of one or two beats, two parking slots, three ring slots, two landing slots and a live pipeline two
+beats deep. The ring is larger than the landing buffer, so a record fetched ahead for one stream can stand
+in the way of the draining one. Host memory completes writes in any order and may fail them, and R may
+return before the B of an earlier write to the same slot. The model checks that each ring slot and
+parking slot has one owner, that a landed record holds data that was written and matches its descriptor,
+that ring records are older than parked groups, that each stream leaves egress in order with every beat
+once and every group whole, and that everything drains. Its writer widened three choices so that the
+model covers the plan's narrower ones: a group may be spilled whenever it is a victim, not only when
+parking runs short, any landed record of another stream may be dropped for the draining stream (rule 1
+drops the youngest), and the merge may pick live or drain groups in any order (the RTL alternates). The
+read tags are folded into the landing slots, since a tag is held exactly while its slot waits for R. The
+model leaves out ingress protocol errors, persistent read errors (failed streams and discard), the queue
 manager's read-modify-write pipeline, quiesce and resets, which the testbench covers.
 
-murphi/merge_pipeline.m models the merge cycle by cycle, with the order map, the three pending updates,
-the drain register and only the stalls and bypasses stated here, and checks the sequence loop against
-review cases R1 and R2 and the drain start of rule 6. Every counterexample that a model finds becomes a
-testbench case.
+murphi/merge_pipeline.m models the merge pipeline from I1 to E0 with one rule firing per ``core_clk``
+edge, for two streams, sequence numbers modulo 4 and one-beat groups. It holds the order map, the
+write-back with its two delayed copies (the three pending updates) and the drain register, with only the
+stalls and bypasses stated here. Each edge the environment may offer a live beat with or without a gap
+ahead of it, return an egress credit, present a drain head, and fault, start or stop a drain. The model
+checks every beat that passes the loop against the expected value from its stream's previous beat, checks
+their order, and checks the value that the drain register writes back, which covers review cases R1 and
+R2 and the drain start of rule 6. It leaves out multi-beat groups and the group grant (which the message
+model covers), unsynchronised streams after a reset, discard, and the credit counter, which it reduces to
+a credit present or not at each edge. M3 and E0 only hold beats in order after the loop, so they are
+modelled by their valid bits. Every counterexample that a model finds becomes a testbench case.
