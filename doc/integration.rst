@@ -155,27 +155,46 @@ are at most 32% of its instances.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the final routed layout under build/views/. They are build
-outputs and are not committed.
+``make backend`` builds the layout through routing and writes the hand-off views under build/flow/. They
+are build outputs and are not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
+     - make target
      - content
    * - GDS
-     - the final layout with the kit's cells merged in. The macros have no layout in the kit and
+     - build/flow/final.gds
+     - ``gds``
+     - the final layout with the kit's cells as instances; the macros have no layout in the kit and
        stay empty cells
    * - LEF
+     - build/flow/views/zfsq.lef
+     - ``abstract``
      - the block's abstract: outline, pins and obstructions
    * - Liberty
-     - timing models at the slow and fast corners, written one corner per session
+     - build/flow/views/zfsq_slow.lib, zfsq_fast.lib
+     - ``abstract``
+     - timing models at the slow and fast corners, each written in a session of its own from
+       constraints without the ports' driving cells
    * - netlist
-     - the final Verilog netlist, scan chains included
+     - build/flow/final.v
+     - ``finish``
+     - the final Verilog netlist, scan chains included, without fill
    * - SPEF
+     - build/flow/final.spef
+     - ``finish``
      - the parasitics of the final layout
+   * - DEF
+     - build/flow/final.def
+     - ``finish``
+     - the final placed and routed design
    * - SDC
-     - the block's constraints for the functional and shift modes, from constraints/
+     - constraints/func.sdc, constraints/shift.sdc
+     -
+     - the block's constraints for the functional and shift modes, committed
 
 Limits of the macro models
 ==========================
