@@ -194,7 +194,12 @@ are build outputs and are not committed.
    * - SDC
      - constraints/func.sdc, constraints/shift.sdc
      -
-     - the block's constraints for the functional and shift modes, committed
+     - the block's constraints for the functional and shift modes, committed; each reads the other files
+       in constraints/
+
+The port delays in the SDC count from the mean clock arrival at the port registers, through a procedure
+of the sign-off environment. Where that environment is not installed, the same delays apply to the clock
+itself, which differs from the sign-off count by the tree's latency at the port registers.
 
 Limits of the macro models
 ==========================
