@@ -197,9 +197,9 @@ are build outputs and are not committed.
      - the block's constraints for the functional and shift modes, committed; each reads the other files
        in constraints/
 
-The port delays in the SDC count from the mean clock arrival at the port registers, through a procedure
-of the sign-off environment. Where that environment is not installed, the same delays apply to the clock
-itself, which differs from the sign-off count by the tree's latency at the port registers.
+The SDC reads a procedure of the sign-off environment that counts port delays from the mean clock arrival
+at the port registers. A chip team without that environment replaces it with a plain ``-clock``
+reference, which leaves out the tree's latency at the port registers.
 
 Limits of the macro models
 ==========================
