@@ -839,14 +839,13 @@ outcome is "order free", a testbench accepts every order the table allows.
    * - a fault while the stream's group is part-way through ingress
      - The group goes on live to its closing beat, and the stream's next group parks.
    * - a fault accepted at the edge that accepts the first beat of a group of that stream
-     - The group goes live unless the pipeline is stalled, in which case either outcome is correct
-       (section ATS events).
+     - The group parks, because its first beat is decided after that edge (section ATS events).
    * - a fault of a stream whose drain is running
      - The drain stops at the next group or record boundary. Its landed records are dropped and fetched
        again after the next resume.
    * - a resume of a stream that is not faulted
-     - Accepted. The stream is queued if it has a backlog and is neither queued, draining nor failed;
-       otherwise nothing changes.
+     - Accepted. The stream is queued if it has a backlog and is neither queued, draining nor failed,
+       and otherwise nothing changes.
    * - a first beat of a stream that parks in the cycle in which the stream's drain would end
      - The drain goes on and takes the new group. The stream returns to live only when its backlog is
        empty.
