@@ -355,8 +355,8 @@ A second review of the plan worked more cases through it and added six rules. Th
 4. **Drain turns are bounded.** A drain turn ends after ``DRAIN_TURN_GROUPS`` (8) groups or records when
    another stream is queued, and the stream rejoins the tail of the queue. A stream whose source keeps
    parking new groups then cannot hold the merge for ever. A drain whose only backlog left is a parked
-   group that is still open waits for it to close. Only the source can end that wait, and while its
-   group is open no other stream's beat arrives at ingress either.
+   group that is still open waits for it to close. Only the source can end that wait, and its next
+   beat of any stream ends it, since another stream's beat closes the open group.
 5. **Draining and failed streams can spill too.** The oldest closed parked group of a draining stream that
    still has ring or landed records, and of a failed stream, may be spilled. It joins the tail of the
    stream's ring list, behind the records the drain has yet to send. Without this, a long drain or a failed
