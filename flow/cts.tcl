@@ -50,7 +50,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# late arrival of a clock pin at the slow corner (ps)
+# arrival of a clock pin at the slow corner, midway between early and late as in the
+# mean register arrival (ps)
 proc clock_arrival {pin clock} {
   with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
   set head "($clock ^) r "
@@ -58,10 +59,10 @@ proc clock_arrival {pin clock} {
   if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
     return ""
   }
-  return $late
+  expr {($early + $late) / 2}
 }
 
-# late arrival at a macro's first clock pin, very late where there is none
+# arrival at a macro's first clock pin, very late where there is none
 proc macro_arrival {inst} {
   upvar #0 macro_clocks macro_clocks
   set iterm [lindex [dict get $macro_clocks $inst] 0]
@@ -86,111 +87,82 @@ proc parent_clock_net {net} {
   return NULL
 }
 
-# pin of a net nearest to a point
-proc nearest_pin {net x y} {
-  set best {}
-  set best_distance 1e12
+# nets of the core_clk tree, traced up to the port
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [concat $clock_buffers [list $clock_root_buffer]]} continue
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && $net ne $core_clock_net} { set net [parent_clock_net $net] }
+  if {$net eq $core_clock_net} { lappend tree_nets [[$inst findITerm Y] getNet] }
+}
+
+# a tree net that drives registers or gates rather than tree buffers
+proc is_leaf_net {net} {
+  upvar #0 clock_buffers clock_buffers clock_root_buffer clock_root_buffer
   foreach iterm [$net getITerms] {
-    lassign [location $iterm] pin_x pin_y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [list $pin_x $pin_y]
-    }
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] ni [concat $clock_buffers [list $clock_root_buffer]]} { return 1 }
   }
-  return $best
+  return 0
 }
 
-# Hang a macro's buffer on a tree net at the net's pin nearest the macro, so that the
-# wire to the macro loads the buffer and not the tree.
-proc hang {buffer net} {
-  upvar #0 macro_buffers macro_buffers macro_clocks macro_clocks
-  set inst [dict get $macro_buffers $buffer]
-  lassign [location [lindex [dict get $macro_clocks $inst] 0]] x y
-  lassign [nearest_pin $net $x $y] x y
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} { $input disconnect }
-  $input connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
-# Each macro gets a buffer of its own, hung first on the nearest tree net. Buffers that
-# arrive later than the target climb the tree a level at a time, and every level's
-# arrival is kept. Each buffer then takes the level nearest the target, where lateness
-# counts double.
+# Each macro gets a buffer of its own beside its clock pins, fed from the tree a set
+# number of levels above the nearest leaf buffer, which makes up for the macro
+# buffer's own delay. Wires stay short, since hanging macros on far trunk nets gave
+# arrivals that the routed layout missed by 80 ps.
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival core_clk slow]
 set target [expr {$register_mean - $macro_clock_offset}]
 puts [format "Clock tree: mean register arrival %.1f ps, macro target %.1f ps" $register_mean $target]
 
-# buffers of the core_clk tree, traced up to the port
-set core_clock_net [[$block findBTerm core_clk] getNet]
-set tree_drivers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} continue
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL" && $net ne $core_clock_net} { set net [parent_clock_net $net] }
-  if {$net eq $core_clock_net} { lappend tree_drivers $inst }
-}
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-
 set macro_buffers {}
 set index 0
 foreach inst [dict keys $macro_clocks] {
-  lassign [location [lindex [dict get $macro_clocks $inst] 0]] pin_x pin_y
+  lassign [location [lindex [dict get $macro_clocks $inst] 0]] x y
   set nearest ""
   set nearest_distance 1e12
-  foreach driver $tree_drivers {
-    lassign [location $driver] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest $driver
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      lassign [location $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $nearest_distance && [is_leaf_net $net]} {
+        set nearest_distance $distance
+        set nearest $driver
+      }
     }
   }
+  puts [format "  %s: nearest leaf buffer %s at %.1f um" [$inst getName] [$nearest getName] [expr {$nearest_distance / $dbu}]]
   set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$index]
   set leaf [odb::dbNet_create $block macro_clk_$index]
   $leaf setSigType CLOCK
+  set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_climb} {incr level} {
+    set parent [parent_clock_net $feed]
+    if {$parent ne "NULL"} { set feed $parent }
+  }
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf
   foreach iterm [dict get $macro_clocks $inst] { $iterm connect $leaf }
+  # a far macro gets its buffer halfway, so that the long wire is cut in two
+  lassign [location $nearest] leaf_x leaf_y
+  if {$nearest_distance / $dbu > $macro_clock_reach} {
+    set x [expr {($x + $leaf_x) / 2}]
+    set y [expr {($y + $leaf_y) / 2}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   dict set macro_buffers $buffer $inst
-  hang $buffer [[$nearest findITerm Y] getNet]
   incr index
 }
 global_connect
-
-set levels {}
-set climbing [dict keys $macro_buffers]
-for {set round 0} {$round < 6 && [llength $climbing]} {incr round} {
-  estimate_parasitics -placement
-  set still {}
-  foreach buffer $climbing {
-    set net [[$buffer findITerm A] getNet]
-    set arrival [macro_arrival [dict get $macro_buffers $buffer]]
-    dict lappend levels $buffer [list $net $arrival]
-    if {$arrival > $target && [parent_clock_net $net] ne "NULL"} { lappend still $buffer }
-  }
-  foreach buffer $still { hang $buffer [parent_clock_net [[$buffer findITerm A] getNet]] }
-  set climbing $still
-}
-dict for {buffer tried} $levels {
-  set best ""
-  set best_cost 1e12
-  foreach level $tried {
-    lassign $level net arrival
-    set cost [expr {$arrival > $target ? 2 * ($arrival - $target) : $target - $arrival}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-    }
-  }
-  hang $buffer $best
-}
 detailed_placement
 
-# A level of the tree is 40 to 60 ps, so a macro that lands far ahead of the target
-# gets small buffers in series ahead of its own buffer, each about 15 ps.
+# A macro that lands far ahead of the target gets small buffers in series ahead of its
+# own buffer, each about 15 ps.
 set chain_heads {}
 foreach buffer [dict keys $macro_buffers] { dict set chain_heads $buffer $buffer }
 for {set round 0} {$round < 6} {incr round} {

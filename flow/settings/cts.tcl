@@ -15,6 +15,11 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_clock_offset 20
 set macro_clock_tolerance 15
+set macro_clock_reach 20.0
+# Fed from the leaf buffer's input net, a macro came 30 to 70 ps after the registers
+# at the slow corner, as its buffer into 25 fF is slow there, so the feed is taken
+# one level higher.
+set macro_clock_climb 1
 set macro_clock_pad_buffer BUFx2_ASAP7_75t_R
 
 # repair margins (ps); the macros' inputs need about 50 ps of hold at every corner,
