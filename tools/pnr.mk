@@ -9,7 +9,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) THREADS=$(THREADS) PLA
   KIT_MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)"
 FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/constraints.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan scan place congestion layout-picture check-floorplan
+.PHONY: floorplan scan place congestion layout-picture congestion-map check-floorplan
 
 # run a stage, keep its log, show its end on failure
 define run_stage
@@ -51,6 +51,13 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	  > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 layout-picture: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place_congestion.png: $(FLOW_DIR)/place.def flow/congestion_map.tcl
+	@echo "openroad flow/congestion_map.tcl > $(FLOW_DIR)/congestion_map.log"
+	@$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/congestion_map.tcl \
+	  > $(FLOW_DIR)/congestion_map.log 2>&1 || { tail -20 $(FLOW_DIR)/congestion_map.log; exit 1; }
+
+congestion-map: $(FLOW_DIR)/place_congestion.png
 
 check-floorplan: $(FLOW_DIR)/place.def
 	@$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl \
