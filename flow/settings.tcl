@@ -16,9 +16,9 @@ set_thread_count [setting_from_env THREADS 4]
 set kit_dir [setting_from_env KIT_DIR build/kit]
 set macros {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
 set tech_lef [setting_from_env KIT_TECH_LEF $kit_dir/lef/asap7_tech_1x_201209.lef]
-set cell_lefs [setting_from_env KIT_CELL_LEFS [lsort [glob $kit_dir/lef/asap7sc7p5t_28_*.lef]]]
-set slow_libs [setting_from_env KIT_SLOW_LIBS [lsort [glob $kit_dir/lib/asap7sc7p5t_*_SS.lib]]]
-set fast_libs [setting_from_env KIT_FAST_LIBS [lsort [glob $kit_dir/lib/asap7sc7p5t_*_FF.lib]]]
+set cell_lefs [setting_from_env KIT_CELL_LEFS [lsort [glob -nocomplain $kit_dir/lef/asap7sc7p5t_28_*.lef]]]
+set slow_libs [setting_from_env KIT_SLOW_LIBS [lsort [glob -nocomplain $kit_dir/lib/asap7sc7p5t_*_SS.lib]]]
+set fast_libs [setting_from_env KIT_FAST_LIBS [lsort [glob -nocomplain $kit_dir/lib/asap7sc7p5t_*_FF.lib]]]
 set macro_lefs [setting_from_env KIT_MACRO_LEFS [lmap macro $macros { string cat $platform_dir/lef/$macro.lef }]]
 set macro_libs [setting_from_env KIT_MACRO_LIBS [lmap macro $macros { string cat $platform_dir/lib/NLDM/$macro.lib }]]
 
