@@ -54,7 +54,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/zfsq_ref_model.sv",
