@@ -53,7 +53,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=live_rr",
+      "+test=drain_collide",
+      "+test=spill_order",
+      "+test=park_groups",
+      "+test=seq_gap",
+      "+test=axi_errors",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_random"
     ],
     "timescale": "1ns/1ps"
   },
