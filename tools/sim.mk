@@ -36,3 +36,42 @@ sim-poppy:
 	mkdir -p $(SIM_DIR)/poppy
 	poppy sim $(abspath $(SIM_CELLS) $(wildcard macros/*.sv) $(RTL_FILES) $(BENCH_FILES)) -I $(abspath tb) -I $(abspath rtl) \
 	  --top $(BENCH_TOP) --timescale 1ns/1ps +test=$(TEST) $(ARGS) +period_ns=$(PERIOD_NS)
+
+# Simulation checks on Poppy: scan shift through a stitched netlist, four-state reset of the RTL
+CHECK_SIM := poppy
+CHECK_THREADS ?= $(shell t=$(THREADS); [ $$t -gt 4 ] && t=4; [ $$t -lt 1 ] && t=1; echo $$t)
+CHECK_SIM_OPTIONS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+CHECK_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CHECK_MACRO_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
+
+.PHONY: scan-sim four-state
+
+# scan shift: trace the chains, then shift through every one of them with the kit's cell models
+# NETLIST from the command line wins; the synthesis rules default it to their own netlist.
+SCAN_NETLIST := $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/flow/place.v)
+SCAN_DIR = $(BUILD)/checks/scan_$(basename $(notdir $(SCAN_NETLIST)))
+
+scan-sim:
+	@mkdir -p $(SCAN_DIR); status=0; \
+	scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_DIR) --models $(CHECK_CELL_MODELS) || status=1; \
+	if [ -f $(SCAN_DIR)/files.f ]; then \
+	  echo "$(CHECK_SIM) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify > $(SCAN_DIR)/sim.log"; \
+	  $(CHECK_SIM) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify $(CHECK_SIM_OPTIONS) > $(SCAN_DIR)/sim.log 2>&1 || status=1; \
+	  grep -E '^(chain |SCAN SHIFT|ERROR)' $(SCAN_DIR)/sim.log || tail -5 $(SCAN_DIR)/sim.log; \
+	  grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log || status=1; \
+	else status=1; fi; \
+	if [ $$status = 0 ]; then echo PASS; else echo FAIL; exit 1; fi
+
+# four-state reset: X at start, both resets for their minimum, no unknown control output afterwards
+FOUR_STATE_FILES ?= $(RTL_FILES)
+FOUR_STATE_DIR := $(BUILD)/checks/four_state
+
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR); status=0; \
+	echo "$(CHECK_SIM) sim FILES tests/four_state/reset_x_tb.sv --top reset_x_tb > $(FOUR_STATE_DIR)/sim.log"; \
+	$(CHECK_SIM) sim $(FOUR_STATE_FILES) $(CHECK_MACRO_MODELS) tests/four_state/reset_x_tb.sv --top reset_x_tb \
+	  $(CHECK_SIM_OPTIONS) > $(FOUR_STATE_DIR)/sim.log 2>&1 || status=1; \
+	grep -E '^(reset|sweep|unknown|X CHECK|ERROR)' $(FOUR_STATE_DIR)/sim.log | head -40 || true; \
+	grep -q '^X CHECK' $(FOUR_STATE_DIR)/sim.log || tail -5 $(FOUR_STATE_DIR)/sim.log; \
+	grep -q '^X CHECK PASS' $(FOUR_STATE_DIR)/sim.log || status=1; \
+	if [ $$status = 0 ]; then echo PASS; else echo FAIL; exit 1; fi
