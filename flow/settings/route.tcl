@@ -1,15 +1,16 @@
 # Routing stage
 
-# Global-route capacity held back for the detailed router, by layer. M2 and M3 lose
-# most, since cell pins and the M2 straps take their tracks first.
-set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# Global-route capacity held back for the detailed router, as layer and share. None
+# is held back: with 0.3 on M2 down to 0.15 on M7 the global route overflowed at the
+# band's macro channels, and without it the detailed route closed in under a minute.
+set layer_adjustments {}
 
 # repair margins on global routes (ps)
 set route_setup_margin 5
 set route_hold_margin 10
 
 # Detailed routing starts only without overflow and with setup no worse than this at
-# the slow corner (ps), since each try of detailed routing is long.
+# the slow corner (ps), as little more is won back on extracted wires.
 set detail_gate_wns -20
 
 # Fill after routing, plain filler cells only. Every flavour is listed, since a gap
