@@ -72,10 +72,14 @@ abstract: $(FLOW_DIR)/views/zfsq.lef
 backend: gds abstract clock-report final-cells
 
 # skew, insertion delay and clock slew at every corner and mode, on the final layout
+CLOCK_MODES := func shift
 clock-report: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
-	@$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final.spef \
-	  openroad -no_init -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
-	  status=$$?; grep -E '^(clock|FAIL|ok)' $(FLOW_DIR)/clock_report.log; exit $$status
+	@status=0; for mode in $(CLOCK_MODES); do \
+	  $(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final.spef \
+	    CLOCK_MODE=$$mode CLOCK_SDC=constraints/$$mode.sdc \
+	    openroad -no_init -exit scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(clock|FAIL|ok)' $(FLOW_DIR)/clock_report_$$mode.log; \
+	done; exit $$status
 
 final-cells: $(FLOW_DIR)/final.v $(KIT_ALLOWED)
 	$(PYTHON3) scripts/check_cells.py $(FLOW_DIR)/final.v --top $(SYNTH_TOP) --allowed $(KIT_ALLOWED) \
