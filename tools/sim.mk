@@ -70,7 +70,7 @@ four-state:
 	@mkdir -p $(FOUR_STATE_DIR); status=0; \
 	echo "$(CHECK_SIM) sim FILES tests/four_state/reset_x_tb.sv --top reset_x_tb > $(FOUR_STATE_DIR)/sim.log"; \
 	$(CHECK_SIM) sim $(FOUR_STATE_FILES) $(CHECK_MACRO_MODELS) tests/four_state/reset_x_tb.sv --top reset_x_tb \
-	  $(CHECK_SIM_OPTIONS) > $(FOUR_STATE_DIR)/sim.log 2>&1 || status=1; \
+	  -v $(CHECK_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify $(CHECK_SIM_OPTIONS) > $(FOUR_STATE_DIR)/sim.log 2>&1 || status=1; \
 	grep -E '^(reset|sweep|unknown|X CHECK|ERROR)' $(FOUR_STATE_DIR)/sim.log | head -40 || true; \
 	grep -q '^X CHECK' $(FOUR_STATE_DIR)/sim.log || tail -5 $(FOUR_STATE_DIR)/sim.log; \
 	grep -q '^X CHECK PASS' $(FOUR_STATE_DIR)/sim.log || status=1; \
