@@ -36,6 +36,8 @@ class Netlist:
         self.ports = set()
         text = Path(path).read_text()
         text = re.sub(r"//[^\n]*", "", text)
+        if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
+            raise SystemExit(f"{path}: the trace reads a flat netlist of one module")
         body = text[text.index(";") + 1:text.rindex("endmodule")]
         for statement in body.split(";"):
             statement = statement.strip()
@@ -185,9 +187,6 @@ class Tracer:
         for _ in range(64):
             if net in self.netlist.ports:
                 return net, inversions
-            for port, right in self.netlist.aliases.items():
-                if self.netlist.resolve(right) == net and port in self.netlist.ports and port.startswith(("core_clk", "reg_clk", "scan_en")):
-                    return port, inversions
             driver = self.drivers.get(net)
             if driver is None:
                 return None, inversions
