@@ -52,7 +52,7 @@ SCAN_NETLIST := $(if $(filter command line environment,$(origin NETLIST)),$(NETL
 SCAN_DIR = $(BUILD)/checks/scan_$(basename $(notdir $(SCAN_NETLIST)))
 
 scan-sim:
-	@mkdir -p $(SCAN_DIR); status=0; \
+	@mkdir -p $(SCAN_DIR); rm -f $(SCAN_DIR)/files.f $(SCAN_DIR)/sim.log; status=0; \
 	scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_DIR) --models $(CHECK_CELL_MODELS) || status=1; \
 	if [ -f $(SCAN_DIR)/files.f ]; then \
 	  echo "$(CHECK_SIM) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify > $(SCAN_DIR)/sim.log"; \
