@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD := build/murphi
-MODEL_NAMES := message
+MODEL_NAMES := message merge_pipeline
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 
