@@ -26,9 +26,11 @@ step() {
 step function make function THREADS="$threads"
 step place make place THREADS="$threads"
 step cells make cells-check NETLIST=build/flow/place.v
-step equiv make equiv NETLIST=build/flow/place.v THREADS="$threads"
+step equiv make equiv NETLIST=build/flow/place.v EQUIV_SCAN=1 THREADS="$threads"
 step early make early THREADS="$threads"
-step floorplan make floorplan-check
+step floorplan make check-floorplan
+step scan make scan-sim NETLIST=build/flow/place.v
+step four-state make four-state
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
