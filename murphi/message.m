@@ -200,6 +200,13 @@ begin
   return true;
 end;
 
+function Unfetched(s: stream_t): boolean;
+begin
+  return exists r: ring_t do
+    ring[r].state = R_LINKED & ring[r].descriptor.stream = s & !Fetched(r)
+  endexists;
+end;
+
 function Queued(s: stream_t): boolean;
 begin
   return exists i: queue_t do i < queue_count & queue[i] = s endexists;
@@ -208,6 +215,33 @@ end;
 function Draining(s: stream_t): boolean;
 begin
   return drain_state != D_IDLE & drain_stream = s;
+end;
+
+-- the refill walk goes through the draining stream, then the queue in order
+function AheadInWalk(t: stream_t; s: stream_t): boolean;
+begin
+  if t = s then
+    return false;
+  endif;
+  if drain_state != D_IDLE then
+    if drain_stream = t then
+      return true;
+    endif;
+    if drain_stream = s then
+      return false;
+    endif;
+  endif;
+  for i: queue_t do
+    if i < queue_count then
+      if queue[i] = t then
+        return true;
+      endif;
+      if queue[i] = s then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function Backlog(s: stream_t): boolean;
@@ -596,13 +630,16 @@ begin
 end;
 endruleset;
 
--- refill engine: oldest record first in each resumed stream
+-- refill engine: oldest record first, in drain order
 
 ruleset r: ring_t do
   rule "read record"
     ring[r].state = R_LINKED & !Fetched(r) & OldestUnfetched(r)
     & (Draining(ring[r].descriptor.stream) | Queued(ring[r].descriptor.stream))
     & !faulted[ring[r].descriptor.stream]
+    & (forall t: stream_t do
+         AheadInWalk(t, ring[r].descriptor.stream) -> !Unfetched(t)
+       endforall)
     & FreeLandSlot()
   ==>
   var l: land_t;
