@@ -6,7 +6,7 @@
 -- prefetched record of one stream can stand in the way of the draining one.
 -- A group may be spilled whenever it is a victim, not only when parking is
 -- short, and any landed record of another stream may be dropped for the
--- draining stream, so both cover the plan's narrower choices. The merge may
+-- draining stream, so both cover the design's narrower choices. The merge may
 -- pick live or drain groups in any order, which covers the alternation.
 --
 -- Left out: ingress protocol errors, a read error that persists (failed
