@@ -425,6 +425,11 @@ would be lost. So each ready and valid output is ANDed with its domain's synchro
 assertion is asynchronous, and no port offers or accepts a transfer from the moment its reset is
 asserted.
 
+In the ``core_clk`` domain only those port gates see the synchronizer's output directly. Each unit takes
+its reset from a register stage after the synchronizer, so the asserting edge drives a few gates and six
+flops within the cycle, instead of the reset logic of some 14,000 flops. The units' flops enter reset one
+edge later and leave it one edge later, which the four-cycle minimum below covers.
+
 After ``core_rst_n`` the order and queue maps are swept for 128 cycles, and ``in_ready``, ``ats_ready``,
 ``axi_bready``, ``axi_rready`` and the register acknowledge stay low until the sweep ends.
 
