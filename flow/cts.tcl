@@ -1,4 +1,4 @@
-# Clock tree stage: scan enable tree, register tree, macro clocks, timing and hold repair
+# Clock tree stage: port buffers, scan enable tree, register tree, macro clocks, timing and hold repair
 
 source flow/settings.tcl
 source flow/settings/cts.tcl
@@ -11,6 +11,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
+
+# port buffers
+# Placement leaves hundreds of ports wired straight into logic, so each switching
+# port gets a buffer of its own ahead of the tree and the timing repairs.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
 
 # scan enable tree
 # scan_en is held at 0 in the functional mode, and repair leaves a constant net as it
