@@ -11,7 +11,9 @@ foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $
 
 proc extract_and_time {name} {
   upvar #0 build_dir build_dir platform_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  if {[catch { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules } message]} {
+    error "no extraction of the routed design, whose shorts are in route_drc.rpt: $message"
+  }
   write_spef $build_dir/$name.spef
   read_spef -corner slow $build_dir/$name.spef
   read_spef -corner fast $build_dir/$name.spef
