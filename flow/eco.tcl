@@ -40,7 +40,14 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+
+# Sign-off holds the scan enable tree to the slew limits in every mode, although the
+# constraints hold scan_en constant, so its case is lifted while limits are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
