@@ -42,7 +42,7 @@ $(FLOW_DIR)/eco.odb: $(BUILD)/stamps/eco.inputs $(FLOW_DIR)/route.odb
 $(BUILD)/stamps/finish.inputs: FORCE
 	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/finish.tcl
 
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/eco.odb
 	$(call run_route_stage,finish)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py
@@ -55,7 +55,7 @@ $(BUILD)/stamps/abstract.inputs: FORCE
 	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/abstract.tcl
 
 $(FLOW_DIR)/views/zfsq.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/zfsq_$(corner).lib) &: \
-  $(BUILD)/stamps/abstract.inputs $(FLOW_DIR)/final.def
+  $(BUILD)/stamps/abstract.inputs $(FLOW_DIR)/final.odb
 	@mkdir -p $(FLOW_DIR)/views
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "$(PNR) flow/abstract.tcl > $(FLOW_DIR)/abstract_$$corner.log"; \
