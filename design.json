@@ -55,6 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=live_rr",
+      "+test=live_rr +seed=2",
       "+test=drain_collide",
       "+test=spill_order",
       "+test=park_groups",
@@ -62,7 +63,7 @@
       "+test=axi_errors",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_random"
+      "+test=reset_random +verilator+rand+reset+2 +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
