@@ -18,8 +18,12 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_mode scan_en}]
 
-# resets, asserted asynchronously; crossings.sdc bounds them
-set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$reg_outside -max 0 [get_ports reg_rst_n]
-set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+# Resets are asserted asynchronously and crossings.sdc bounds them. Their delays
+# count from the clock edge, not from the registers' mean clock arrival: the
+# assertion reaches the ready and valid gates at the ports within the output
+# budgets, and taking the tree's insertion delay as its arrival would leave no
+# time for that path.
+set_input_delay -clock core_clk -max 0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk -max 0 [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
