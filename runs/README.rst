@@ -26,3 +26,30 @@ and macros). A record of each run stands beside this table.
      - n/a
      - n/a
      - 27,815
+   * - placement
+     - 22b6a64
+     - detailed placement
+     - +20.6
+     - 0
+     - -8.4 (ideal clocks)
+     - none (trial route)
+     - n/a
+     - 30,056
+   * - reset_assertion (first route, before the fix)
+     - 6212d30
+     - detailed route, partial sign-off
+     - -192.5
+     - n/a
+     - +11.0
+     - none
+     - 0 (sign-off routing check)
+     - n/a
+   * - reset_assertion (clock tree, after the fix)
+     - 22b6a64
+     - clock tree
+     - +37.9
+     - 0
+     - +10.1
+     - n/a
+     - n/a
+     - n/a
