@@ -36,7 +36,7 @@ and macros). A record of each run stands beside this table.
      - n/a
      - 30,056
    * - reset_assertion (first route, before the fix)
-     - 6212d30
+     - before 032e702
      - detailed route, partial sign-off
      - -192.5
      - n/a
