@@ -91,7 +91,7 @@ each case. Each run must fail on the unfixed behaviour.
      - The locked cell ceiling of 100,000 lets synthesis reach 150,000 cells against an estimate of 50,000.
      - None: the 50,000 is an estimate, and synthesis settings alone move it by half. The design is held to
        it by ``REFILL_TAGS`` and the README's own count.
-     - pending (first synthesis count in runs/)
+     - runs/first_synthesis.rst: 82,085 to 84,608 cells, REFILL_TAGS set to 16
    * - R12
      - minor
      - The IR budget left out the macros' Liberty power: with it the block draws about 200 mW, about
@@ -104,7 +104,9 @@ each case. Each run must fail on the unfixed behaviour.
        draining stream's next record has nowhere to land. No slot frees until that drain ends.
      - The refill engine drops the youngest record fetched ahead for another stream and fetches it again
        later.
-     - spill_order, murphi/message.m
+     - murphi/message.m fails without the rule. The spill_order run builds the case, but coverage shows
+       that the drop of a record still in flight has not fired in any run, so this path is not yet
+       covered by the testbench.
    * - S2
      - major
      - Per-beat arbitration puts a drain beat between two beats of a live group, and a fault or return to
