@@ -61,10 +61,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 dict set chains $reg_chain [chain_order $reg_flops]
 
 # second stage of a synchronizer: the flop whose data input the first stage drives,
-# directly or through its reset gate
+# directly or through its reset gate and the buffers that repair may add
 proc second_stage {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
-  for {set depth 0} {$depth < 2} {incr depth} {
+  for {set depth 0} {$depth < 5} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
