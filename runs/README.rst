@@ -53,3 +53,12 @@ and macros). A record of each run stands beside this table.
      - n/a
      - n/a
      - n/a
+   * - route
+     - 57b0cb3
+     - detailed route and ECO
+     - +34.3
+     - 0
+     - +11.2
+     - none
+     - 4 (router, between abutting macros)
+     - 31,111
