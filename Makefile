@@ -31,7 +31,7 @@ early: $(BUILD)/flow/place.def
 handoff: backend
 	mkdir -p $(BUILD)/handoff
 	cp $(BUILD)/flow/final.gds $(BUILD)/flow/final.v $(BUILD)/flow/final.spef $(BUILD)/handoff/
-	cp $(BUILD)/flow/views/* $(BUILD)/handoff/
+	cp $(BUILD)/flow/views/*.lef $(BUILD)/flow/views/*.lib $(BUILD)/handoff/
 	cp constraints/*.sdc $(BUILD)/handoff/
 
 # the project's own checks on the final layout, beside the sign-off command
