@@ -33,7 +33,7 @@ $(FLOW_DIR)/scan.odb: $(BUILD)/stamps/scan.inputs $(FLOW_DIR)/floorplan.odb
 	$(call run_stage,scan)
 
 $(BUILD)/stamps/place.inputs: FORCE
-	@scripts/hash_inputs.sh $@ $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl
+	@scripts/hash_inputs.sh $@ $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl flow/stitch.tcl
 
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(BUILD)/stamps/place.inputs $(FLOW_DIR)/scan.odb
 	$(call run_stage,place)
