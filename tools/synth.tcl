@@ -38,6 +38,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchronizers keep their borders, so that their scan bypass stays one
+# cell whose select case analysis can hold. Merged with the logic behind it, the raw
+# reset reached every flop through gates that no constant cuts.
+set_keep_hierarchy -ports zfsq_reset_sync
+
 # sources
 set parameters {}
 foreach setting $::env(SYNTH_PARAMETERS) {
