@@ -105,6 +105,28 @@ foreach first $first_stages {
   }
 }
 
+# remove a net with no loads or ports, and the tie or buffer cells that drove only it
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} return
+    set driver [lindex $drivers 0]
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} return
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc output_net {inst} {
   upvar #0 block block
   set iterm [$inst findITerm QN]
@@ -127,17 +149,12 @@ dict for {chain flops} $chains {
     set previous [output_net $inst]
   }
 
-  # the scan output leaves its tie cell for the last flop
+  # The scan output leaves its tie cell, and any buffers that synthesis put after
+  # it, for the last flop. A dead buffer left behind keeps a net of the port's name.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set ties [lmap iterm [$old getITerms] { $iterm getInst }]
-    if {[llength $ties] == 1 && [string match TIE* [[[lindex $ties 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $ties 0]
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_dead_driver $old
   $port connect $previous
   puts [format "Scan chain %2d: %5d flops, from %s to %s" $chain [llength $flops] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]

@@ -85,3 +85,61 @@ input_ns = [0.0, 4.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# outputs that the AXI constants and the ring's 256-byte alignment fix
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_arregion", "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_awregion", "axi_wstrb"]
+reason = "every burst is eight full 32-byte beats at a 256-byte aligned ring slot, spill writes use one ID, and the interface specification fixes lock, cache, protection, QoS and region"
+
+# inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["ats_event[10]", "ats_event[11]", "ats_event[12]", "ats_event[13]", "ats_event[14]", "ats_event[15]", "ats_event[16]", "ats_event[17]", "ats_event[18]", "ats_event[19]", "ats_event[20]", "ats_event[21]", "ats_event[22]", "ats_event[23]", "ats_event[24]", "ats_event[25]", "ats_event[26]", "ats_event[27]", "ats_event[28]", "ats_event[29]", "ats_event[30]", "ats_event[31]", "axi_bid", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "ATS event bits 31 to 10 are ignored; B responses come in issue order for the one write ID, so BID is not needed; bit 0 of a response only tells OKAY from EXOKAY or SLVERR from DECERR, which are handled alike"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata"]
+reason = "address, direction and write data are held in reg_clk flops while the request level is up, and the core side uses them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data is held in core_clk flops while the acknowledge level is up, and the reg_clk side captures it only after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.stable"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.meta", "u_reg_reset_sync.stable"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are bypassed by scan_mode and the tester holds both resets inactive"
+
+# The synchronized resets assert asynchronously by design: the port gates and the
+# units' reset stage see the synchronizer's output, which the check traces back to
+# the pin through the scan bypass that case analysis holds off in func.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "destinations of the synchronized resets (port gates, the units' reset stage, the register bridge's synchronizers), which follow the pins only through the scan bypass, held off by scan_mode in func"
