@@ -496,8 +496,9 @@ OKAY (2'b00) and EXOKAY (2'b01) are success, SLVERR (2'b10) and DECERR (2'b11) a
 ``axi_rready`` is high whenever the core is out of reset and the sweep has ended, so the interconnect is
 not held back on R. ``axi_bready`` is high while a spill write is outstanding, except in cycles in which
 the block is still recording an earlier response, so a B response may wait a few cycles. ``axi_bid`` is
-expected to be 0, and ``axi_rid`` is expected to name a tag with a read outstanding. The block's
-behaviour after any other ID, or after a response without a request, is undefined. Read data of
+expected to be 0, and ``axi_rid`` is expected to name a tag with a read outstanding. An R beat whose
+ID is REFILL_TAGS or more is taken and dropped. The block's behaviour after any other unexpected ID, or
+after a response without a request, is undefined. Read data of
 different tags may interleave beat by beat, and the beats of one tag arrive in order.
 
 Spill records
