@@ -62,3 +62,12 @@ and macros). A record of each run stands beside this table.
      - none
      - 4 (router, between abutting macros)
      - 31,111
+   * - signoff_first (whole sign-off, SIGNOFF FAIL)
+     - d898fdf
+     - GDS and sign-off
+     - +42.5
+     - 0
+     - +10.8
+     - none
+     - 0
+     - 30,875 (13,696 cells, 17,179 macros)
