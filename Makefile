@@ -35,10 +35,10 @@ handoff: backend
 	cp constraints/*.sdc $(BUILD)/handoff/
 
 # the project's own checks on the final layout, beside the sign-off command
+# (the back end already runs the cell check of the final netlist)
 own-checks: backend
 	$(MAKE) scan-sim NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) four-state
-	$(MAKE) cells-check NETLIST=$(BUILD)/flow/final.v
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
 # every level from a clean checkout to GDS, then the whole sign-off

@@ -36,8 +36,8 @@ proc sorted_macros {group} {
   lmap entry [lsort -dictionary -index 0 $named] { lindex $entry 1 }
 }
 
-# Origins snap to 0.108 um in x (sites and M3 tracks) and to the M4 pitch in y, so
-# the macro pins on M4 fall on tracks.
+# Origins snap to the M4 pitch in y, so the macro pins on M4 fall on tracks; x is
+# set by place_pair below.
 proc snap {value step} { expr {round(floor($value / $step + 1e-6)) * $step} }
 proc snap_up {value step} { expr {round(ceil($value / $step - 1e-6)) * $step} }
 
@@ -59,8 +59,8 @@ proc macro_y {row height} {
 
 # A pair starts at x: the west macro mirrored (pins east), the channel, the east
 # macro upright (pins west). Returns the x just past the pair.
-# The pin columns must sit on the M5 tracks (0.048 um pitch), or the router leaves
-# hundreds of spacing faults at the register files' pins. The mirrored macro's east
+# Where an M5 track (0.048 um pitch) crosses a pin column, the router leaves hundreds
+# of spacing faults at the register files' pins. The mirrored macro's east
 # edge goes on a multiple of the pitch and the upright macro's origin half a pitch
 # past one, so every pin column lies midway between two M5 tracks and is reached on
 # M4 from the channel. Moving one macro by half a pitch took 305 faults down to 4.
