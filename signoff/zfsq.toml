@@ -135,11 +135,35 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronizers are bypassed by scan_mode and the tester holds both resets inactive"
 
-# The synchronized resets assert asynchronously by design: the port gates and the
-# units' reset stage see the synchronizer's output, which the check traces back to
-# the pin through the scan bypass that case analysis holds off in func.
+# The synchronized resets assert asynchronously by design. The units' reset stage and
+# the ready and valid gates at the ports take the synchronizer's output, and the
+# check traces that back to the pin through the scan bypass, which case analysis
+# holds off in func. Only these destinations are listed, so a new use of the pins fails.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
+from = ["core_rst_n"]
+to = [
+  "core_classifier_rst_n", "core_merge_rst_n", "core_park_rst_n", "core_refill_rst_n", "core_regs_rst_n",
+  "core_spill_rst_n", "u_refill.ar_busy", "u_refill.r_valid_q", "u_spill.axi_awvalid_q",
+  "u_spill.ev_spill_fail", "u_spill.ev_spill_retry", "u_spill.give_up_hold", "u_spill.give_up_stream",
+  "u_spill.job_aw_done", "u_spill.job_w_done", "u_spill.outstanding_beats", "u_spill.outstanding_count",
+  "u_spill.outstanding_read", "u_spill.outstanding_ring", "u_spill.outstanding_slot",
+  "u_spill.outstanding_stream", "u_spill.outstanding_tries", "u_spill.outstanding_write",
+  "u_spill.retry_beats", "u_spill.retry_count", "u_spill.retry_ring", "u_spill.retry_slot",
+  "u_spill.retry_stream", "u_spill.retry_tries", "u_spill.retry_write", "u_spill.ring_busy",
+  "u_spill.ring_used", "u_spill.spill_abort_slot", "u_spill.spill_abort_valid", "u_spill.spill_done_ring",
+  "u_spill.spill_done_slot", "u_spill.spill_done_stream", "u_spill.spill_done_valid", "u_spill.w_count",
+  "u_spill.w_data", "u_spill.w_last"
+]
 modes = ["func"]
-reason = "destinations of the synchronized resets (port gates, the units' reset stage, the register bridge's synchronizers), which follow the pins only through the scan bypass, held off by scan_mode in func"
+reason = "the units' reset stage flops, and the AXI port registers whose next state reads a ready or valid gate that ANDs in the synchronized core reset; they follow the pin only through the synchronizer's scan bypass, held off by scan_mode in func"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = [
+  "u_regs.csr_ack_q", "u_regs.csr_rdata_q", "u_regs.port_state", "u_regs.request_level", "u_regs.request_q",
+  "u_regs.u_ack_sync.meta", "u_regs.u_ack_sync.stable"
+]
+modes = ["func"]
+reason = "the register bridge's port registers and acknowledge synchronizer, whose next state reads the csr_ack gate that ANDs in the synchronized register reset; they follow the pin only through the synchronizer's scan bypass, held off by scan_mode in func"
