@@ -10,27 +10,22 @@ read_verilog $netlist
 link_design $design
 source flow/constraints.tcl
 
-# outline from the cell and macro area
+# The outline is fixed; the cell and macro area only gives the expected utilization.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set logic_area 0.0
-set macro_area 0.0
+set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
   set name [$master getName]
-  foreach {plain scan} $scan_twins {
-    if {[string match ${plain}_* $name]} {
-      set twin [[ord::get_db] findMaster [string map [list $plain $scan] $name]]
-      set area [expr {[$twin getWidth] * double([$twin getHeight]) / $dbu / $dbu}]
-      break
+  if {![$master isBlock]} {
+    foreach {plain scan} $scan_twins {
+      if {[string match ${plain}_* $name]} {
+        set master [[ord::get_db] findMaster [string map [list $plain $scan] $name]]
+        break
+      }
     }
   }
-  set logic_area [expr {$logic_area + $area}]
+  set used_area [expr {$used_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 
 foreach lib [[ord::get_db] getLibs] {
@@ -39,14 +34,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_area [expr {($logic_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_aspect * $rows * $row_height / $site_width))}]
-puts [format "Outline: logic %.0f um2 with scan twins, macros %.0f um2, core %d rows of %d sites" \
-  $logic_area $macro_area $rows $sites]
+puts [format "Outline: core %d rows of %d sites, %.0f um2 of cells with scan twins and macros, %.1f%% before taps" \
+  $core_rows $core_sites $used_area [expr {100.0 * $used_area / ($core_rows * $row_height * $core_sites * $site_width)}]]
 
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
+initialize_floorplan -rows $core_rows -sites $core_sites -core_space $core_margin -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 

@@ -78,9 +78,9 @@ proc place_pair {left right x row channel} {
 foreach {group row} {bank0 south bank1 north} {
   set x $core_lx
   foreach {left right} [sorted_macros $group] {
-    set x [place_pair $left $right $x $row $pin_channel]
+    set bank_end($group) [place_pair $left $right $x $row $pin_channel]
+    set x [expr {$bank_end($group) + $pair_gap}]
   }
-  set bank_end($group) $x
 }
 
 # landing pairs end east_gap short of the east edge

@@ -28,11 +28,14 @@ set core_width [expr {$core_xMax - $core_xMin}]
 set core_height [expr {$core_yMax - $core_yMin}]
 
 # outline and utilization
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $core_aspect) > 0.015 * $core_aspect} {
-  fail [format "core aspect %.3f, target %.2f" $aspect $core_aspect]
+set site_master [[lindex [$block getRows] 0] getSite]
+set fixed_width [expr {$core_sites * [$site_master getWidth] / $dbu}]
+set fixed_height [expr {$core_rows * [$site_master getHeight] / $dbu}]
+if {abs($core_width - $fixed_width) > 1e-3 || abs($core_height - $fixed_height) > 1e-3} {
+  fail [format "core %.3f x %.3f um, the fixed outline is %.3f x %.3f um" $core_width $core_height $fixed_width $fixed_height]
 } else {
-  pass [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+  pass [format "core %.3f x %.3f um, die %.3f x %.3f um, as fixed" $core_width $core_height \
+    [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
 }
 
 set used_area 0.0

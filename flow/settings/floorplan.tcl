@@ -1,9 +1,11 @@
 # Floorplan stage
 
-# Cells, taps and macros fill 56% of the core, which is 1.5 times as wide as tall.
+# The outline was fixed at RTL freeze, where cells, taps and macros filled 56% of a
+# core 1.5 times as wide as tall (279.072 x 186.03 um, die 283.392 x 190.35 um).
 # Flops count at the size of their scan twins, since the scan stage swaps them.
+set core_rows 689
+set core_sites 5168
 set core_utilization 0.56
-set core_aspect 1.5
 set core_margin 2.16
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
@@ -24,6 +26,10 @@ set pin_channel 16.0
 # The landing pair brings 1,042 pins into its channel, more than 16 um of M3, M5
 # and M7 tracks can carry out of it.
 set landing_channel 24.0
+
+# Neighbouring pairs of a bank stand ten sites apart. Abutted, their obstructions
+# met 40 nm apart and broke the 72 nm spacing to wide metal on M4.
+set pair_gap 0.54
 set macro_halo 1.0
 set east_gap 30.0
 
