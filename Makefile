@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/zfsq.toml
 
-.PHONY: FORCE all ci bench function early handoff signoff own-checks model clean
+.PHONY: FORCE all ci bench function early handoff handoff-views handoff-files signoff own-checks model clean
 .DEFAULT_GOAL := all
 FORCE:
 
@@ -27,12 +27,87 @@ bench:
 early: $(BUILD)/flow/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# hand-off views: GDS, LEF, Liberty, netlist, SPEF and the constraints by mode
+# hand-off views: database, GDS, LEF, Liberty, netlists, SPEF, constraints and the cell check,
+# each read back once by the tool that consumes it
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
+HANDOFF_COPIES = zfsq.odb=$(FLOW_DIR)/final.odb zfsq.def=$(FLOW_DIR)/final.def zfsq.gds=$(FLOW_DIR)/final.gds \
+  zfsq.spef=$(FLOW_DIR)/final.spef zfsq.lef=$(FLOW_DIR)/views/zfsq.lef zfsq.v=$(FLOW_DIR)/views/zfsq.v \
+  zfsq_physical.v=$(FLOW_DIR)/views/zfsq_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),zfsq_$(corner).lib=$(FLOW_DIR)/views/zfsq_$(corner).lib)
+HANDOFF_OPENROAD = openroad -no_init -threads $(THREADS) -exit
+HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
+
+# handoff-views takes the final layout, its GDS and the cell list as they stand
+HANDOFF_GIVEN = $(FLOW_DIR)/eco.odb $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/final.gds $(KIT_ALLOWED)
+
+# after a read-back: its verdict lines, or the end of its log, and its status
+handoff_verdict = status=$$?; grep -E '^(ok|FAIL|[A-Z -]+ (PASS|FAIL))' $(1) || tail -20 $(1); [ $$status = 0 ]
+
 handoff: backend
-	mkdir -p $(BUILD)/handoff
-	cp $(BUILD)/flow/final.gds $(BUILD)/flow/final.v $(BUILD)/flow/final.spef $(BUILD)/handoff/
-	cp $(BUILD)/flow/views/*.lef $(BUILD)/flow/views/*.lib $(BUILD)/handoff/
-	cp constraints/*.sdc $(BUILD)/handoff/
+	@$(MAKE) --no-print-directory handoff-files
+
+handoff-views:
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_GIVEN)) handoff-files
+
+handoff-files: $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))) $(KIT_ALLOWED)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/cells $(HANDOFF_REPORTS)
+	@for pair in $(HANDOFF_COPIES); do echo "cp $${pair#*=} $(HANDOFF_DIR)/$${pair%%=*}"; \
+	  cp $${pair#*=} $(HANDOFF_DIR)/$${pair%%=*} || exit 1; done
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	cp scripts/restrict_cells.py scripts/check_cells.py $(KIT_DIR)/allowed_cells.txt $(KIT_DIR)/removed_cells.txt \
+	  $(HANDOFF_DIR)/cells/
+
+	@# abstract and timing models, one corner a session
+	@for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON3) scripts/handoff_timing.py budgets --config $(HANDOFF_CONFIG) --corner $$corner \
+	    --liberty $(HANDOFF_DIR)/zfsq_$$corner.lib --out $(HANDOFF_REPORTS)/budgets_$$corner.sdc || exit 1; \
+	  echo "openroad scripts/handoff_model.tcl > $(HANDOFF_REPORTS)/model_$$corner.log"; \
+	  $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) scripts/handoff_model.tcl \
+	    > $(HANDOFF_REPORTS)/model_$$corner.log 2>&1; \
+	  $(call handoff_verdict,$(HANDOFF_REPORTS)/model_$$corner.log) || exit 1; \
+	done
+
+	@# netlists with the parasitics and the constraints of each mode
+	@echo "openroad scripts/handoff_netlist.tcl > $(HANDOFF_REPORTS)/netlist.log"
+	@$(FLOW_ENV) HANDOFF_NETLIST=$(HANDOFF_DIR)/zfsq.v HANDOFF_SPEF=$(HANDOFF_DIR)/zfsq.spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/constraints/func.sdc HANDOFF_MACRO_PORTS=$(HANDOFF_REPORTS)/macro_ports.txt \
+	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl > $(HANDOFF_REPORTS)/netlist.log 2>&1; \
+	  $(call handoff_verdict,$(HANDOFF_REPORTS)/netlist.log)
+	@echo "openroad scripts/handoff_netlist.tcl > $(HANDOFF_REPORTS)/netlist_physical.log"
+	@$(FLOW_ENV) HANDOFF_NETLIST=$(HANDOFF_DIR)/zfsq_physical.v HANDOFF_SDC=$(HANDOFF_DIR)/constraints/shift.sdc \
+	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl > $(HANDOFF_REPORTS)/netlist_physical.log 2>&1; \
+	  $(call handoff_verdict,$(HANDOFF_REPORTS)/netlist_physical.log)
+
+	@# layout
+	@echo "openroad scripts/handoff_def.tcl > $(HANDOFF_REPORTS)/def.log"
+	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) scripts/handoff_def.tcl \
+	  > $(HANDOFF_REPORTS)/def.log 2>&1; $(call handoff_verdict,$(HANDOFF_REPORTS)/def.log)
+	@echo "$(PYTHON_EXE) scripts/handoff_gds.py > $(HANDOFF_REPORTS)/gds.log"
+	@$(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/zfsq.gds --lef $(HANDOFF_DIR)/zfsq.lef \
+	  > $(HANDOFF_REPORTS)/gds.log 2>&1; $(call handoff_verdict,$(HANDOFF_REPORTS)/gds.log)
+
+	@# restricted cell list written again, and the compliance check of every placed cell
+	@scratch=$$(mktemp -d); \
+	  $(PYTHON3) $(HANDOFF_DIR)/cells/restrict_cells.py --platform $(PLATFORM_DIR) --out $$scratch --jobs $(THREADS) \
+	    > $(HANDOFF_REPORTS)/restrict_cells.log 2>&1 && \
+	  cmp $$scratch/allowed_cells.txt $(HANDOFF_DIR)/cells/allowed_cells.txt && \
+	  cmp $$scratch/removed_cells.txt $(HANDOFF_DIR)/cells/removed_cells.txt; \
+	  status=$$?; rm -rf $$scratch; \
+	  if [ $$status = 0 ]; then echo "ok   restrict_cells.py writes the handed-off cell lists again"; \
+	  else echo "FAIL restrict_cells.py does not write the handed-off cell lists again"; exit 1; fi
+	$(PYTHON3) $(HANDOFF_DIR)/cells/check_cells.py $(HANDOFF_DIR)/zfsq_physical.v --top zfsq \
+	  --allowed $(HANDOFF_DIR)/cells/allowed_cells.txt --macros $(MACROS) > $(HANDOFF_DIR)/cells/cell_check.rpt; \
+	  status=$$?; tail -3 $(HANDOFF_DIR)/cells/cell_check.rpt; exit $$status
+
+	@# the model's figures against the budgets, and the manifest
+	$(PYTHON3) scripts/handoff_timing.py report --config $(HANDOFF_CONFIG) \
+	  --figures $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_REPORTS)/model_$(corner).csv) \
+	  --models $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/zfsq_$(corner).lib) \
+	  --macro-ports $(HANDOFF_REPORTS)/macro_ports.txt --out $(HANDOFF_REPORTS)/timing_model.rpt
+	$(PYTHON3) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) $(addprefix --copied ,$(HANDOFF_COPIES)) \
+	  --database $(FLOW_DIR)/final.odb
 
 # the project's own checks on the final layout, beside the sign-off command
 # (the back end already runs the cell check of the final netlist)
