@@ -6,12 +6,12 @@ ROUTE_THREADS ?= 8
 ROUTE_FORCE ?= 0
 ROUTE_ENV = $(FLOW_ENV) THREADS=$(ROUTE_THREADS) ROUTE_FORCE=$(ROUTE_FORCE)
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 PYTHON_EXE ?= python3
 GDS_CELLS := $(foreach suffix,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(suffix)_220121a.gds)
 GDS_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: cts route eco finish gds abstract clock-report final-cells backend
+.PHONY: cts route eco finish gds abstract netlists clock-report final-cells backend
 
 # run a stage on the router with the back end's own thread count
 define run_route_stage
@@ -59,9 +59,16 @@ $(FLOW_DIR)/views/zfsq.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/zf
 	@mkdir -p $(FLOW_DIR)/views
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "$(PNR) flow/abstract.tcl > $(FLOW_DIR)/abstract_$$corner.log"; \
-	  $(ROUTE_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/abstract.tcl > $(FLOW_DIR)/abstract_$$corner.log 2>&1 || \
-	    { tail -30 $(FLOW_DIR)/abstract_$$corner.log; exit 1; }; \
+	  $(ROUTE_ENV) VIEW_CORNER=$$corner KIT_TYPICAL_LIBS="$(KIT_LIBS_TT)" $(PNR) -exit flow/abstract.tcl \
+	    > $(FLOW_DIR)/abstract_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
+
+# netlists for the hand-off, with and without fill, tap and decap cells
+$(BUILD)/stamps/netlists.inputs: FORCE
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/netlists.tcl
+
+$(FLOW_DIR)/views/zfsq.v $(FLOW_DIR)/views/zfsq_physical.v &: $(BUILD)/stamps/netlists.inputs $(FLOW_DIR)/final.odb
+	$(call run_route_stage,netlists)
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
@@ -69,7 +76,8 @@ eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 abstract: $(FLOW_DIR)/views/zfsq.lef
-backend: gds abstract clock-report final-cells
+netlists: $(FLOW_DIR)/views/zfsq.v
+backend: gds abstract netlists clock-report final-cells
 
 # skew, insertion delay and clock slew at every corner and mode, on the final layout
 CLOCK_MODES := func shift
