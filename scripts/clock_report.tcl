@@ -1,8 +1,10 @@
 # Clock trees of the final layout: skew, insertion delay and slew at every tree pin,
-# for each corner in one mode (CLOCK_MODE, CLOCK_SDC); fails where a pin is over the
-# SDC's clock slew limit
+# and the macros' clock offset, for each corner in one mode (CLOCK_MODE, CLOCK_SDC);
+# fails where a pin is over the SDC's clock slew limit or a macro's clock falls
+# outside its window
 
 source flow/settings.tcl
+source flow/settings/cts.tcl
 
 set mode [setting_from_env CLOCK_MODE func]
 set sdc [setting_from_env CLOCK_SDC constraints/$mode.sdc]
@@ -78,8 +80,57 @@ foreach corner {slow fast} {
   incr failures $over
 }
 
-if {$failures > 0} {
-  puts "FAIL clock slew: $failures pins over the limit in $mode"
+if {$failures > 0} { puts "FAIL clock slew: $failures pins over the limit in $mode" }
+
+# The macros hang on the register tree ahead of the mean register arrival, by the
+# offset that the clock tree stage aims at, within a window on either side.
+proc clock_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set at [string first "(core_clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} { return "" }
+  expr {($early + $late) / 2}
+}
+
+set macro_failures 0
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set earliest ""
+  set latest ""
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    foreach pin_name $macro_clock_pins {
+      if {[$inst findITerm $pin_name] eq "NULL"} continue
+      set arrival [clock_arrival [$inst getName]/$pin_name $corner]
+      if {$arrival eq ""} {
+        incr macro_failures
+        puts "FAIL $mode $corner [$inst getName]/$pin_name has no core_clk arrival"
+        continue
+      }
+      set offset [expr {$mean - $arrival}]
+      if {$earliest eq "" || $offset > $earliest} { set earliest $offset }
+      if {$latest eq "" || $offset < $latest} { set latest $offset }
+      if {$offset < $macro_offset_min || $offset > $macro_offset_max} {
+        incr macro_failures
+        puts [format "FAIL %s %s %s/%s arrives %.1f ps ahead of the mean register arrival, window %.0f to %.0f" \
+          $mode $corner [$inst getName] $pin_name $offset $macro_offset_min $macro_offset_max]
+      }
+    }
+  }
+  if {$macros != 22 || $earliest eq ""} {
+    incr macro_failures
+    puts "FAIL $mode $corner: $macros macros found, 22 expected"
+    continue
+  }
+  puts [format "macro clocks %s %s: mean register arrival %.1f ps, macros %.1f to %.1f ps ahead, window %.0f to %.0f" \
+    $mode $corner $mean $latest $earliest $macro_offset_min $macro_offset_max]
+}
+
+if {$failures > 0 || $macro_failures > 0} {
+  puts "FAIL clock tree $mode: $failures slew and $macro_failures macro clock faults"
   exit 1
 }
 puts "ok clock tree $mode"

@@ -29,3 +29,8 @@ set macro_clock_pad_buffer BUFx2_ASAP7_75t_R
 # which Liberty gives, and the margin covers extraction against estimates
 set setup_margin 10
 set hold_margin 12
+
+# On the routed layout every macro clock must still arrive ahead of the mean register
+# arrival, by at most this much (ps) at either corner; the clock report holds it.
+set macro_offset_min 0
+set macro_offset_max 50
