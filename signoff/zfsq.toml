@@ -167,3 +167,73 @@ to = [
 ]
 modes = ["func"]
 reason = "the register bridge's port registers and acknowledge synchronizer, whose next state reads the csr_ack gate that ANDs in the synchronized register reset; they follow the pin only through the synchronizer's scan bypass, held off by scan_mode in func"
+
+# Faults in the project's own checks
+#
+# Each build step damages a copied build file, and make -o marks that file as up to
+# date, because the copy's dates would otherwise make it rebuild the layout.
+
+[[fault]]
+name = "banned_cell"
+build = "python3 tests/faults/banned_cell.py build/flow/final.v"
+command = "make -o build/flow/final.v -o build/kit/allowed_cells.txt final-cells"
+says = "banned cell INVxp33_ASAP7_75t_R"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "scan_link_bypassed"
+build = "python3 tests/faults/scan_chain_damage.py bypass build/flow/final.v"
+command = "make scan-sim NETLIST=build/flow/final.v"
+says = "the scan path reaches"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "scan_flop_falling_edge"
+build = "python3 tests/faults/scan_chain_damage.py falling-edge build/flow/final.v"
+command = "make scan-sim NETLIST=build/flow/final.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "spill_awvalid_unreset"
+patch = "tests/faults/spill_awvalid_unreset.patch"
+command = "make four-state"
+says = "unknown axi_awvalid"
+
+# The report reads the final DEF and SPEF once for each mode, about five minutes.
+[[fault]]
+name = "clock_net_load"
+build = "python3 tests/faults/clock_net_load.py build/flow/final.spef"
+command = "make -o build/flow/final.def -o build/flow/final.spef clock-report"
+says = "FAIL clock tree"
+needs = [
+  "build/flow/final.def",
+  "build/flow/final.spef",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_SS.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_SS.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_SS.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_SS.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_SS.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_SS.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_FF.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_FF.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_FF.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_FF.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_FF.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_FF.lib"
+]
+release = true
+
+[[fault]]
+name = "macro_off_edge"
+build = "python3 tests/faults/move_macro.py build/flow/place.def"
+command = "make -o build/flow/place.def check-floorplan"
+says = "macros flush on the south edge and"
+needs = ["build/flow/place.def"]
+
+[[fault]]
+name = "buffers_doubled"
+build = "python3 tests/faults/double_buffers.py build/flow/final.def"
+command = "python3 scripts/utilization.py build/flow/final.def"
+says = "FAIL utilization"
+needs = ["build/flow/final.def"]
