@@ -58,6 +58,7 @@
       "+test=live_rr +seed=2",
       "+test=drain_collide",
       "+test=spill_order",
+      "+test=landing_drop",
       "+test=park_groups",
       "+test=seq_gap",
       "+test=axi_errors",

@@ -726,3 +726,121 @@ R2 and the drain start of rule 6. It leaves out multi-beat groups and the group 
 model covers), unsynchronised streams after a reset, discard, and the credit counter, which it reduces to
 a credit present or not at each edge. M3 and E0 only hold beats in order after the loop, so they are
 modelled by their valid bits. Every counterexample that a model finds becomes a testbench case.
+
+
+Testbench
+=========
+
+The self-checking testbench ``zfsq_tb`` drives the block only at its ports, with a model of each peer:
+an ingress source, an egress receiver that returns credits, the ATS unit, the register host, and host
+memory behind the AXI4 port, which holds the ring, returns B and R after a set round trip and can
+inject error responses. The reference model in ``tb/zfsq_ref_model.sv`` keeps every accepted beat in
+its stream's queue and checks each beat at egress against the head of that queue, so a beat that is
+lost, repeated, reordered or altered fails the run, and so does a group split at egress. It also checks
+each spill record against the group it holds and keeps the counters that the registers must show. Host
+memory checks the AXI rules: bursts of eight full beats at 256-byte aligned ring slots, one write ID,
+no read of a slot before its write's OKAY and no read tag used twice.
+
+Each run ends with ``BENCH PASS`` only if every accepted beat has left egress, except those that a core
+reset or a discard dropped, and no check has failed. The sign-off bench check runs them all in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it exercises
+   * - ``workload``
+     - line rate and latency without contention, then eight faulted streams that fill parking and
+       spill about 30 records each, resumed together with a 1 us read round trip (R4)
+   * - ``live_rr``, seeds 1 and 2
+     - back-to-back beats of three and four streams, with random egress stalls (R1)
+   * - ``drain_collide``
+     - a drain under live traffic of another stream with the same sequence numbers, drains behind
+       held live beats, and drain turns (R2, S2, S4, S6)
+   * - ``spill_order``
+     - B after 1 us with R early and a resume right after a spill, no record read twice without a
+       cause, a fault of a queued stream, long ring lists, spills of a draining stream, and drain turns
+       with a fault in mid-drain (R3, S3, S5)
+   * - ``landing_drop``
+     - eight streams in the window with the last one short of landing slots, then the draining stream
+       short of slots while the latest reads of another stream are in flight (S1)
+   * - ``park_groups``
+     - one-beat groups back to back, an open group at a drain, ring and parking full, and a long gap
+       inside an open group while parking is full (R5, R10)
+   * - ``seq_gap``
+     - sequence gaps, a repeated beat, protocol errors, ATS corner cases, the register map and a core
+       reset in mid-traffic (R6)
+   * - ``axi_errors``
+     - SLVERR and DECERR on B and on R, a failed stream and its discard (R9)
+   * - ``reset_core``
+     - ``core_rst_n`` in mid-burst and during refill reads, after quiesce, and with ``reg_rst_n``
+       (R7, R8)
+   * - ``reset_reg``
+     - ``reg_rst_n`` and ``core_rst_n`` in each cycle of a register transfer, and the bridge's release
+       after ``reg_rst_n``
+   * - ``reset_random``
+     - both resets and each alone, in mid-traffic, from a random power-up state
+
+**Live figures.** The workload prints ``live_gbps``, the egress data rate over a window of 1,500 cycles
+of uncontended line-rate traffic on four streams, and ``live_latency_cycles``, the largest number of
+cycles between the ingress handshake and the first cycle of ``eg_valid`` for a beat of that traffic.
+The workload run of the bench check gives 281.6 Gb/s and 5 cycles.
+
+**Refill window.** The refill rate is measured while every resumed stream still has a ring record to
+fetch. The window opens at the first read address after the eight resumes and closes at the read
+address that takes the last unread record of any of them from host memory. A read tag moves 256 bytes
+per read, so each tag's rate is 256 bytes over its mean time between read addresses in the window, and
+``refill_gbytes_per_s`` is the sum over the tags. Counting bytes over the window itself would depend on
+where the window cuts the bursts of reads that follow each round trip. The run fails if the window
+lasts less than four round trips or fewer than 15 reads are outstanding on average in it.
+
+In the workload run of the bench check the window lasts 11,274 cycles, 15.93 reads are outstanding on
+average, and the rate is 3.97 GB/s. The 4.1 GB/s derived under Sizes and margins assumes that a tag is
+free again exactly one round trip after its read. Host memory offers the beats of every read that is
+due in random order, so a read's last beat comes tens of cycles after its first is due, and the tag is
+issued again three cycles after that beat. A tag's mean cycle is therefore about 1,135 cycles instead
+of 1,100.
+
+**Register bridge release.** The bridge leaves reset at the second ``reg_clk`` edge after ``reg_rst_n``
+rises and samples ``csr_req`` from the third edge on. A request held high across the release is
+therefore acknowledged exactly two edges later, counted from the release, than a request raised
+between two edges is, counted from its raise. ``reset_reg`` checks this, which a one-flop synchronizer
+would fail.
+
+**Landing slots.** ``landing_drop`` first holds egress with four credits left while one stream fetches
+ahead into the landing slots. Six streams with one ring record each and a last stream with many are
+then resumed, so the last window entry finds a few slots free. It must fetch into them, and no record
+may be read twice, since a stream never drops its own records for itself. In the second case the
+draining stream finds no free slot while the latest reads of the stream ahead of it are in flight.
+The engine drops those reads, and the run checks that they are read again and that every beat leaves
+once and in order.
+
+Mutants
+-------
+
+The bench catches every mutant of the sign-off draw except the ones below. Each changes no output, or
+only the cycle of an internal step that the ports leave free, so no check at the ports can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - place and change
+     - why no run can catch it
+   * - ``zfsq_sram_2p_128x64.sv`` line 12, write clock of order map macro 0 inverted
+     - Each update is written half a cycle early. A read that then returns the new word is of the
+       stream whose update is pending in ``upd2``, and M1 takes that pending value in any case, so
+       every expected value stays the same.
+   * - ``zfsq_refill.sv`` line 1273, ``lhead_more`` stuck at 0
+     - ``lhead_more`` is 1 only while ``drain_has_ring`` is 1, and parking presents no parked head
+       then, so the merge never has a parked head to take in place of the landed one.
+   * - ``zfsq_refill.sv`` line 1250, no reset of ``window_cursor`` of entry 4, and line 1253, no
+       reset of ``window_present`` of entry 2
+     - A window entry's fields are read only while the entry is valid, and they are written whole
+       when a stream is inserted, so their reset value is never used.
+   * - ``zfsq_refill.sv`` line 639, ``pop_find`` stuck at 1 in ``pop_issue``
+     - A consumed record in landing slot 0 is popped one cycle earlier, because records are consumed
+       and popped in ring order, so a used slot 0 always holds the next record to pop. Only the cycle
+       of the pop and of the ring slot's release changes.
