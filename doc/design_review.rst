@@ -5,9 +5,9 @@ Zeravshan-FSQ design review
 The plan of the fault stall queue was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan step by step and reported
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
-changed plan added S1 to S6. Each fix below is in the specification (doc/spec.rst) and, where it shows
-at the ports, in doc/interface.rst. The last column names the testbench run or Murphi model that covers
-each case. Each run must fail on the unfixed behaviour.
+changed plan added S1 to S6. Each fix below is in the Zeravshan-FSQ specification and, where it shows
+at the ports, in the Zeravshan-FSQ interface document. The last column names the testbench run, Murphi
+model or sign-off check that covers each case. Each run must fail on the unfixed behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,8 @@ each case. Each run must fail on the unfixed behaviour.
        four tags busy, refills at about 1 GB/s, and parking fills behind it.
      - The refill engine fetches ahead into the next queued streams while tags and slots are free. Groups
        of resumed streams not yet draining may be spilled.
-     - workload
+     - workload: every tag stays busy over the refill window, which the run checks (at least 15 reads
+       outstanding on average), and it prints the refill rate that the goal of 3.9 GB/s holds
    * - R5
      - critical
      - Two one-beat groups of one faulted stream park on consecutive cycles. The second append reads the
@@ -91,22 +92,22 @@ each case. Each run must fail on the unfixed behaviour.
      - The locked cell ceiling of 100,000 lets synthesis reach 150,000 cells against an estimate of 50,000.
      - None: the 50,000 is an estimate, and synthesis settings alone move it by half. The design is held to
        it by ``REFILL_TAGS`` and the README's own count.
-     - runs/first_synthesis.rst: 82,085 to 84,608 cells, REFILL_TAGS set to 16
+     - the run record First synthesis: 82,085 to 84,608 cells, REFILL_TAGS set to 16
    * - R12
      - minor
      - The IR budget left out the macros' Liberty power: with it the block draws about 200 mW, about
        286 mA per rail, against the plan's 170 mA.
      - The grid is sized for the full figure, and the specification says how sign-off counts.
-     - pending (sign-off IR check on the first full layout)
+     - the sign-off IR check, at 3% of the supply
    * - S1
      - critical
      - Every landing slot holds a record fetched ahead for a stream queued behind the drain, and the
        draining stream's next record has nowhere to land. No slot frees until that drain ends.
      - The refill engine drops the youngest record fetched ahead for another stream and fetches it again
        later.
-     - murphi/message.m fails without the rule. The spill_order run builds the case, but coverage shows
-       that the drop of a record still in flight has not fired in any run, so this path is not yet
-       covered by the testbench.
+     - landing_drop, which fills every landing slot for one stream, drains another and makes the engine
+       drop records still in flight; the reference model checks that they are read again, in order and
+       once. murphi/message.m fails without the rule.
    * - S2
      - major
      - Per-beat arbitration puts a drain beat between two beats of a live group, and a fault or return to

@@ -6,7 +6,7 @@ Zeravshan-FSQ passes host writes from one DMA cluster to the host fabric, one 38
 ``core_clk`` cycle. Streams that the ATS unit has faulted are held back on chip and, when parking
 runs short, in a ring in host memory that the block reaches over its AXI4 manager port. Each beat
 leaves as it arrived, and the beats of one stream leave in the order in which they arrived.
-This document gives what is seen at the ports and registers. The specification (doc/spec.rst)
+This document gives what is seen at the ports and registers. The Zeravshan-FSQ specification
 explains how the block achieves it.
 
 All port timing below is in rising edges of the port's clock. An edge "accepts" a transfer when

@@ -14,7 +14,7 @@ one, unless a shared resource is full, as described below.
 The block is one flat level, ``zfsq``, in ASAP7 at 1.1 GHz, with about 50,000 standard cells (an
 estimate) and 22 SRAM macros, on a restricted cell list. At that size a flat run takes a few minutes
 of placement, so partitions would only add port budgets and abstracts. Everything seen at the ports
-and registers is specified in doc/interface.rst, which this document does not repeat. Here we explain
+and registers is specified in the Zeravshan-FSQ interface document, which this document does not repeat. Here we explain
 how the block meets it and derive its main sizes and margins.
 
 
@@ -35,7 +35,7 @@ yet. Only one group is open at ingress at a time.
 Two ingress mistakes close a group early and count as protocol errors: another stream's beat arriving
 inside an open group, and a fourth beat without ``last``. In both cases the block closes the group and
 carries on, so a misbehaving source costs a counter increment rather than a hang. The exact rules are in
-doc/interface.rst, section Beats and write groups.
+the interface document, section Beats and write groups.
 
 
 Units and pipeline
@@ -290,7 +290,7 @@ write burst of eight 32-byte beats, always full, with all strobes set.
    * - 7
      - zero
 
-The bit positions are in doc/interface.rst, section Spill records. A record carries 128 bytes of data in
+The bit positions are in the interface document, section Spill records. A record carries 128 bytes of data in
 256 bytes, so half of each spill and refill is metadata and padding. All spill writes use AXI ID 0, so
 the B responses return in issue order.
 
@@ -338,7 +338,7 @@ Rules from the second review
 ----------------------------
 
 A second review of the plan worked more cases through it and added six rules. The design review record
-(doc/design_review.rst) gives the failing case of each.
+(Zeravshan-FSQ design review) gives the failing case of each.
 
 1. **Landing slots cannot deadlock a drain.** When the draining stream needs a landing slot and none is
    free, the refill engine drops the youngest record fetched ahead for another stream and fetches it again
@@ -407,7 +407,7 @@ dropped instead of sent. It reads each ring record once, whatever the response, 
 hold it up, and ends with an ordinary final drain stop at which the merge marks the stream
 unsynchronised. A fault stops a discard as it stops a drain, and the stream stays failed until software
 discards it again. A discard of a stream that is not failed is ignored. Retry counts, counters and the
-outcome of each case at the ports are in doc/interface.rst, section AXI errors and failed streams.
+outcome of each case at the ports are in the interface document, section AXI errors and failed streams.
 
 Protocol mistakes by the peers are handled where they can be: ingress group errors close the group, and
 ATS events of a reserved kind are ignored, each with a counter. AXI responses with an unexpected ID are
@@ -457,7 +457,7 @@ performed, the data of a read in flight is lost, and core traffic is not affecte
 **Both together**, in any overlap, each meeting its minimum, leave the block as after a core reset, with
 the bridge idle on both sides. The four-phase handshake survives a reset of either side alone because
 each side returns to its idle level and waits for the other. The outcome of each access that meets a
-reset is in doc/interface.rst, section Resets.
+reset is in the interface document, section Resets.
 
 
 Clocks and modes
@@ -526,8 +526,12 @@ The 22 macros take 17,180 um²:
      - 6,224
 
 The logic is estimated at 9,500 um² after scan, clock tree and repair. At the required 56% utilization
-the core needs (17,180 + 9,500) / 0.56 = 47,640 um², which at 1.5:1 is 268 × 178 um. The outline is
-fixed at RTL freeze from the measured area, and the README reports the measured utilization.
+the core needs (17,180 + 9,500) / 0.56 = 47,640 um², which at 1.5:1 is 268 × 178 um. The synthesized
+logic came out larger, and the outline was fixed at RTL freeze where the synthesized cells, counted at
+the size of their scan twins, and the macros filled 56% of the core: 689 rows of 5,168 sites, a core of 279.072 × 186.03 um and a die of 283.392 × 190.35 um
+(53,943 um², with 2.16 um on each side). The floorplan takes these dimensions as they are and no longer
+derives them from the netlist, so a late fix cannot grow the block. The floorplan check holds the
+placed utilization to 54% to 60%, and the README reports the measured figure.
 
 Pins
 ----
@@ -561,9 +565,11 @@ edge, on M4, so the macros stand in mirrored pairs whose pin edges face one shar
 0 (four data and two metadata macros) is on the south row and bank 1 on the north row, both in the west
 half beside the classifier that writes them. The landing buffer is split into two pairs at the east end
 of each row, beside the AXI read channel that fills it. A parking pair shares a 16 um pin channel, and a
-landing pair a 24 um one, because each landing pair brings 1,042 pins into its channel. A row is then 3
-× (2 × 16.72 + 16) + (2 × 33.25 + 24) = 239 um long, so starting at the west edge it stops about 30 um
-short of the east edge, which carries 1,152 pins. The 46.8 um landing macros set the row height, so the
+landing pair a 24 um one, because each landing pair brings 1,042 pins into its channel. Neighbouring
+parking pairs stand 0.54 um apart (ten sites), because abutted macros bring their M4 obstructions
+closer than the 72 nm that wide metal needs. A row is then 3 × (2 × 16.72 + 16) + 2 × 0.54 + (2 × 33.25
++ 24) = 240 um long, so starting at the west edge it stops about 30 um short of the east edge, which
+carries 1,152 pins. The 46.8 um landing macros set the row height, so the
 central band between the rows is about 84 um tall.
 
 The order map, queue map and descriptor macros stand in the central band near the merge, the queue
@@ -601,7 +607,9 @@ Clock tree
 the 22 macros on a separate macro tree, clocked well ahead of the flops, which costs read-path slack and
 doubles the hold buffers at the macro inputs. So the macros' clock pins are taken off before clock tree
 synthesis and hung on the register tree afterwards, with a small early offset that helps both the read
-paths and input hold. The tree uses integer-drive RVT buffers, since the restricted list has no
+paths and input hold. The tree stage aims each macro 20 ps ahead of the mean register arrival at the slow
+corner, and on the routed layout every macro clock must arrive 0 to 50 ps ahead of it at both corners,
+which the clock report checks. The tree uses integer-drive RVT buffers, since the restricted list has no
 fractional ones. The port registers on each edge are kept within the sign-off skew limit of the mean
 clock arrival, because the port budgets are counted from that mean. ``reg_clk`` drives a small tree for
 the bridge's request side and its scan chain.
@@ -765,7 +773,8 @@ Verilator.
        with a fault in mid-drain (R3, S3, S5)
    * - ``landing_drop``
      - eight streams in the window with the last one short of landing slots, then the draining stream
-       short of slots while the latest reads of another stream are in flight (S1)
+       short of slots while the latest reads of another stream are in flight, with a bound on each
+       queued stream's wait for a read (S1)
    * - ``park_groups``
      - one-beat groups back to back, an open group at a drain, ring and parking full, and a long gap
        inside an open group while parking is full (R5, R10)
@@ -796,11 +805,11 @@ per read, so each tag's rate is 256 bytes over its mean time between read addres
 where the window cuts the bursts of reads that follow each round trip. The run fails if the window
 lasts less than four round trips or fewer than 15 reads are outstanding on average in it.
 
-In the workload run of the bench check the window lasts 11,274 cycles, 15.93 reads are outstanding on
-average, and the rate is 3.97 GB/s. The 4.1 GB/s derived under Sizes and margins assumes that a tag is
+In the workload run of the bench check the window lasts 11,208 cycles, 15.94 reads are outstanding on
+average, and the rate is 4.00 GB/s. The 4.1 GB/s derived under Sizes and margins assumes that a tag is
 free again exactly one round trip after its read. Host memory offers the beats of every read that is
 due in random order, so a read's last beat comes tens of cycles after its first is due, and the tag is
-issued again three cycles after that beat. A tag's mean cycle is therefore about 1,135 cycles instead
+issued again three cycles after that beat. A tag's mean cycle is therefore about 1,127 cycles instead
 of 1,100.
 
 **Register bridge release.** The bridge leaves reset at the second ``reg_clk`` edge after ``reg_rst_n``
@@ -816,6 +825,20 @@ may be read twice, since a stream never drops its own records for itself. In the
 draining stream finds no free slot while the latest reads of the stream ahead of it are in flight.
 The engine drops those reads, and the run checks that they are read again and that every beat leaves
 once and in order.
+
+**Refill progress.** Throughout ``landing_drop`` the testbench also checks that fetching never stalls
+while there is room for it. A resumed stream that has a record in host memory not yet read, and none
+in flight or landed, must see a read address for one of its records within 256 cycles in which a read
+tag and a landing slot stay free. The testbench takes 16 tags, the fewest that ``REFILL_TAGS`` allows,
+and counts a record as landed from its read address until its last beat leaves egress. A record that
+the engine drops is counted until it is read again, so the testbench never sees more free slots than
+there are. The bound follows from the fetch path. The stream's ring-list read waits in the queue
+manager's operation queue behind appends and at most one operation of each other kind, then passes the
+read-modify-write pipeline, the descriptor read and the AR register, about 30 cycles in all. Up to
+eight resumed streams can wait for this at once, and 256 cycles covers eight such fetches one after
+another. The check needs no other traffic to move the queue manager along, so a round robin that skips
+the ring-list read fails it while egress is held. In the ``landing_drop`` run of the bench check the
+longest wait is 25 cycles.
 
 Mutants
 -------
