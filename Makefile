@@ -110,16 +110,19 @@ handoff-files: $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))
 	  --database $(FLOW_DIR)/final.odb
 
 # the project's own checks on the final layout, beside the sign-off command
-# (the back end already runs the cell check of the final netlist)
+# (the back end already runs the cell check of the final netlist and the clock report)
 own-checks: backend
+	$(MAKE) check-floorplan
 	$(MAKE) scan-sim NETLIST=$(BUILD)/flow/final.v
 	$(MAKE) four-state
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
-# every level from a clean checkout to GDS, then the whole sign-off
+# every level from a clean checkout to GDS, then the whole sign-off, whose main figures
+# are written to runs/signoff.csv
+SIGNOFF_THREADS ?= 4
 signoff: handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -49,16 +49,61 @@ source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Threshold recovery. Repair reaches for SLVT cells first, and many of them end up on
+# paths with slack to spare. Each SLVT cell, from the most slack down, goes back to RVT
+# or else LVT where its worst path keeps the recovery slack. Flops keep theirs: with them
+# swapped too, hold repair took 1,083 buffers instead of 322 and ended 4 ps lower. The
+# footprint stays, so no pin or wire moves. The resizer's own power recovery takes back any change that lowers
+# the WNS, so it does nothing while the WNS is under the margin. A swap also changes
+# the load on its driver, so setup is repaired once more afterwards.
+proc cell_setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
+    if {[sta::is_clock $pin]} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set candidates {}
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {![string match *_ASAP7_75t_SL $master] || [regexp {^(SDF|DFF|ICG)} $master]} continue
+  set slack [cell_setup_slack $inst]
+  if {$slack >= $eco_recover_slack && $slack < 1e9} { lappend candidates [list $slack $inst $master] }
+}
+set recovered(R) 0
+set recovered(L) 0
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+  lassign $entry slack inst master
+  set kept 0
+  foreach flavour {R L} {
+    set swap [get_lib_cells -quiet */[regsub {_SL$} $master _$flavour]]
+    if {[llength $swap] == 0} continue
+    replace_cell $inst [lindex $swap 0]
+    if {[cell_setup_slack $inst] >= $eco_recover_slack} {
+      incr recovered($flavour)
+      set kept 1
+      break
+    }
+  }
+  if {!$kept} { replace_cell $inst [lindex [get_lib_cells */$master] 0] }
+}
+puts "ECO: [llength $candidates] SLVT cells with the recovery slack, $recovered(R) back to RVT, $recovered(L) to LVT"
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Cells that stand are locked while the new and resized ones are legalized, so that
-# only these move and only their nets are routed again.
+# Cells that stand, or only changed threshold, are locked while the new and resized
+# ones are legalized, so that only these move and only their nets are routed again.
 set changed_nets {}
 set locked {}
 set changed 0
+proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

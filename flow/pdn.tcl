@@ -22,9 +22,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: their supply stripes on M4 join the M5 straps above them
+# Macros: their supply stripes on M4 join M5 straps of their own. With only the core's
+# straps, one VDD strap crossed an 8.36 um register file and its M4 stripes carried the
+# current sideways; the drop at the queue map was 2.88% of the supply, and 1.83% with
+# straps every 2.16 um. The first pair stands 1.08 um in, clear of the pin edge.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

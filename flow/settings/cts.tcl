@@ -26,8 +26,10 @@ set macro_clock_climb 1
 set macro_clock_pad_buffer BUFx2_ASAP7_75t_R
 
 # repair margins (ps); the macros' inputs need about 50 ps of hold at every corner,
-# which Liberty gives, and the margin covers extraction against estimates
-set setup_margin 10
+# which Liberty gives, and the margin covers extraction against estimates. Setup is
+# repaired well past the target here, since routing took 10 to 30 ps back and the
+# ECO round spends what is left over on threshold recovery.
+set setup_margin 25
 set hold_margin 12
 
 # On the routed layout every macro clock must still arrive ahead of the mean register

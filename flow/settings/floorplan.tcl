@@ -1,7 +1,7 @@
 # Floorplan stage
 
-# The outline was fixed at RTL freeze, where cells, taps and macros filled 56% of a
-# core 1.5 times as wide as tall (279.072 x 186.03 um, die 283.392 x 190.35 um).
+# The outline was fixed at RTL freeze, where cells and macros filled 56% of a core
+# 1.5 times as wide as tall (279.072 x 186.03 um, die 283.392 x 190.35 um).
 # Flops count at the size of their scan twins, since the scan stage swaps them.
 set core_rows 689
 set core_sites 5168

@@ -6,7 +6,7 @@
 set layer_adjustments {}
 
 # repair margins on global routes (ps)
-set route_setup_margin 5
+set route_setup_margin 20
 set route_hold_margin 10
 
 # Detailed routing starts only without overflow and with setup no worse than this at
@@ -18,6 +18,15 @@ set detail_gate_wns -20
 set fill_cells {}
 foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 
-# ECO round on extracted wires (ps)
-set eco_setup_margin 0
+# ECO round on extracted wires (ps). Sign-off read setup 3 to 8 ps above these wires.
+# The round aims at 40 ps, and stops where the refill window counter's path allows.
+set eco_setup_margin 40
+
+# A hold margin of 12 ps here took 2,408 buffers and 60.2% utilization, over the
+# floorplan band, so the ECO round repairs hold to 5 ps only.
 set eco_hold_margin 5
+
+# An SLVT cell goes back to a higher threshold only where its worst path keeps this
+# much setup slack (ps), which leaves room for the change in its driver's load.
+set eco_recover_slack 50
+
