@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 GDS_CELLS := $(foreach suffix,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(suffix)_220121a.gds)
 GDS_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: cts route eco finish gds abstract netlists clock-report final-cells backend
+.PHONY: cts route eco finish gds abstract netlists clock-report final-cells final-picture backend
 
 # run a stage on the router with the back end's own thread count
 define run_route_stage
@@ -70,6 +70,12 @@ $(BUILD)/stamps/netlists.inputs: FORCE
 $(FLOW_DIR)/views/zfsq.v $(FLOW_DIR)/views/zfsq_physical.v &: $(BUILD)/stamps/netlists.inputs $(FLOW_DIR)/final.odb
 	$(call run_route_stage,netlists)
 
+# picture of the routed layout, drawn by OpenROAD from the DEF
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	@echo "openroad flow/picture.tcl > $(FLOW_DIR)/final_picture.log"
+	@$(FLOW_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(FLOW_DIR)/final_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
+
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
@@ -78,6 +84,7 @@ gds: $(FLOW_DIR)/final.gds
 abstract: $(FLOW_DIR)/views/zfsq.lef
 netlists: $(FLOW_DIR)/views/zfsq.v
 backend: gds abstract netlists clock-report final-cells
+final-picture: $(FLOW_DIR)/final.png
 
 # skew, insertion delay and clock slew at every corner and mode, on the final layout
 CLOCK_MODES := func shift
