@@ -71,3 +71,30 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - 30,875 (13,696 cells, 17,179 macros)
+   * - closure: fixed outline and pair gap
+     - 172fd01
+     - GDS, partial sign-off
+     - +32.8
+     - 0
+     - +11.3
+     - none
+     - 0
+     - 30,806 (13,627 cells, 17,179 macros)
+   * - closure: queue manager fix, threshold recovery
+     - 4f5386a (with uncommitted ECO settings)
+     - GDS, partial sign-off
+     - +29.6
+     - 0
+     - +11.0
+     - none
+     - 0
+     - not counted
+   * - closure: macro straps, repair margins
+     - 595cee1
+     - GDS, partial sign-off
+     - +33.7
+     - 0
+     - +9.0
+     - none
+     - 0
+     - not counted
