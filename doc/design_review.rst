@@ -98,7 +98,7 @@ model or sign-off check that covers each case. Each run must fail on the unfixed
      - The IR budget left out the macros' Liberty power: with it the block draws about 200 mW, about
        286 mA per rail, against the plan's 170 mA.
      - The grid is sized for the full figure, and the specification says how sign-off counts.
-     - the sign-off IR check, at 3% of the supply
+     - the sign-off IR check: 1.83% of the supply in the whole sign-off of 595cee1
    * - S1
      - critical
      - Every landing slot holds a record fetched ahead for a stream queued behind the drain, and the

@@ -4,10 +4,118 @@ Zeravshan-FSQ integration notes
 
 Zeravshan-FSQ (top module ``zfsq``) sits between one host-write DMA cluster and the host fabric. It
 passes writes through at one 384-bit beat per ``core_clk`` cycle and holds back the streams that the ATS
-unit has faulted, first on chip and then in a pinned ring in host DRAM that it reaches over an AXI4
-manager port. The processor needs four instances, one per cluster, and each needs its own ring. These
-notes list what the chip must provide and what the block hands over. The ports and registers are
-specified in doc/interface.rst and the design in doc/spec.rst.
+unit has faulted, first in on-chip SRAM and then in a pinned ring in host DRAM that it reaches over its
+AXI4 manager port. The processor has four such ports, so the chip places four instances, and each needs
+a ring of its own. The block is one flat ASAP7 macro of 283.392 × 190.35 um (the abstract's size) with
+22 SRAM macros inside, built from a restricted cell list. Every port is registered inside the block, so
+no combinational path passes through it.
+
+What is seen at the ports and registers is specified in the interface specification, and how the block
+does it in the specification. These notes cover what the chip needs on top of that.
+
+
+Hand-off views
+==============
+
+``make handoff`` brings the layout up to date and writes the hand-off folder, build/handoff/.
+``make handoff-views`` writes the folder from the layout as it stands. All views come from the one final
+database. The make rule reads each file back once with the tool that would consume it, and stops at the
+first read-back that fails. Nothing in the folder is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - view
+     - file
+     - how it is made
+     - read back by
+   * - routed database
+     - ``zfsq.odb``
+     - the finishing stage's database (after the ECO round, with fill), copied
+     - the router, when it writes the views from it, and a checksum against the flow's copy
+   * - routed layout
+     - ``zfsq.def``
+     - written from the same database
+     - OpenROAD with the kit's and the macros' LEF: die equal to the abstract's size, the abstract's
+       pins, every instance placed, every signal net routed, both supply nets wired
+   * - GDS
+     - ``zfsq.gds``
+     - the DEF streamed in KLayout, with the kit's cell layouts merged in as instances. The macros stay
+       empty cells
+     - KLayout: ``zfsq`` the only top cell, outline equal to the abstract's size, every pin labelled
+   * - abstract
+     - ``zfsq.lef``
+     - written from the database in the slow corner's session, with its obstructions replaced: M1 to M7
+       closed over the whole block, M8 closed over the block's own straps only, and M9 left to the
+       supply pins
+     - OpenROAD with the kit's technology LEF, in each corner's model check: class BLOCK, every signal
+       pin on its edge and layer, supply pins on M9 alone, obstructions as written
+   * - timing models
+     - ``zfsq_slow.lib``, ``zfsq_typical.lib``, ``zfsq_fast.lib``
+     - functional mode, each corner in a session of its own with that corner's cell Liberty and the
+       macros' typical view, from the SPEF and from the functional constraints without their
+       ``set_driving_cell`` lines
+     - OpenSTA in OpenROAD: the abstract's pins, a wrapper linked with abstract and model, and every
+       port path timed against the budgets
+   * - netlist
+     - ``zfsq.v``
+     - the final database without fill, tap and decap cells, so logic, scan chains, clock tree, hold
+       buffers and tie cells
+     - linked with the kit's and the macros' LEF and Liberty (every instance found and timed), then
+       read with ``zfsq.spef`` and ``func.sdc``
+   * - physical netlist
+     - ``zfsq_physical.v``
+     - every placed cell, with its supply connections
+     - linked the same way and read with ``shift.sdc``, and checked by the cell compliance script
+   * - parasitics
+     - ``zfsq.spef``
+     - extracted in the finishing stage with the kit's one set of extraction rules
+     - read onto ``zfsq.v``, with every driver that has a load annotated
+   * - constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc`` and the files they source
+     - the block's own constraints by mode, with the port budgets it was closed to
+     - read onto ``zfsq.v`` (func) and ``zfsq_physical.v`` (shift) without an unmatched name
+   * - cell list
+     - ``cells/restrict_cells.py``, ``cells/allowed_cells.txt``, ``cells/removed_cells.txt``
+     - the script that derives the restricted list from the installed kit by removing cells, and the
+       lists it wrote
+     - the script run again into a scratch folder, its lists compared with these
+   * - compliance
+     - ``cells/check_cells.py``, ``cells/cell_check.rpt``
+     - the check of every placed cell against the allowed list and the SLVT cap, and its report on
+       ``zfsq_physical.v``
+     - written by the check, which must pass
+   * - timing-model report
+     - ``reports/timing_model.rpt``, with ``reports/budgets_*.sdc`` and ``reports/model_*``
+     - each model's input setup and clock-to-output figures against the port budgets, at each corner
+     - written by the hand-off, which fails on a negative slack, an untimed interface, or output delays
+       that do not fall from slow to fast
+   * - manifest
+     - ``README.rst``
+     - each file with its size, SHA-256 checksum and read-back
+     - written last, and fails on a file that nothing read back or a copy that differs from its source
+
+The database is in the router's own format, so other tools take the DEF. The kit has one set of
+extraction rules and none by corner, so ``zfsq.spef`` is the one parasitic file of the layout and
+serves the slow, typical and fast corners alike. No corner was made by scaling it.
+
+The timing models are at the slow (0.63 V, 100 C), typical (0.70 V, 25 C) and fast (0.77 V, 0 C)
+corners, in the functional mode only. Shift is timed at the chip level from the netlist, the SPEF and
+``shift.sdc``. Each corner is written in a session of its own, because with several corners loaded the
+fast model took the slow corner's clock-to-output delays, which would hide hold misses at the chip
+level. The driving cells are left out of the constraints for the models, or the port driver would be
+counted into every arc. Each model carries the insertion delay of ``core_clk`` and ``reg_clk`` as clock
+tree path arcs, and the timing-model report gives the mean clock arrival at each corner.
+
+The SDC files source a procedure of the sign-off environment (``/opt/signoff/sdc.tcl``) that counts
+every port delay from the mean clock arrival at the block's port registers. A chip team without that
+environment replaces it with a plain ``-clock`` reference, which leaves out the tree's latency. The
+budget files in ``reports/`` show the same budgets applied to the timing model, with a virtual clock
+whose latency is the model's mean arrival, and can serve as the pattern at the chip level.
+
+Any ECO inside the block must use cells from ``cells/allowed_cells.txt``, and ``cells/check_cells.py``
+must pass on the changed netlist.
 
 
 Clocks
@@ -15,199 +123,472 @@ Clocks
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 26 44 18
 
    * - clock
-     - frequency
-     - notes
+     - period
+     - source at the chip level
+     - pin
    * - ``core_clk``
-     - 1,100 MHz
-     - every port except the register port is timed to it
+     - 909 ps (1.1 GHz), 10 ns in shift
+     - the clock of the DMA cluster's ingress side, the egress receiver, the AXI interconnect port and
+       the ATS unit, since all of their ports are timed to it
+     - north edge, M7
    * - ``reg_clk``
-     - 100 MHz
-     - register port only, asynchronous to ``core_clk`` with no phase relation
+     - 10 ns (100 MHz), 10 ns in shift
+     - the register host's clock, asynchronous to ``core_clk``
+     - north edge, M5
 
-Both clocks must run whenever their reset is asserted, because all flops except the reset synchronizers
-have a synchronous reset. In scan shift both clocks run at 10 ns.
+The block neither divides nor generates a clock. Clock gates inside it gate ``core_clk`` to wide
+register groups and open while ``scan_en`` is high. The register port is the only crossing between the
+two clocks, and it is handled inside the block by a four-phase handshake over two-flop synchronizers, so
+the chip needs no synchronizer of its own. Both clocks must run whenever their reset is asserted.
 
-The port budgets assume the outside logic uses up to the following part of the ``core_clk`` period,
-counted from the mean clock arrival at the block's port registers: 360 ps on ingress, 410 ps on egress
-and ATS, 455 ps on AXI4, and 4.0 ns of the ``reg_clk`` period on the register port. All ports are
-registered inside the block, so nothing combinational passes through it.
+The port budgets start at the mean clock arrival at the block's port registers, which lies at the end
+of the block's own tree. So the chip's tree should clock the peers' registers close to that arrival,
+which the timing models give as the clock tree insertion delay. The constraints use 27 ps of setup and
+8 ps of hold uncertainty, 5% on-chip variation on cells and wires, and 10% on the SRAM macros.
 
 
 Resets
 ======
 
-``core_rst_n`` and ``reg_rst_n`` are active low, may be asserted at any time, and are synchronized inside
-the block. Each must stay low for at least 4 cycles of its clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 36 30
 
-``core_rst_n`` must reset, at the same time, the AXI interconnect port that the block's manager port
-connects to, the ingress side of the DMA cluster and the egress receiver in the host fabric. An AXI
-burst, an outstanding read or a credit in flight cannot be completed or recounted by a block in reset,
-so a peer that kept its state across a core reset would see a broken burst, stale responses or a wrong
-credit count. Where a clean stop is wanted before the reset, software sets ``CTRL.quiesce`` first and
-waits for ``STATUS.idle``.
+   * - reset
+     - minimum length
+     - what it clears
+     - applied at the chip level with
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles, clock running
+     - the whole ``core_clk`` domain, followed by a sweep of 128 cycles. The ready outputs rise within
+       136 cycles of the release
+     - the reset of the AXI interconnect port, the DMA cluster's ingress side and the egress receiver
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles, clock running
+     - the ``reg_clk`` side of the register bridge
+     - the register host's reset
 
-``reg_rst_n`` should reset the register host as well. A request that the host still holds when the bridge
-leaves reset is taken as a new request and performed again.
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in
+their own domain, so the chip may assert them at any phase and need not synchronize the release. From
+the moment a reset is asserted, every ready and valid output of its domain is low.
 
-After ``core_rst_n`` rises the block clears its sequence maps for 128 cycles, and ``in_ready``,
-``ats_ready``, ``axi_bready``, ``axi_rready`` and the register acknowledge stay low until that ends.
-Peers must simply wait for ready. All streams start unsynchronised, so the first beat of each stream
-sets its expected sequence number without counting a gap.
+``core_rst_n`` must reset the peers with the block because an AXI burst, an outstanding read or an egress
+credit in flight cannot be finished or recounted by a block in reset. A peer that kept its state would
+see a broken burst, a stale response or a wrong credit count. Where a clean stop is wanted first,
+software sets ``CTRL.quiesce`` and waits for ``STATUS.idle`` (section Software bring-up). After a core
+reset all streams are unsynchronised, and software programs the registers again.
+
+``reg_rst_n`` should reset the register host too, because a request that the host still holds when the
+bridge leaves reset is taken as a new request and performed again. The outcome of every access that
+meets a reset is in the interface specification, section Resets. In ``scan_mode`` the synchronizers are
+bypassed and each reset follows its pin.
 
 
-Peers
-=====
+Pins and interfaces
+===================
+
+The block has 1,687 signal pins and no pins on the south edge. The counts below are taken from the final
+DEF of the signed-off layout of commit 595cee1, and its abstract has the same pins. The east and west pins use the
+horizontal layers M4 and M6, which reach a vertical edge, and the north pins the vertical layers M5 and
+M7. Positions are in um from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 8 8 8 8 22
+
+   * - edge
+     - interfaces
+     - pins
+     - M4
+     - M5
+     - M6
+     - M7
+     - span along the edge
+   * - west
+     - ingress
+     - 386
+     - 237
+     -
+     - 149
+     -
+     - y = 51.7 to 124.4, between the macro rows
+   * - east
+     - egress, AXI4 manager
+     - 1,152
+     - 677
+     -
+     - 475
+     -
+     - y = 0.8 to 189.5, the whole edge
+   * - north
+     - ATS events, register port, clocks, resets and scan
+     - 149
+     -
+     - 85
+     -
+     - 64
+     - x = 136.2 to 176.2
+   * - total
+     -
+     - 1,687
+     - 914
+     - 85
+     - 624
+     - 64
+     -
+
+Each budget below is the part of the clock period that the logic outside the block may use, counted
+from the mean clock arrival at the block's port registers. It applies to inputs and outputs alike, with
+a minimum of 0 ps for hold. The block was closed with every input driven by a BUFx4_ASAP7_75t_R and every
+output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 12 12 34
+
+   * - interface
+     - edge
+     - pins
+     - clock
+     - budget
+     - ports
+   * - ingress
+     - west
+     - 386
+     - ``core_clk``
+     - 360 ps
+     - ``in_valid``, ``in_ready``, ``in_data[255:0]``, ``in_be[31:0]``, ``in_hdr[95:0]``
+   * - egress
+     - east
+     - 386
+     - ``core_clk``
+     - 410 ps
+     - ``eg_valid``, ``eg_data[255:0]``, ``eg_be[31:0]``, ``eg_hdr[95:0]``, ``eg_credit``
+   * - AXI4 manager
+     - east
+     - 766
+     - ``core_clk``
+     - 455 ps
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+   * - ATS events
+     - north
+     - 34
+     - ``core_clk``
+     - 410 ps
+     - ``ats_valid``, ``ats_ready``, ``ats_event[31:0]``
+   * - register port
+     - north
+     - 77
+     - ``reg_clk``
+     - 4.0 ns
+     - ``csr_req``, ``csr_write``, ``csr_addr[9:0]``, ``csr_wdata[31:0]``, ``csr_ack``,
+       ``csr_rdata[31:0]``
+   * - clocks, resets and scan
+     - north
+     - 38
+     - both
+     - section Scan
+     - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_mode``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
 
 **Ingress.** The DMA cluster keeps ``in_valid`` and the beat stable until ``in_ready`` is high. It sends
 write groups of one to four beats of one stream, closed by the header's ``last`` bit, and must not mix
-streams inside a group. The block tolerates both mistakes but counts them in ``PROTO_ERRORS``.
+streams inside a group. The block survives both mistakes but counts them in ``PROTO_ERRORS``.
 
-**Egress.** The receiver needs buffering for ``EG_CREDITS`` (32) beats, since the block sends up to 32
-beats ahead of the credits it gets back. It returns one credit per ``eg_credit`` cycle. For the full
-line rate of 281.6 Gb/s it must return each credit within 24 cycles of the beat.
+**Egress.** The receiver needs room for ``EG_CREDITS`` (32) beats, because the block sends up to 32 beats
+ahead of the credits it gets back. It returns one credit in each cycle in which ``eg_credit`` is high. For
+the full line rate of 281.6 Gb/s each credit must return within 24 cycles of its beat.
 
 **AXI4.** The interconnect sees one manager with 5-bit IDs, 64-bit addresses and 256-bit data. Spill
-writes all use ID 0. Refill reads use IDs 0 to ``REFILL_TAGS`` minus 1 (``REFILL_TAGS`` is 16), each
-with at most one read outstanding, and read data of different IDs may interleave. Each burst is eight
-beats of 32 bytes to a 256-byte aligned address. The block keeps ``axi_rready`` high and takes B
-responses within a few cycles, so it does not hold up the interconnect on responses. A burst that gets
-an error response is repeated, up to four tries in all, and a final failure is reported in the
-registers.
+writes all use ID 0, and refill reads use IDs 0 to ``REFILL_TAGS`` minus 1 (``REFILL_TAGS`` is 16), each
+ID with at most one read outstanding. Read data of different IDs may interleave. Every burst is eight
+beats of 32 bytes to a 256-byte aligned address. The block keeps ``axi_rready`` high and takes B responses
+within a few cycles. The interconnect must return only responses to requests that the block issued. An
+R beat with an ID of 16 or more is dropped, and any other unexpected response leaves the block's
+behaviour undefined (the interface specification, section AXI4 manager).
 
-**ATS.** The ATS unit sends one event per ``ats_valid`` and ``ats_ready`` handshake: a fault or a resume,
-with the stream number. ``ats_ready`` is high whenever the block is out of reset and its sweep has ended.
+**ATS.** The ATS unit sends one fault or resume event, with its stream number, per ``ats_valid`` and
+``ats_ready`` handshake. ``ats_ready`` is high whenever the core is out of reset and its sweep has ended.
 
 
-Register programming
-====================
+Power pins and grid
+===================
 
-Each instance needs a ring of pinned host memory, ``256 × RING_SLOTS`` bytes at a 256-byte aligned
-address, with up to 512 slots (128 KB). Spilling stays off until the ring is set, and without it a
-faulted stream can park only 128 groups on chip before ``in_ready`` falls for every stream.
+The block has one supply pair, ``VDD`` and ``VSS``, at a nominal 0.7 V. Its supply pins are its M9
+straps. Each net has 13 straps 1.6 um wide, running from y = 2.151 to 188.199 um at a pitch of 21.6 um.
+The ``VDD`` straps start at x = 8.56 um and each ``VSS`` strap lies 3.2 um west of its ``VDD`` strap. The
+chip grid must connect to every strap, since sign-off feeds each net from all 13 of them. A grid that
+reaches only some of them gives a larger drop than the block was closed to.
 
-1. Read ``ID`` (0x5A465351). The access completes once the core is out of reset and its sweep has ended.
-2. Write ``RING_BASE_LO`` and ``RING_BASE_HI`` with the ring's address.
-3. Write ``RING_SLOTS`` with the number of 256-byte slots.
-4. Write ``CTRL`` with ``spill_enable`` set.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 30
 
-The ring registers accept writes only while ``spill_enable`` is 0 and ``STATUS.ring_empty`` is 1, and
-ignore them otherwise. To move or resize the ring, clear ``spill_enable``, let the resumed streams drain
-until ``STATUS.ring_empty`` reads 1, and repeat steps 2 to 4. Faulted streams keep their ring records
-until they are resumed, and failed streams until they are discarded.
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+     - in the abstract
+   * - M1, M2
+     - rails along every cell row
+     - 0.018
+     - 0.27 (row)
+     - closed
+   * - M5
+     - vertical straps over the logic; over each macro, straps of its own joined to its M4 supply
+       stripes
+     - 0.12
+     - 5.4, 2.16 over the macros
+     - closed
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+     - closed
+   * - M7
+     - vertical straps
+     - 0.544
+     - 10.8
+     - closed
+   * - M8
+     - horizontal straps, 18 in all
+     - 1.6
+     - 21.6
+     - closed over the straps only
+   * - M9
+     - vertical straps, the supply pins
+     - 1.6
+     - 21.6
+     - pins, otherwise open
 
-For a clean stop, for example before a core reset or a clock stop, set ``CTRL.quiesce`` and poll
-``STATUS.idle``. It reads 1 once no AXI transaction is outstanding and all egress credits have returned.
-Live traffic keeps flowing while quiesce is set, so the egress side must be idle too for ``STATUS.idle``
-to stay 1. Clear ``quiesce`` to resume spills and refills.
+The straps run over the logic and over every macro. The abstract closes M1 to M7 over the whole block,
+so no chip signal crosses it. Between the block's M8 straps and everywhere on M9 outside its pins the
+chip may run its own supply, as the specification keeps M8 and M9 for power.
 
-A stream whose ring records could not be read after four tries is marked in ``FAILED0`` to ``FAILED7``
-and counted in ``REFILL_FAILURES``. Its data stays in the block and the ring until software writes its
-number to ``DISCARD``, which drops it. The other counters (stalls, sequence gaps, protocol errors,
-reserved ATS events and spill retries) are for monitoring, and any write clears them.
+
+Current and IR drop
+===================
+
+Sign-off takes the block's power from the testbench's sustained workload at the typical corner. It counts
+each SRAM macro's Liberty power plus the specification's 3.5 mW per active macro, and the current is that
+power divided by 0.7 V. The static IR analysis feeds each net from ideal sources on its 13 M9 straps and
+holds the worst drop to 3% per rail, 21 mV. The power, the current and the share of that budget that the
+block takes are in the table of section Layout sign-off figures.
+
+The block's drop is measured from its M9 pins, so the drop in the chip grid above them adds to it. Where
+the chip holds its own limit from the supply to the cell, that limit has to be shared out between the
+chip grid and the block, and the table shows how much of the block's 3% is left.
 
 
 Scan
 ====
 
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - functional mode
-     - shift mode
-   * - ``scan_mode``
-     - 0
-     - 1: reset synchronizers bypassed, each domain's reset follows its pin
-   * - ``scan_en``
-     - 0
-     - 1: every clock gate open, flops shift
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - unused
-     - chains 0 to 14, on ``core_clk``
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - unused
-     - chain 15, on ``reg_clk``
-
-No chain crosses a clock domain. The scan flops (SDFHx1) have only an inverted output, so each chain
-inverts at each stage, and a pattern comes out inverted when the chain length is odd. The chains are
-stitched by placement, and their lengths are read from the final netlist. ``scan_mode`` and ``scan_en``
-must be tied to 0, or driven 0 by the test controller, in functional operation.
-
-
-Physical integration
-====================
-
-The block is a rectangle of 1.5:1, planned at about 268 × 178 um and fixed at RTL freeze. Ingress pins
-are on the west edge, egress and AXI4 on the east edge, and the ATS, register, clock, reset and scan
-pins on the north edge. The south edge has no pins. Signals use M1 to M7. M8 and M9 carry the supply
-only, and the block's supply pins are its M9 straps, which the chip grid must connect. The block uses
-the whole static IR budget of 3% (21 mV at 0.7 V) inside itself, so the chip grid's drop to the M9 pins
-adds to it and must be budgeted at the chip level. The block draws about 200 mW, an estimate based on
-the typical-only macro models.
-
-The block is built from a restricted cell list with no fractional-drive cells, no AO, OA, AOI or OAI
-cells of five or more inputs, no adders or majority cells and no latches outside clock gates. SLVT cells
-are at most 32% of its instances.
-
-
-Hand-off views
-==============
-
-``make backend`` builds the layout through routing and writes the hand-off views under build/flow/. They
-are build outputs and are not committed.
+There are 16 chains. In shift both clocks run at 10 ns (100 MHz) from the tester, ``scan_mode`` and
+``scan_en`` are high, and the tester holds ``core_rst_n`` and ``reg_rst_n`` inactive. No chain crosses a
+clock, so no lockup element is needed. The lengths below were counted by tracing each ``scan_out`` back
+through the scan inputs of the flops in the final netlist of the signed-off layout of commit 595cee1.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - make target
-     - content
-   * - GDS
-     - build/flow/final.gds
-     - ``gds``
-     - the final layout with the kit's cells as instances; the macros have no layout in the kit and
-       stay empty cells
-   * - LEF
-     - build/flow/views/zfsq.lef
-     - ``abstract``
-     - the block's abstract: outline, pins and obstructions
-   * - Liberty
-     - build/flow/views/zfsq_slow.lib, zfsq_fast.lib
-     - ``abstract``
-     - timing models at the slow and fast corners, each written in a session of its own from
-       constraints without the ports' driving cells
-   * - netlist
-     - build/flow/final.v
-     - ``finish``
-     - the final Verilog netlist, scan chains included, without fill
-   * - SPEF
-     - build/flow/final.spef
-     - ``finish``
-     - the parasitics of the final layout
-   * - DEF
-     - build/flow/final.def
-     - ``finish``
-     - the final placed and routed design
-   * - SDC
-     - constraints/func.sdc, constraints/shift.sdc
+   * - chains
+     - clock
+     - flops per chain
+     - output
+   * - 0 to 6 and 8 to 13
+     - ``core_clk``
+     - 958
+     - as shifted in
+   * - 7 and 14
+     - ``core_clk``
+     - 959
+     - inverted
+   * - 15
+     - ``reg_clk``
+     - 82
+     - as shifted in
+
+That is 14,454 scan flops, every flop in the block except the four of the reset synchronizers. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. A full load takes as many shift cycles as the longest chain, 959, or 9.59 us at
+100 MHz. The ASAP7 scan flops have only an inverted output. Counting the inverters between the flops,
+chains 7 and 14 deliver the complement of what was shifted in and the others deliver it unchanged.
+
+The scan inputs and outputs have 4.0 ns of the shift period outside the block. In functional operation
+the chains' last flops still drive ``scan_out``, with 300 ps of the ``core_clk`` period outside.
+``scan_mode`` and ``scan_en`` are timed with no outside delay in either mode. Only shift is a constrained
+mode, and no capture mode has been timed.
+
+In functional operation ``scan_mode`` and ``scan_en`` must be held at 0, tied off or driven low by the
+test controller as static signals, from before the resets are released. The functional constraints and
+the timing models assume both at 0. With ``scan_en`` high every clock gate opens and every flop takes its
+scan input, and with ``scan_mode`` high the reset synchronizers are bypassed, so either one corrupts
+traffic.
+
+
+Software bring-up
+=================
+
+Each instance needs a ring of pinned host memory of ``256 × RING_SLOTS`` bytes at a 256-byte aligned
+address, with up to 512 slots (128 KB). The last slot's address must not wrap past 2^64. Spilling stays
+off until the ring is set, and without it a faulted stream can park only 128 groups on chip before
+``in_ready`` falls for every stream. The full register map is in the interface specification, section
+Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - addr
+     - register
+     - use at bring-up
+   * - 0x000
+     - ``ID``
+     - reads 0x5A465351
+   * - 0x001
+     - ``CTRL``
+     - [0] spill_enable, [1] quiesce
+   * - 0x002
+     - ``STATUS``
+     - [0] ready, [1] idle, [2] stalled, [3] ring_empty. Reads 0x9 after reset
+   * - 0x003
+     - ``RING_BASE_LO``
+     - ring address bits 31 to 8 in [31:8]
+   * - 0x004
+     - ``RING_BASE_HI``
+     - ring address bits 63 to 32
+   * - 0x005
+     - ``RING_SLOTS``
+     - number of 256-byte slots, 0 to 512
+   * - 0x00E
+     - ``DISCARD``
+     - number of a failed stream whose backlog is dropped
+   * - 0x018 to 0x01F
+     - ``FAILED0`` to ``FAILED7``
+     - one bit per failed stream
+
+After the resets are released:
+
+1. Read ``ID``. The access completes once the core is out of reset and its sweep has ended, about
+   0.2 us after ``core_rst_n`` rises, so this read also tells software that the block is ready.
+2. Write ``RING_BASE_LO`` and ``RING_BASE_HI`` with the ring's address.
+3. Write ``RING_SLOTS`` with the number of slots.
+4. Read the three ring registers back. They take writes only while ``CTRL.spill_enable`` is 0 and
+   ``STATUS.ring_empty`` is 1, and ignore them otherwise.
+5. Write ``CTRL`` with ``spill_enable`` set (0x1).
+
+For example, a ring of 512 slots at 0x0000_0040_0010_0000 takes ``RING_BASE_LO`` = 0x0010_0000,
+``RING_BASE_HI`` = 0x0000_0040, ``RING_SLOTS`` = 0x200 and then ``CTRL`` = 0x1.
+
+To move or resize the ring, clear ``spill_enable``, let the resumed streams drain until
+``STATUS.ring_empty`` reads 1, and repeat steps 2 to 5. Faulted streams keep their ring records until they
+are resumed, and failed streams until they are discarded.
+
+For a clean stop, for example before a core reset or a clock stop, set ``CTRL.quiesce`` and poll
+``STATUS.idle``. It reads 1 once no AXI transaction is outstanding and all egress credits have returned.
+Live traffic keeps flowing while quiesce is set, so the egress side must be idle too for ``STATUS.idle``
+to stay 1. Clearing ``quiesce`` resumes spills and refills.
+
+A stream whose ring records could not be read after four tries is marked in ``FAILED0`` to ``FAILED7``
+and counted in ``REFILL_FAILURES``. Its data stays in the block and the ring until software writes its
+number to ``DISCARD``, which drops it. The other counters (stalls, sequence gaps, protocol errors,
+reserved ATS events, spill retries and failures) are for monitoring, and any write clears them.
+
+
+Known limits
+============
+
+- The block is signed off at commit 595cee1 (section Layout sign-off figures). Its setup and hold
+  margins are smaller than those of the first full pass, for reasons the README gives.
+- The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
+  only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
+  margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model
+  report marks each port figure that rests on a macro. A chip team that puts characterized memories in
+  their place must repeat the block's timing, power and IR sign-off.
+- The macros have LEF abstracts and no layout, so the GDS holds them as empty cells. The memory layouts
+  have to be merged in before the chip's DRC and LVS.
+- The kit has one set of RC extraction rules, so one SPEF serves every corner, and the wires have the
+  same resistance and capacitance in the slow, typical and fast views.
+- The timing model writer leaves out path exceptions given with ``-to``, which here are the bounds and
+  hold exceptions between the two clocks, so the models may be tighter than the block.
+- The activity for power comes from a simulation without cell delays, so glitch power is left out.
+- The kit has no antenna rules, so antennas were not checked.
+- The refill engine frees a landing slot for the draining stream by dropping a record fetched ahead for
+  another stream and reading it again later. A record still in flight frees its slot only when its
+  data returns, so the engine may drop more records than it needs (8 for 4 slots in the testbench's
+  landing_drop run), and when a drain turn ends just as the next stream is resumed, that stream's
+  fetched-ahead records can all be dropped (31 read twice in one trial). This costs host read bandwidth,
+  never order or data.
+- Synthesis gives about 83,000 cells against the requirements' estimate of 50,000 (the README, section
+  Targets and results).
+
+
+Layout sign-off figures
+=======================
+
+Every figure here comes from the whole sign-off of commit 595cee1 (``make signoff`` from a clean
+checkout, ``SIGNOFF PASS``), which also built the hand-off views.
+
+.. list-table:: Figures of the whole sign-off of commit 595cee1
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - figure
+     - value
+     - condition
+   * - power of the block
+     - 182.8 mW
+     - testbench workload, functional mode, typical corner
+   * - of which SRAM macros
+     - 156.9 mW
+     - Liberty power plus 3.5 mW per macro, an estimate
+   * - of which standard cells
+     - 26.0 mW
+     - clock network 8.2, registers 15.7, logic 2.1
+   * - leakage
+     - 3.0 mW
      -
-     - the block's constraints for the functional and shift modes, committed; each reads the other files
-       in constraints/
-
-The SDC reads a procedure of the sign-off environment that counts port delays from the mean clock arrival
-at the port registers. A chip team without that environment replaces it with a plain ``-clock``
-reference, which leaves out the tree's latency at the port registers.
-
-Limits of the macro models
-==========================
-
-The 22 SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) come with typical-only
-Liberty views. Sign-off derates them by 10% at each corner, so the slow and fast Liberty views of the
-block, its setup and hold margins on the macro paths, its power and its IR drop all rest on an estimate
-rather than on characterized corners. The macros have LEF abstracts and no layout, so the GDS holds no
-memory array. The kit ships only an empty stub for fakeram7_64x256 and a fakeregfile model with other
-ports, so the project's behavioural models of the three macros are in macros/. A chip team that replaces
-them with characterized memories must repeat the timing, power and IR sign-off of the block.
+   * - current per rail
+     - 261.2 mA
+     - power / 0.7 V
+   * - mean current per M9 strap
+     - 20.1 mA
+     - 13 straps per net
+   * - worst static IR drop, ``VDD``
+     - 12.8 mV (1.83%)
+     - at the order-map macro ``u_merge.u_order_map1.u_macro``
+   * - worst static IR drop, ``VSS``
+     - 12.7 mV (1.81%)
+     - at the same macro
+   * - mean static IR drop, ``VDD`` and ``VSS``
+     - 2.2 mV and 2.1 mV
+     -
+   * - share of the 3% budget (21 mV) that the block takes
+     - 61% on ``VDD``, 60% on ``VSS``
+     - ideal sources on the M9 pins
+   * - left of 21 mV for the chip grid above the pins
+     - 8.2 mV on ``VDD``, 8.3 mV on ``VSS``
+     -
+   * - setup slack, functional mode
+     - +33.7 ps
+     - slow corner (+146.0 ps typical, +200.8 ps fast)
+   * - hold slack, functional mode
+     - +9.0 ps
+     - fast corner (+19.3 ps slow)
+   * - setup slack, shift mode
+     - +66.0 ps
+     - slow corner
+   * - worst slew
+     - 0.305 ns (limit 0.32 ns)
+     - slow corner
+   * - port registers' clock skew from their mean arrival
+     - 16.8 ps (limit 45.5 ps)
+     - ``core_clk``, slow corner
+   * - signal nets open
+     - 0 of 105,975
+     -
+   * - routing rule violations, DRC beyond the stock classes
+     - 0, 0
+     -

@@ -90,7 +90,7 @@ and macros). A record of each run stands beside this table.
      - 0
      - not counted
    * - closure: macro straps, repair margins
-     - 595cee1
+     - 595cee1 (settings built before the commit)
      - GDS, partial sign-off
      - +33.7
      - 0
@@ -98,3 +98,12 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - not counted
+   * - signoff_closure (whole sign-off, SIGNOFF PASS)
+     - 595cee1
+     - GDS and sign-off
+     - +33.7
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 30,887 (13,708 cells, 17,179 macros)
