@@ -11,13 +11,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $def_file
 
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-proc pass {message} { puts "ok   $message" }
+source scripts/checks.tcl
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
@@ -187,11 +181,6 @@ if {$untapped} {
 }
 
 # pins: side and layer
-set pin_sides {
-  west {in_*}
-  east {eg_* axi_*}
-  north {ats_* csr_* core_clk reg_clk core_rst_n reg_rst_n scan_*}
-}
 set side_layers [list west $horizontal_pin_layers east $horizontal_pin_layers north $vertical_pin_layers]
 set misplaced 0
 set pin_count 0
@@ -199,10 +188,7 @@ foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   incr pin_count
   set name [$bterm getName]
-  set wanted ""
-  dict for {side patterns} $pin_sides {
-    foreach pattern $patterns { if {[string match $pattern $name]} { set wanted $side } }
-  }
+  set wanted [planned_side $name]
   if {$wanted eq ""} { incr misplaced; fail "pin $name belongs to no edge"; continue }
   set bpin [lindex [$bterm getBPins] 0]
   if {$bpin eq ""} { incr misplaced; fail "pin $name is not placed"; continue }

@@ -5,13 +5,7 @@ source flow/settings.tcl
 
 set handoff_dir [setting_from_env HANDOFF_DIR build/handoff]
 
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-proc pass {message} { puts "ok   $message" }
+source scripts/checks.tcl
 
 # outline and pins that the abstract promises
 set handle [open $handoff_dir/zfsq.lef]

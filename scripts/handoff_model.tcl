@@ -9,13 +9,7 @@ set corner [setting_from_env HANDOFF_CORNER slow]
 set budgets [setting_from_env HANDOFF_BUDGETS $handoff_dir/reports/budgets_$corner.sdc]
 set figures [setting_from_env HANDOFF_FIGURES $handoff_dir/reports/model_$corner.csv]
 
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-proc pass {message} { puts "ok   $message" }
+source scripts/checks.tcl
 
 read_lef $tech_lef
 read_lef $handoff_dir/zfsq.lef
@@ -29,11 +23,6 @@ set height [expr {[$master getHeight] / $dbu}]
 if {[$master getType] ne "BLOCK"} { fail "zfsq is of class [$master getType], not BLOCK" }
 puts [format "abstract: zfsq %.3f x %.3f um" $width $height]
 
-set pin_sides {
-  west {in_*}
-  east {eg_* axi_*}
-  north {ats_* csr_* core_clk reg_clk core_rst_n reg_rst_n scan_*}
-}
 set side_layers [list west $horizontal_pin_layers east $horizontal_pin_layers north $vertical_pin_layers]
 set signal_pins {}
 set misplaced 0
@@ -54,10 +43,7 @@ foreach mterm [$master getMTerms] {
   }
 
   lappend signal_pins $name
-  set wanted ""
-  dict for {side patterns} $pin_sides {
-    foreach pattern $patterns { if {[string match $pattern $name]} { set wanted $side } }
-  }
+  set wanted [planned_side $name]
   set box [lindex $shapes 0]
   set layer [[$box getTechLayer] getName]
   set x0 [expr {[$box xMin] / $dbu}]

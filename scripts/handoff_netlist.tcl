@@ -9,13 +9,7 @@ set spef_file [setting_from_env HANDOFF_SPEF ""]
 set sdc [setting_from_env HANDOFF_SDC ""]
 set macro_ports_file [setting_from_env HANDOFF_MACRO_PORTS ""]
 
-set failures 0
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-proc pass {message} { puts "ok   $message" }
+source scripts/checks.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
