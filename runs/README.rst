@@ -107,3 +107,12 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - 30,887 (13,708 cells, 17,179 macros)
+   * - release (release run, SIGNOFF PASS)
+     - 6f1919b (layout of 595cee1)
+     - sign-off with the release bars
+     - +33.7
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 30,887 (13,708 cells, 17,179 macros)

@@ -7,58 +7,79 @@ spill to a ring in host DRAM over an AXI4 manager port when parking runs short, 
 sequence order once the fault is resolved, while the other streams keep flowing. The block is one flat
 level, `zfsq`, with 22 SRAM macros on a restricted cell list.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
 ## Targets and results
 
+Every figure comes from the whole sign-off of commit 595cee1 (`make signoff` from a clean checkout,
+record in [runs/signoff_closure.rst](runs/signoff_closure.rst), figures in `runs/signoff.csv`) unless
+another source is named.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 909 ps, slack at least 0 | +42.5 ps slack (TT +155, FF +209) | sign-off, release run |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +10.8 ps at FF, +23.1 ps at SS | sign-off, release run |
-| reg_clk, asynchronous | 10 ns | met (in the same slack check) | sign-off, release run |
-| scan shift, both clocks | 10 ns | +156.3 ps setup at SS | sign-off, release run |
-| port budgets (ingress 360, egress 410, AXI 455, ATS 410 ps; register port 4.0 ns) | met at the mean clock arrival | met (output and input setup items pass) | sign-off, release run |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 909 ps, slack at least 0 | +33.7 ps slack (TT +146.0, FF +200.8) | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +9.0 ps at FF, +19.3 ps at SS | sign-off slack |
+| reg_clk, asynchronous | 10 ns | met | sign-off slack |
+| scan shift, both clocks | 10 ns | +66.0 ps setup at SS | sign-off slack |
+| port budgets (ingress 360, egress 410, AXI 455, ATS 410 ps; register port 4.0 ns) | met at the mean clock arrival | met; the timing models meet them at SS, TT and FF | sign-off slack, hand-off timing-model report |
 | live throughput | at least 281.6 Gb/s | 281.63 Gb/s | testbench workload |
 | live latency, no contention | at most 7 cycles | 5 cycles | testbench workload and live_rr |
-| outline | rectangle 1.5:1 | core 279.07 x 186.03 um (1.500) | final layout of commit a64381c |
-| utilization | 56% | 56% at the floorplan, 57.7% placed, 59.7% after the tree, repair and fill | floorplan, placement (runs/placement.rst), sign-off release run |
+| refill rate at REFILL_TAGS = 16 | at least 3.9 GB/s | 3.999 GB/s over the refill window | testbench workload |
+| outline | rectangle 1.5:1, fixed at RTL freeze, die at most 54,000 um2 | die 283.392 x 190.35 um (53,944 um2), core 279.072 x 186.03 um (1.500) | sign-off placement, floorplan check |
+| utilization | 56% | 55.9% at the floorplan, 57.9% placed, 59.95% after the tree, repair and fill | floorplan log, floorplan check, utilization script |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | sign-off routing check |
-| static IR drop, 3.5 mW per active macro | at most 3% per rail | 2.85% (19.96 mV) | sign-off, release run |
-| SLVT share | at most 32% of instances | 6.4% | cell check of the final netlist |
+| static IR drop, 3.5 mW per active macro | at most 3% per rail | 1.83% (12.8 mV) | sign-off ir |
+| SLVT share | at most 32% of instances | 5.2% | cell check of the final netlist |
 | banned cells (restricted list) | none | 0 | cell check of the final netlist |
-| cell count | 50,000 estimated, 100,000 ceiling | 83,067 synthesized (estimate missed, see runs/first_synthesis.rst) | synthesis |
-| DRC and LVS | no class of error beyond a stock block's | DRC 0 beyond the stock classes, LVS clean | sign-off, release run |
-
+| cell count | 50,000 estimated, 100,000 ceiling | 83,121 synthesized (estimate missed, see runs/first_synthesis.rst) | synthesis |
+| DRC and LVS | no class of error beyond a stock block's | DRC 0 beyond the stock classes, LVS clean, 0 router markers | sign-off drc, lvs, routing |
 
 ## Status
 
-**Not signed off.** The last whole sign-off, `make signoff` from a clean checkout of commit d898fdf
-(record in [runs/signoff_first.rst](runs/signoff_first.rst)), gave SIGNOFF FAIL: 25 checks passed,
-including slack in both modes at every corner, DRC, LVS, IR drop, power, gate-level simulation and
-mutants, and 4 failed (rtl, structure, crossings, record). The figures in the table above come from that
-run unless another source is named. The causes of rtl, structure and crossings were fixed after it, and
-those checks pass again with `--only` on a layout rebuilt from commit 90eb44f and later; no whole run has
-been made since. `signoff/pending` lists what is still open:
+**Signed off.** The whole sign-off of commit 595cee1, `make signoff` from a clean checkout, gave
+`SIGNOFF PASS` in both modes (29 checks passed; frozen, antenna, rebuilt, levels and record had nothing
+to judge), and the project's own checks passed: the clock report, the cell check of the final netlist,
+the floorplan check, the scan shift simulation through all 16 chains, the four-state reset simulation
+and the utilization script. `signoff/pending` is empty.
 
-- record: `runs/signoff.csv` is written only by a whole run with `--record`.
+**Release 1.0** is commit 6f1919b. From the clean checkout of the whole run above, brought to 6f1919b
+(which adds only the run's figures in `runs/signoff.csv`), `signoff run signoff/zfsq.toml --release`
+gave `SIGNOFF PASS` with the release bars, the clock report's fault included (record in
+[runs/release.rst](runs/release.rst)). The hand-off views are built by `make handoff` into
+`build/handoff/`, and [doc/integration.rst](doc/integration.rst) describes them. Later commits change
+only records, documents and the project's own check scripts.
 
-Other open points, found by the testbench and the reviews:
+What changed since the first pass (records in [runs/closure.rst](runs/closure.rst)):
 
-- The refill engine's drop of an in-flight record of another stream, which frees a landing slot for the
-  draining stream, is implemented and model-checked, but no testbench run reaches it yet.
+- The outline is fixed at the RTL freeze, and a gap between neighbouring parking pairs took the router's
+  markers from 4 to 0.
+- The queue manager's round robin skipped the refill engine's ring-list read after granting it, which
+  could stall refills for over 10 us. The fix is in the RTL (commit 4f5386a), and the testbench's
+  landing_drop run fails without it.
+- The testbench now reaches the refill engine's drop of an in-flight record (review finding S1), measures
+  the refill rate with every tag busy, and catches 29 of 30 and 16 of 20 mutants. The survivors that no
+  port can see are explained in the specification's testbench section.
+- Macro supply straps took the IR drop from 2.88% to 1.83%, and threshold recovery in the ECO round took
+  the SLVT share from 13.1% to 5.2%.
+
+Given away against the first pass, with the reasons in runs/closure.rst: setup slack at SS is +33.7 ps
+against +42.5 ps, limited by one 30-level path from the refill window's registers to its record counter
+whose launching flop is clocked 57 ps after the capturing one, and hold at FF is +9.0 ps against
++10.8 ps, since more hold repair pushed utilization over its band.
+
+Known weaknesses, none of them a sign-off miss:
+
 - The cell count is about 83,000 against the estimate of 50,000 (see runs/first_synthesis.rst).
-- The refill rate in the workload is 2.8 GB/s at REFILL_TAGS = 16, under the 4.1 GB/s that 16 tags allow at
-  a 1 us round trip, because the workload's ring lists are short.
-- Figures that rest on the typical-only SRAM models (macro timing, power) are estimates.
+- To free a landing slot the refill engine may drop more records fetched ahead than it needs, and a
+  drain turn that ends just as the next stream is resumed can drop all of that stream's fetched-ahead
+  records, which are then read again. This costs host read bandwidth, never order or data.
+- Mutant 93 (an early pop of landing slot 0) changes only pop timing, which the interface leaves free,
+  so no port check can catch it.
+- Figures that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates, the
+  kit has one set of extraction rules for every corner, and it has no antenna rules.
 
-Closed: the specification, interface and review table; both protocol models (`make model`); the full RTL
-with its testbench (11 runs, 99% lines and 98.7% branches covered, mutants 26 of 30 and 16 of 20 caught);
-the restricted cell list and compliance check; synthesis, placement, clock tree, routing, GDS and hand-off
-views; CI (`make ci`).
-
-**RTL freeze** is declared at commit a64381c with a die of 283.39 x 190.35 um (53,944 um2) and a core of
-279.07 x 186.03 um (51,916 um2), measured on the layout of that RTL. After it, an RTL change needs a reason
-from a report, a review or a failing test.
+**RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
+queue manager fix, found by the testbench.
 
 ## Building and testing
 
@@ -73,9 +94,10 @@ simulation. It prints one line `ci: N passed, M failed`.
 | `make kit` | the restricted Liberty and LEF set, derived from the installed kit by removing cells |
 | `make synth` | the synthesized netlist and its cell count |
 | `make place` | floorplan, scan flops, global and detailed placement |
-| `make backend` | clock tree, routing, ECO, fill, GDS, abstract and timing views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the constraints in `build/handoff/` |
-| `make signoff` | every stage from a clean checkout, the sign-off command and the project's own checks |
+| `make backend` | clock tree, routing, ECO, fill, GDS, abstract, timing models, netlists, clock report and cell check |
+| `make handoff` | every hand-off view in `build/handoff/`, each read back (see doc/integration.rst) |
+| `make signoff` | every stage from a clean checkout, the sign-off command with `--record` and the project's own checks |
+| `make final-picture` | the routed layout picture |
 | `make model` | the two Murphi protocol models (outside CI) |
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools named in
@@ -86,8 +108,8 @@ or equivalence tool stands in `tools/`. The build folder is `build/` and nothing
 
 | document | content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: units and pipeline, memories, ring records, drain rules, resets, floorplan and clocking, derived sizes |
+| [doc/spec.rst](doc/spec.rst) | the specification: units and pipeline, memories, ring records, drain rules, resets, floorplan and clocking, derived sizes, testbench |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, events and the outcome wherever requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the runs that cover them |
-| [doc/integration.rst](doc/integration.rst) | integration notes and the hand-off views |
+| [doc/integration.rst](doc/integration.rst) | integration notes: hand-off views, clocks, resets, pins, power, scan, bring-up, known limits |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each |
