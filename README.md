@@ -77,6 +77,7 @@ Known weaknesses, none of them a sign-off miss:
   so no port check can catch it.
 - Figures that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates, the
   kit has one set of extraction rules for every corner, and it has no antenna rules.
+- Of the scan modes only shift is constrained and timed; no capture mode has been timed.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench.
