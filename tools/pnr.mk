@@ -7,7 +7,10 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) THREADS=$(THREADS) PLA
   KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" \
   KIT_SLOW_LIBS="$(KIT_LIBS_SS)" KIT_FAST_LIBS="$(KIT_LIBS_FF)" KIT_MACRO_LIBS="$(MACRO_LIBS)" \
   KIT_MACRO_LEFS="$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)"
-FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/constraints.tcl $(wildcard constraints/*.sdc)
+# The layout reads func.sdc and the files that it sources. The capture mode's constraints are read
+# only by sign-off and the hand-off, so the stages' stamps leave them out.
+FLOW_COMMON := flow/settings.tcl flow/views.tcl flow/constraints.tcl \
+  $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc))
 
 .PHONY: floorplan scan place congestion layout-picture congestion-map check-floorplan
 

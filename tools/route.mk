@@ -63,6 +63,19 @@ $(FLOW_DIR)/views/zfsq.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/zf
 	    > $(FLOW_DIR)/abstract_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
 
+# timing models of the scan capture mode, handed off from release 1.2
+$(BUILD)/stamps/capture_model.inputs: FORCE
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) constraints/capture.sdc flow/capture_model.tcl
+
+$(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/zfsq_capture_$(corner).lib) &: \
+  $(BUILD)/stamps/capture_model.inputs $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$(PNR) flow/capture_model.tcl > $(FLOW_DIR)/capture_model_$$corner.log"; \
+	  $(ROUTE_ENV) VIEW_CORNER=$$corner KIT_TYPICAL_LIBS="$(KIT_LIBS_TT)" $(PNR) -exit flow/capture_model.tcl \
+	    > $(FLOW_DIR)/capture_model_$$corner.log 2>&1 || { tail -30 $(FLOW_DIR)/capture_model_$$corner.log; exit 1; }; \
+	done
+
 # netlists for the hand-off, with and without fill, tap and decap cells
 $(BUILD)/stamps/netlists.inputs: FORCE
 	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/netlists.tcl
