@@ -36,6 +36,17 @@ HANDOFF_COPIES = zfsq.odb=$(FLOW_DIR)/final.odb zfsq.def=$(FLOW_DIR)/final.def z
   zfsq.spef=$(FLOW_DIR)/final.spef zfsq.lef=$(FLOW_DIR)/views/zfsq.lef zfsq.v=$(FLOW_DIR)/views/zfsq.v \
   zfsq_physical.v=$(FLOW_DIR)/views/zfsq_physical.v \
   $(foreach corner,$(VIEW_CORNERS),zfsq_$(corner).lib=$(FLOW_DIR)/views/zfsq_$(corner).lib)
+# From release 1.2 the hand-off holds the scan capture mode's constraints and timing models too
+# (eco/eco1.mk sets HANDOFF_CAPTURE); release 1.0 was signed off in func and shift only.
+HANDOFF_CAPTURE ?= 0
+ifeq ($(HANDOFF_CAPTURE),1)
+HANDOFF_COPIES += $(foreach corner,$(VIEW_CORNERS),zfsq_capture_$(corner).lib=$(FLOW_DIR)/views/zfsq_capture_$(corner).lib)
+HANDOFF_SDC = $(wildcard constraints/*.sdc)
+HANDOFF_MODELS = $(VIEW_CORNERS) $(addprefix capture_,$(VIEW_CORNERS))
+else
+HANDOFF_SDC = $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc))
+HANDOFF_MODELS = $(VIEW_CORNERS)
+endif
 HANDOFF_OPENROAD = openroad -no_init -threads $(THREADS) -exit
 HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
 
@@ -60,18 +71,19 @@ handoff-files: $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/cells $(HANDOFF_REPORTS)
 	@for pair in $(HANDOFF_COPIES); do echo "cp $${pair#*=} $(HANDOFF_DIR)/$${pair%%=*}"; \
 	  cp $${pair#*=} $(HANDOFF_DIR)/$${pair%%=*} || exit 1; done
-	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/constraints/
 	cp scripts/restrict_cells.py scripts/check_cells.py $(KIT_DIR)/allowed_cells.txt $(KIT_DIR)/removed_cells.txt \
 	  $(HANDOFF_DIR)/cells/
 
-	@# abstract and timing models, one corner a session
-	@for corner in $(VIEW_CORNERS); do \
-	  $(PYTHON3) scripts/handoff_timing.py budgets --config $(HANDOFF_CONFIG) --corner $$corner \
-	    --liberty $(HANDOFF_DIR)/zfsq_$$corner.lib --out $(HANDOFF_REPORTS)/budgets_$$corner.sdc || exit 1; \
-	  echo "openroad scripts/handoff_model.tcl > $(HANDOFF_REPORTS)/model_$$corner.log"; \
-	  $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) scripts/handoff_model.tcl \
-	    > $(HANDOFF_REPORTS)/model_$$corner.log 2>&1; \
-	  $(call handoff_verdict,$(HANDOFF_REPORTS)/model_$$corner.log) || exit 1; \
+	@# abstract and timing models, one corner a session, functional first, then capture
+	@for view in $(HANDOFF_MODELS); do \
+	  corner=$${view#capture_}; mode=$$([ $$view = $$corner ] && echo func || echo capture); \
+	  $(PYTHON3) scripts/handoff_timing.py budgets --config $(HANDOFF_CONFIG) --mode $$mode --corner $$corner \
+	    --liberty $(HANDOFF_DIR)/zfsq_$$view.lib --out $(HANDOFF_REPORTS)/budgets_$$view.sdc || exit 1; \
+	  echo "openroad scripts/handoff_model.tcl > $(HANDOFF_REPORTS)/model_$$view.log"; \
+	  $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_MODEL=zfsq_$$view \
+	    $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_REPORTS)/model_$$view.log 2>&1; \
+	  $(call handoff_verdict,$(HANDOFF_REPORTS)/model_$$view.log) || exit 1; \
 	done
 
 	@# netlists with the parasitics and the constraints of each mode
@@ -84,6 +96,22 @@ handoff-files: $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))
 	@$(FLOW_ENV) HANDOFF_NETLIST=$(HANDOFF_DIR)/zfsq_physical.v HANDOFF_SDC=$(HANDOFF_DIR)/constraints/shift.sdc \
 	  $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl > $(HANDOFF_REPORTS)/netlist_physical.log 2>&1; \
 	  $(call handoff_verdict,$(HANDOFF_REPORTS)/netlist_physical.log)
+
+	@# capture constraints, scan chains and the macros' shadow logic, from release 1.2
+	@if [ "$(HANDOFF_CAPTURE)" = 1 ]; then \
+	  echo "openroad scripts/handoff_netlist.tcl > $(HANDOFF_REPORTS)/netlist_capture.log"; \
+	  $(FLOW_ENV) HANDOFF_NETLIST=$(HANDOFF_DIR)/zfsq.v HANDOFF_SDC=$(HANDOFF_DIR)/constraints/capture.sdc \
+	    $(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl > $(HANDOFF_REPORTS)/netlist_capture.log 2>&1; \
+	  $(call handoff_verdict,$(HANDOFF_REPORTS)/netlist_capture.log) || exit 1; \
+	  echo "$(PYTHON3) scripts/scan_chains.py > $(HANDOFF_REPORTS)/scan_chains.log"; \
+	  $(PYTHON3) scripts/scan_chains.py $(HANDOFF_DIR)/zfsq.v $(HANDOFF_DIR)/zfsq_chains.txt \
+	    --models $(PLATFORM_DIR)/verilog/stdcell > $(HANDOFF_REPORTS)/scan_chains.log 2>&1 \
+	    || { tail -20 $(HANDOFF_REPORTS)/scan_chains.log; exit 1; }; \
+	  echo "$(PYTHON3) scripts/sram_shadow.py > $(HANDOFF_REPORTS)/sram_shadow.log"; \
+	  $(PYTHON3) scripts/sram_shadow.py $(HANDOFF_DIR)/zfsq.v $(HANDOFF_REPORTS)/sram_shadow.txt \
+	    --liberty $(KIT_LIBS_TT) $(MACRO_LIBS) > $(HANDOFF_REPORTS)/sram_shadow.log 2>&1 \
+	    || { tail -20 $(HANDOFF_REPORTS)/sram_shadow.log; exit 1; }; \
+	fi
 
 	@# layout
 	@echo "openroad scripts/handoff_def.tcl > $(HANDOFF_REPORTS)/def.log"
@@ -111,6 +139,10 @@ handoff-files: $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))
 	  --figures $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_REPORTS)/model_$(corner).csv) \
 	  --models $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/zfsq_$(corner).lib) \
 	  --macro-ports $(HANDOFF_REPORTS)/macro_ports.txt --out $(HANDOFF_REPORTS)/timing_model.rpt
+	$(if $(filter 1,$(HANDOFF_CAPTURE)),$(PYTHON3) scripts/handoff_timing.py report --config $(HANDOFF_CONFIG) \
+	  --mode capture --figures $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_REPORTS)/model_capture_$(corner).csv) \
+	  --models $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/zfsq_capture_$(corner).lib) \
+	  --macro-ports $(HANDOFF_REPORTS)/macro_ports.txt --out $(HANDOFF_REPORTS)/timing_model_capture.rpt)
 	$(PYTHON3) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) $(addprefix --copied ,$(HANDOFF_COPIES)) \
 	  --database $(FLOW_DIR)/final.odb
 

@@ -6,8 +6,10 @@ source flow/settings/floorplan.tcl
 
 set handoff_dir [setting_from_env HANDOFF_DIR build/handoff]
 set corner [setting_from_env HANDOFF_CORNER slow]
-set budgets [setting_from_env HANDOFF_BUDGETS $handoff_dir/reports/budgets_$corner.sdc]
-set figures [setting_from_env HANDOFF_FIGURES $handoff_dir/reports/model_$corner.csv]
+set model [setting_from_env HANDOFF_MODEL zfsq_$corner]
+set view [regsub {^zfsq_} $model {}]
+set budgets [setting_from_env HANDOFF_BUDGETS $handoff_dir/reports/budgets_$view.sdc]
+set figures [setting_from_env HANDOFF_FIGURES $handoff_dir/reports/model_$view.csv]
 
 source scripts/checks.tcl
 
@@ -85,7 +87,7 @@ if {[lsort -unique $closed] ne {M1 M2 M3 M4 M5 M6 M7}} {
 }
 
 # timing model against the abstract's pins
-read_liberty $handoff_dir/zfsq_$corner.lib
+read_liberty $handoff_dir/$model.lib
 switch $corner {
   slow { set kit_libs $slow_libs }
   fast { set kit_libs $fast_libs }
@@ -95,10 +97,10 @@ set driver_lib [lsearch -inline -glob $kit_libs *INVBUF_RVT*]
 if {$driver_lib eq ""} { error "no buffer library of the kit at the $corner corner" }
 read_liberty $driver_lib
 
-set model_cell [get_lib_cells -quiet zfsq_$corner/zfsq]
-if {$model_cell eq ""} { error "the model has no cell zfsq in library zfsq_$corner" }
+set model_cell [get_lib_cells -quiet $model/zfsq]
+if {$model_cell eq ""} { error "the model has no cell zfsq in library $model" }
 set model_pins {}
-foreach lib_pin [get_lib_pins zfsq_$corner/zfsq/*] {
+foreach lib_pin [get_lib_pins $model/zfsq/*] {
   if {[$lib_pin is_bus]} continue
   dict set model_pins [get_name $lib_pin] [get_property $lib_pin direction]
 }
@@ -120,7 +122,7 @@ foreach name [dict keys $model_pins] {
   incr unmatched
   if {$unmatched <= 5} { fail "pin $name of the model is not in the abstract" }
 }
-if {!$unmatched} { pass "model zfsq_$corner and abstract have the same [llength $signal_pins] signal pins" }
+if {!$unmatched} { pass "model $model and abstract have the same [llength $signal_pins] signal pins" }
 
 # a wrapper with the block as its one instance
 set buses {}

@@ -168,16 +168,17 @@ def port_list(names, every):
 def write_budgets(arguments):
     clocks, ports = read_config(arguments.config)
     _, cell, pins = read_model(arguments.liberty)
-    driver, load = boundary(ports, "func")
+    driver, load = boundary(ports, arguments.mode)
     model_clocks = sorted(name for name, pin in pins.items() if pin["clock"])
     if not model_clocks:
         sys.exit("error: the model has no clock pin")
 
-    lines = [f"# Port budgets of {cell} at the {arguments.corner} corner, applied to its timing model (ps)", ""]
+    lines = [f"# Port budgets of {cell} in {arguments.mode} at the {arguments.corner} corner, applied to its timing model (ps)",
+             ""]
     lines.append("# clocks at the block's pins, and the outside registers at the mean clock arrival that the")
     lines.append("# model gives, where the budgets start")
     for clock in model_clocks:
-        entry = clock_entry(clocks, clock, "func")
+        entry = clock_entry(clocks, clock, arguments.mode)
         period = entry["period_ns"] * 1000
         hold, setup = (value * 1000 for value in entry["uncertainty_ns"])
         lines.append(f"create_clock -name {clock} -period {period:g} [get_ports {clock}]")
@@ -192,7 +193,7 @@ def write_budgets(arguments):
     lines += ["", "# boundary", f"set_driving_cell -lib_cell {driver} -pin Y [all_inputs -no_clocks]",
               f"set_load {load:g} [all_outputs]"]
 
-    for entry in budget_entries(ports, "func"):
+    for entry in budget_entries(ports, arguments.mode):
         lines += ["", f"# {entry['name']}"]
         for direction, key, command in (("input", "input_ns", "set_input_delay"),
                                         ("output", "output_ns", "set_output_delay")):
@@ -238,7 +239,7 @@ def write_report(arguments):
     for corner in CORNERS:
         if corner not in figures:
             failures.append(f"no figures for the {corner} corner")
-    for entry in budget_entries(ports, "func"):
+    for entry in budget_entries(ports, arguments.mode):
         for direction, key in (("input", "input_ns"), ("output", "output_ns")):
             if key not in entry:
                 continue
@@ -276,7 +277,7 @@ def write_report(arguments):
                                     + ", ".join(f"{value:.1f}" for value in order))
 
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-    lines = [f"Timing model of the block against its port budgets in func ({', '.join(CORNERS)})", ""]
+    lines = [f"Timing model of the block against its port budgets in {arguments.mode} ({', '.join(CORNERS)})", ""]
     lines.append("Figures in ps. 'model' is the worst setup at an input or clock to output at an output, and")
     lines.append("'limit' the largest value that meets the budget, counted from the mean clock arrival that the")
     lines.append("model gives. Hold slack is for the budgets' minimum of 0 ps. A figure marked * rests on the")
@@ -311,12 +312,14 @@ def main():
     budgets.add_argument("--config", required=True, help="sign-off configuration with the port budgets")
     budgets.add_argument("--liberty", required=True, help="the block's timing model at the corner")
     budgets.add_argument("--corner", required=True, choices=CORNERS)
+    budgets.add_argument("--mode", default="func", help="the mode whose budgets apply")
     budgets.add_argument("--out", required=True)
     report = commands.add_parser("report", help="judge the model's figures against the budgets")
     report.add_argument("--config", required=True)
     report.add_argument("--figures", nargs="+", required=True, help="figures of each corner, as CSV")
     report.add_argument("--models", nargs="+", required=True, help="the timing model of each corner")
     report.add_argument("--macro-ports", required=True, help="ports whose paths reach an SRAM macro, one a line")
+    report.add_argument("--mode", default="func")
     report.add_argument("--out")
     arguments = parser.parse_args()
     if arguments.command == "budgets":
