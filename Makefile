@@ -154,13 +154,16 @@ own-checks: backend
 	$(MAKE) four-state
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
-# every level from a clean checkout to GDS, release 1.0 and the ECO of release 1.1, then both
-# sign-offs side by side, whose main figures are written to runs/signoff.csv
+# every level from a clean checkout to GDS, release 1.0 and the ECO layout of releases 1.1 and 1.2,
+# then both sign-offs side by side, whose main figures are written to runs/signoff.csv. The current
+# release is timed in three modes, and seven cores let its three constraint audits, the longest part
+# of its run, go side by side.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_RELEASE_THREADS ?= 7
 signoff: handoff-1.0 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_zfsq.log 2>&1 & first=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_zfsq_eco1.log 2>&1 & \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_eco1.log 2>&1 & \
 	second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
 	for log in $(BUILD)/signoff_zfsq.log $(BUILD)/signoff_zfsq_eco1.log; do echo "== $$log"; tail -40 $$log; done; \
