@@ -5,9 +5,10 @@ Zeravshan-FSQ design review
 The plan of the fault stall queue was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan step by step and reported
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
-changed plan added S1 to S6. Each fix below is in the Zeravshan-FSQ specification and, where it shows
-at the ports, in the Zeravshan-FSQ interface document. The last column names the testbench run, Murphi
-model or sign-off check that covers each case. Each run must fail on the unfixed behaviour.
+changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2. Each fix below
+is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
+document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
+Each run must fail on the unfixed behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +145,17 @@ model or sign-off check that covers each case. Each run must fail on the unfixed
      - A drain starts only when no live beat of the stream is in I1 to M2, and loads the drain register
        after its last pending update. A partly sent parked group is never spilled.
      - drain_collide
+   * - T1
+     - major
+     - The tester pulses ``core_clk`` and ``reg_clk`` in the same capture cycle. The two trees are built
+       for asynchronous domains, ``reg_clk`` reaching its flops about 120 ps before ``core_clk`` at the
+       fast corner, so 363 to 460 paths from the register bridge's request side to the core side miss
+       hold by up to 127 ps.
+     - One clock per capture procedure. The flops of the other domain keep their loaded values through
+       the capture edge, so paths between the domains have no hold race and no flop is masked. The
+       capture constraints bound those paths by one test cycle and check no hold across the clocks.
+     - the capture mode of the sign-off (setup, hold and gating at SS, TT and FF), and the timing run
+       with both clocks in one capture in runs/capture.rst
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

@@ -14,6 +14,15 @@ What is seen at the ports and registers is specified in the interface specificat
 does it in the specification. These notes cover what the chip needs on top of that.
 
 
+Release 1.2
+===========
+
+Release 1.2 adds the scan capture mode to the block's sign-off and hand-off. The layout, the netlist
+and every view of release 1.1 stay as they are. The new files in the hand-off are the capture
+constraints (``constraints/capture.sdc``), the capture-mode timing models at the three corners and the
+scan chain description (section Scan test). The capture mode is signed off at the three corners with the
+layout of release 1.1, under the test rules in section Scan test, which pattern generation must follow.
+
 Release 1.1
 ===========
 
@@ -414,13 +423,63 @@ the chip holds its own limit from the supply to the cell, that limit has to be s
 chip grid and the block, and the table shows how much of the block's 3% is left.
 
 
-Scan
-====
+Scan test
+=========
 
-There are 16 chains. In shift both clocks run at 10 ns (100 MHz) from the tester, ``scan_mode`` and
-``scan_en`` are high, and the tester holds ``core_rst_n`` and ``reg_rst_n`` inactive. No chain crosses a
-clock, so no lockup element is needed. The lengths below were counted by tracing each ``scan_out`` back
-through the scan inputs of the flops in the final netlist of the signed-off layout of commit 595cee1.
+The block has 16 scan chains and three modes. Shift and capture are driven from the tester with both
+clocks at 10 ns (100 MHz). The table gives every test and reset port in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - port
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - ``scan_mode``
+     - 0, static
+     - 1, static
+     - 1, static
+   * - ``scan_en``
+     - 0, static
+     - 1
+     - 0 around the capture pulse, switched by the tester
+   * - ``core_rst_n``, ``reg_rst_n``
+     - functional resets
+     - 1, held
+     - 1, held
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns
+     - one pulse, or low
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - one pulse, or low
+   * - ``scan_in[15:0]``
+     - not used
+     - chain inputs
+     - not used
+   * - ``scan_out[15:0]``
+     - last flop of each chain
+     - chain outputs
+     - last flop of each chain
+
+In functional operation ``scan_mode`` and ``scan_en`` must be held at 0, tied off or driven low by the
+test controller as static signals, from before the resets are released. The functional constraints and
+the functional timing models assume both at 0. With ``scan_en`` high every clock gate opens and every
+flop takes its scan input, and with ``scan_mode`` high the reset synchronizers are bypassed, so either
+one corrupts traffic.
+
+Chains
+------
+
+No chain crosses a clock, so no lockup element is needed. The lengths below come from the chain
+description ``zfsq_chains.txt`` in the hand-off, which ``scripts/scan_chains.py`` writes by tracing each
+``scan_out`` back through the scan inputs of the flops in ``zfsq.v``. It lists every chain's flops in
+order from ``scan_in``, with the value each holds relative to the bit shifted in. Releases 1.0, 1.1 and
+1.2 have the same chains, flop for flop.
 
 .. list-table::
    :header-rows: 1
@@ -442,21 +501,102 @@ through the scan inputs of the flops in the final netlist of the signed-off layo
      - 82
      - as shifted in
 
-That is 14,454 scan flops, every flop in the block except the four of the reset synchronizers. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. A full load takes as many shift cycles as the longest chain, 959, or 9.59 us at
-100 MHz. The ASAP7 scan flops have only an inverted output. Counting the inverters between the flops,
-chains 7 and 14 deliver the complement of what was shifted in and the others deliver it unchanged.
+That is 14,454 scan flops, every flop in the block except the four of the reset synchronizers. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A full load takes as many shift cycles as the
+longest chain, 959, or 9.59 us at 100 MHz. The ASAP7 scan flops have only an inverted output and the
+chains hold no inverter between flops, so flop ``k`` of a chain holds the complement of its bit when
+``k`` is even. Chains 7 and 14 therefore deliver the complement of what was shifted in and the others
+deliver it unchanged. The DEF has no scan chain section, so the description file is the record for
+pattern generation.
 
-The scan inputs and outputs have 4.0 ns of the shift period outside the block. In functional operation
-the chains' last flops still drive ``scan_out``, with 300 ps of the ``core_clk`` period outside.
-``scan_mode`` and ``scan_en`` are timed with no outside delay in either mode. Only shift is a constrained
-mode, and no capture mode has been timed.
+Capture procedure
+-----------------
 
-In functional operation ``scan_mode`` and ``scan_en`` must be held at 0, tied off or driven low by the
-test controller as static signals, from before the resets are released. The functional constraints and
-the timing models assume both at 0. With ``scan_en`` high every clock gate opens and every flop takes its
-scan input, and with ``scan_mode`` high the reset synchronizers are bypassed, so either one corrupts
-traffic.
+1. Load the pattern with ``scan_en`` high, both clocks pulsing, for 959 cycles.
+2. After the last load edge, drop ``scan_en`` and apply the pattern's inputs, then measure the outputs.
+3. One test cycle after the last load edge, pulse ``core_clk`` or ``reg_clk`` once. The other clock stays
+   low.
+4. Raise ``scan_en`` and unload the response while the next pattern is loaded.
+
+``scan_en``, ``scan_in`` and ``scan_out`` have 4.0 ns of the 10 ns cycle outside the block in shift and
+capture, counted from the mean clock arrival, and ``scan_en`` is timed against both clocks in capture.
+The interface ports keep their functional budgets in both test modes. ``scan_mode`` is timed with no
+outside delay, as a static signal.
+
+**One clock per capture.** The tester must never pulse ``core_clk`` and ``reg_clk`` in the same capture
+cycle, and pattern generation must capture the two domains in separate patterns. The domains are
+asynchronous in use and their trees are not balanced against each other (``reg_clk`` reaches its flops
+51 to 63 ps after its pin at the fast corner, ``core_clk`` 136 to 190 ps). Timed with both clocks in one
+capture, 363 to 460 paths from the register bridge's request side to the core side miss hold by up to
+127 ps. With one clock per capture, the flops of the other domain keep their loaded values through the
+capture edge, so no flop needs to be masked, the register port's synchronizers included. The capture
+constraints carry this rule: they bound each path between the clocks by one test cycle and check no hold
+across them.
+
+**Resets.** The tester holds ``core_rst_n`` and ``reg_rst_n`` high through shift and capture, and pattern
+generation must take both as constant 1. Only the paths from the reset pins through the synchronizers'
+scan bypass are then left untested by scan. The units' resets come from scan flops and are tested.
+
+**Clock gates.** With ``scan_en`` low, the block's nine clock gates pass the capture edge only where
+their functional enable is high, so pattern generation must model them (ASAP7 ICG cells, enable latched
+while the clock is low). Their enables are timed in the capture mode.
+
+**At-speed test.** Capture runs at the shift rate only. The block takes both clocks from pins and has no
+clock controller that could launch and capture at 909 ps, so it offers no transition-delay test. Its
+functional timing is covered by static timing sign-off. A chip that wants at-speed test must place a
+clock controller ahead of ``core_clk`` and time that mode itself.
+
+Logic around the SRAM macros
+----------------------------
+
+The 22 macros are not scanned and have no bypass or test port. Their clocks come straight from
+``core_clk``, so they are clocked on every shift edge with addresses and enables driven by the flops
+being shifted. Their contents are lost in a scan load, and their read data is unknown at the capture
+pulse. With one capture pulse per pattern, pattern generation must treat the macros as black boxes.
+``reports/sram_shadow.txt`` in the hand-off counts the logic that this hides, from ``zfsq.v``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 16 16 14 16
+
+   * - macros
+     - count
+     - input shadow (cells)
+     - output shadow (cells)
+     - of which fed only by read data
+     - scan flops capturing read data
+   * - ``fakeram7_64x256`` (landing slots)
+     - 4
+     - 502
+     - 2,786
+     - 866
+     - 768
+   * - ``fakeram_256x64`` (parking, descriptors)
+     - 14
+     - 664
+     - 3,702
+     - 120
+     - 1,496
+   * - ``fakeregfile_128x64`` (order and queue maps)
+     - 4
+     - 158
+     - 197
+     - 0
+     - 94
+   * - block
+     - 22
+     - 1,324 (1.3%)
+     - 6,685 (6.5%)
+     - 986
+     - 2,358
+
+The input shadow is the logic that feeds only macro inputs, which no flop observes. The output shadow is
+the logic with a path from read data, which is partly testable through its other inputs. The 2,310 cells
+(2.2% of the standard cells) in the input shadow or fed only by read data cannot be tested by scan at
+all. Read data reaches the capturing flops through one to eight logic cells and never reaches a port.
+The block does nothing about this in release 1.2. A sequential pattern with a write, a read and a capture
+pulse could reach the shadow with models of the macros, but it is not part of the test rules above and
+has not been timed. The memories themselves need a memory test, which the block does not provide.
 
 
 Software bring-up

@@ -506,18 +506,95 @@ and raises an acknowledge level, which returns through another two-flop synchron
 captured on the ``reg_clk`` side only after the synchronized acknowledge is seen, by which time it has
 been stable for at least one ``reg_clk`` cycle. These are the only crossings in the block.
 
-The modes are ``func`` and ``shift``. Shift runs both clocks at 10 ns with ``scan_mode`` and ``scan_en``
-high. There are 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``): 15 on ``core_clk``, balanced to
-within one flop, and one on ``reg_clk``. No chain crosses a clock, so no lockup latch is needed, and
-latches are banned anyway. The ASAP7 scan flop SDFHx1 has only an inverted output, so each chain inverts
-at each stage, and the shift test accounts for it. Scan flops replace the synthesized flops after the
-floorplan, and the chains are stitched by placement after a first global placement, so in the RTL
-``scan_out`` is tied to 0.
+The modes are ``func``, ``shift`` and ``capture``. ``scan_mode`` and ``scan_en`` are 0 in ``func``. The
+two test modes are described in the next section.
+
+
+Scan test
+=========
+
+Every flop except the four of the reset synchronizers is a scan flop. Scan flops replace the
+synthesized flops after the floorplan, and the chains are stitched by placement after a first global
+placement, so in the RTL ``scan_out`` is tied to 0. There are 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``): 15 on ``core_clk``, balanced to within one flop, and one on ``reg_clk``. No chain
+crosses a clock, so no lockup latch is needed, and latches are banned anyway. The ASAP7 scan flop SDFHx1
+has only an inverted output, so each chain inverts at each stage, and the shift test accounts for it.
 
 Clock gates sit behind ``zfsq_clock_gate`` on wide register groups (the 384-bit skid buffer and pipeline
 registers, for example), with their test enable on ``scan_en`` so that all flops shift. In
-``scan_mode`` each reset synchronizer is bypassed and its domain's reset follows the pin, so the resets
-are controllable from the tester. ``scan_mode`` and ``scan_en`` are 0 in ``func``.
+``scan_mode`` each reset synchronizer is bypassed and its domain's reset follows the pin, so no reset
+net depends on the synchronizers' flops, which are not on a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 28 28
+
+   * - port
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0 for the capture pulse, timed as a test input
+   * - ``core_rst_n``, ``reg_rst_n``
+     - functional resets
+     - 1, held by the tester
+     - 1, held by the tester
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns from the tester
+     - one pulse, or held low
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns from the tester
+     - one pulse, or held low
+   * - ``scan_in``, ``scan_out``
+     - unused, last flop of each chain
+     - chain data
+     - unused, last flop of each chain
+
+**Capture procedure.** The tester loads a pattern with ``scan_en`` high and both clocks pulsing at
+10 ns (100 MHz). After the last load edge it drops ``scan_en`` and applies the pattern's inputs, and one
+test cycle after that edge it pulses the capture clock once. It then raises ``scan_en`` and unloads the
+response while the next pattern is loaded. ``scan_en`` may change up to 4 ns after an edge, the budget of
+the scan ports, so it settles well inside the 10 ns cycle. There is one capture pulse per pattern, at
+the shift rate.
+
+**One clock per capture.** The tester never pulses ``core_clk`` and ``reg_clk`` in the same capture
+cycle. A capture procedure pulses one of them and holds the other low. The two domains are asynchronous in
+use, so their trees are not balanced against each other: at the fast corner ``reg_clk`` reaches its flops
+after 51 to 63 ps and ``core_clk`` after 136 to 190 ps. With both clocks pulsed together, the paths from
+the bridge's request side to the core side would miss hold at 363 to 460 endpoints, by up to 127 ps at
+the slow corner, and fixing that would take hundreds of hold buffers on paths that never need them in use. With one clock per
+capture, a path between the domains starts at a flop of the other domain that keeps its shifted value
+through the capture edge, so it has a whole test cycle for setup and no hold race. No flop needs masking
+for it, the synchronizers' first stages included, since each captures a stable value. Coverage of the
+crossing logic is the same, because the source values come from the load. The cost is that pattern
+generation captures the two domains in separate patterns, and the ``reg_clk`` domain holds only 82 flops.
+
+**Resets in test.** The tester holds ``core_rst_n`` and ``reg_rst_n`` high through shift and capture, and
+pattern generation takes them as constant 1. With ``scan_mode`` high each pin would otherwise reach the
+units' reset stage and the ready and valid gates through the bypass, and the synchronizer flops through
+their asynchronous reset. Holding them keeps the capture mode free of recovery and removal checks. The
+units' synchronous resets are still tested, because the reset stage flops that drive them are scan flops
+and take their values from the load. Only the bypass paths from the reset pins to those flops and to the
+port gates are left untested by scan.
+
+**Clock gates and synchronizers in capture.** With ``scan_en`` low, each clock gate passes the capture
+edge only when its enable, computed from the loaded state and the inputs, is high. Pattern generation
+must therefore model the gates, and the capture mode times each enable against its gate. The two-flop
+synchronizers of the register port (``zfsq_sync``) are ordinary scan flops in capture. The reset
+synchronizers' flops are not read while ``scan_mode`` is high.
+
+**At-speed test.** Capture runs only at the shift rate. Both clocks come from pins, and the block has no
+clock controller that could give a launch and capture pair at 909 ps, so it offers no transition-delay
+test. The functional timing is covered by static timing sign-off instead. A chip that wants at-speed test
+must place a clock controller ahead of ``core_clk`` and time it as a mode of its own.
 
 
 Floorplan and clocking
