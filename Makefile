@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/zfsq.toml
 
-.PHONY: FORCE all ci bench function early handoff handoff-1.0 handoff-views handoff-files signoff own-checks model clean
+.PHONY: FORCE all ci bench function early handoff handoff-1.0 handoff-1.1 handoff-views handoff-files signoff own-checks model clean
 .DEFAULT_GOAL := all
 FORCE:
 
@@ -16,6 +16,7 @@ all: place
 include tools/tools.mk
 include murphi/model.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # sign-off groups that need only the sources
 function:
@@ -56,9 +57,11 @@ HANDOFF_GIVEN = $(FLOW_DIR)/eco.odb $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/fi
 # after a read-back: its verdict lines, or the end of its log, and its status
 handoff_verdict = status=$$?; grep -E '^(ok|FAIL|[A-Z -]+ (PASS|FAIL))' $(1) || tail -20 $(1); [ $$status = 0 ]
 
-# make handoff writes the views of the current release, 1.1, from the ECO's database (eco/eco1.mk);
-# handoff-1.0 writes those of release 1.0
-handoff: eco-handoff
+# make handoff writes the views of the current release, 1.2, from its ECO's database (eco/eco2.mk);
+# handoff-1.1 and handoff-1.0 write those of the earlier releases
+handoff: eco2-handoff
+
+handoff-1.1: eco-handoff
 
 handoff-1.0: backend
 	@$(MAKE) --no-print-directory handoff-files
@@ -154,21 +157,25 @@ own-checks: backend
 	$(MAKE) four-state
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
-# every level from a clean checkout to GDS, release 1.0 and the ECO layout of releases 1.1 and 1.2,
-# then both sign-offs side by side, whose main figures are written to runs/signoff.csv. The current
-# release is timed in three modes, and seven cores let its three constraint audits, the longest part
-# of its run, go side by side.
+# every level from a clean checkout to GDS, release 1.0 and the ECO layouts of releases 1.1 and 1.2,
+# then the three sign-offs side by side, whose main figures are written to runs/signoff.csv. Release
+# 1.2 is timed in three modes, and seven cores let its three constraint audits, the longest part of
+# its run, go side by side.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RELEASE_THREADS ?= 7
-signoff: handoff-1.0 handoff
+SIGNOFF_LOGS = $(BUILD)/signoff_zfsq.log $(BUILD)/signoff_zfsq_eco1.log $(BUILD)/signoff_zfsq_eco2.log
+signoff: handoff-1.0 handoff-1.1 handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_zfsq.log 2>&1 & first=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_eco1.log 2>&1 & \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_zfsq_eco1.log 2>&1 & \
 	second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	for log in $(BUILD)/signoff_zfsq.log $(BUILD)/signoff_zfsq_eco1.log; do echo "== $$log"; tail -40 $$log; done; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_eco2.log 2>&1 & \
+	third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	for log in $(SIGNOFF_LOGS); do echo "== $$log"; tail -40 $$log; done; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
 
 # what CI runs on every landing

@@ -48,7 +48,7 @@ eco: $(ECO1_FLOW)/eco.odb
 	$(ECO1_MAKE) backend
 
 eco-handoff: eco
-	$(ECO1_MAKE) handoff-files HANDOFF_CONFIG=$(ECO1_CONFIG) HANDOFF_CAPTURE=1
+	$(ECO1_MAKE) handoff-files HANDOFF_CONFIG=$(ECO1_CONFIG)
 
 # own checks on the ECO's final netlist and the patched RTL
 eco-own-checks: eco eco-four-state

@@ -32,6 +32,7 @@ step floorplan make check-floorplan
 step scan make scan-sim NETLIST=build/flow/place.v
 step four-state make four-state
 step eco-function make eco-function THREADS="$threads"
+step eco2-function make eco2-function THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
