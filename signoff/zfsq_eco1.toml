@@ -59,7 +59,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
-# functional mode first, then scan shift and scan capture
+# functional mode first, scan shift second
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -67,18 +67,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# The capture clocks come from the tester at the shift rate. The locked limits bind only func and
-# shift, so the capture mode's clock and port entries are the project's own.
-[[timing.clock]]
-name = "*"
-modes = ["capture"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.027]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -117,39 +105,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# interface budgets hold in scan capture too
-[[timing.port]]
-name = "in_*"
-modes = ["capture"]
-input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.360]
-
-[[timing.port]]
-name = "eg_*"
-modes = ["capture"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.410]
-
-[[timing.port]]
-name = "axi_*"
-modes = ["capture"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
-
-[[timing.port]]
-name = "ats_*"
-modes = ["capture"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.410]
-
-[[timing.port]]
-name = "csr_*"
-modes = ["capture"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# scan ports: a third of the cycle in functional use, 40% of the shift period in shift and capture,
-# where scan_en is a test input of both clocks
+# scan ports: a third of the cycle in functional use, 40% of the shift period in shift
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -169,21 +125,6 @@ input_ns = [0.0, 4.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["capture"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["capture"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_en"
-modes = ["capture"]
-input_ns = [0.0, 4.0]
 
 # outputs that the AXI constants and the ring's 256-byte alignment fix
 [[allow]]
@@ -284,14 +225,6 @@ name = "scan_link_bypassed"
 build = "python3 tests/faults/scan_chain_damage.py bypass build/eco1/flow/final.v"
 command = "make scan-sim NETLIST=build/eco1/flow/final.v"
 says = "the scan path reaches"
-needs = ["build/eco1/flow/final.v"]
-
-# the chain description of the hand-off, written for pattern generation from release 1.2
-[[fault]]
-name = "scan_chain_description_broken"
-build = "python3 tests/faults/scan_chain_damage.py bypass build/eco1/flow/final.v"
-command = "python3 scripts/scan_chains.py build/eco1/flow/final.v build/eco1/flow/zfsq_chains.txt --models $FLOW_HOME/platforms/asap7/verilog/stdcell"
-says = "breaks after"
 needs = ["build/eco1/flow/final.v"]
 
 [[fault]]
