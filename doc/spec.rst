@@ -389,6 +389,14 @@ The search for the record to drop is registered. It is made only while the drain
 that the refill engine would fetch for and no dropped read is outstanding, and the drop itself is taken
 one cycle later if the slot is still needed then.
 
+**A fault at the end of a turn.** A stream that faults or fails while its drain turn is settling
+leaves the window and is not queued again, whatever the turn's end would have done with it. It drains
+only after its next resume. Releases 1.0 and 1.1 queued such a stream again at the end of the turn. A
+stream that moved to the tail of the window was then marked queued while it left, its next resume was
+refused and its backlog never left egress. One that left a full window was drained again before its
+resume. Release 1.2 corrects this, and the fault timing sweep of ``landing_drop`` (section Testbench)
+fails without the correction.
+
 Drain handshakes
 ----------------
 
@@ -875,7 +883,8 @@ Verilator.
      - eight streams in the window with the last one short of landing slots, then the draining stream
        short of slots while the latest reads of another stream are in flight, with a bound on each
        queued stream's wait for a read, and, from release 1.1, a drain turn that ends while resumed
-       streams wait outside a window that is not full (S1)
+       streams wait outside a window that is not full, and, from release 1.2, a fault on the draining
+       stream in each cycle of a drain turn with a full window (S1)
    * - ``park_groups``
      - one-beat groups back to back, an open group at a drain, ring and parking full, and a long gap
        inside an open group while parking is full (R5, R10)
@@ -938,12 +947,12 @@ that a drain needed. A first read of a record is taken as the draining stream's 
 record to leave egress is of the same stream, and it needed a slot when the slot count of the refill
 progress check shows all 32 slots held before it, at least one of them by another stream's record. A
 needed slot stays counted for its dropped record until some record is read again, so needed slots not
-yet paid back are taken off that count. The count is made at the end of the run, because the draining
-stream is known only from what leaves egress later. The run prints ``extra_refetches``, the refetches
-beyond the needed slots, and fails if it is above 0. The count is only meaningful in a run without
-faults, failures or a full window after its resumes, since those refetch records by design, and it is
-a lower bound: a record dropped without need stays in the slot count until it is read again and can
-make a later drain read look needed. The release 1.0 RTL fails it with 27 extra refetches of 31.
+yet paid back are taken off that count. The count is made after the first three cases, because the
+draining stream is known only from what leaves egress later. The run prints ``extra_refetches``, the
+refetches beyond the needed slots, and fails if it is above 0. The count is only meaningful in cases
+without faults, failures or a full window after their resumes, since those refetch records by design,
+and it is a lower bound: a record dropped without need stays in the slot count until it is read again
+and can make a later drain read look needed. The release 1.0 RTL fails it with 27 extra refetches of 31.
 
 **Refill progress.** Throughout ``landing_drop`` the testbench also checks that fetching never stalls
 while there is room for it. A resumed stream that has a record in host memory not yet read, and none
@@ -959,12 +968,45 @@ another. The check needs no other traffic to move the queue manager along, so a 
 the ring-list read fails it while egress is held. In the ``landing_drop`` run of the bench check the
 longest wait is 25 cycles.
 
+**Fault timing.** From release 1.2, ``landing_drop`` ends with a fault on the draining stream in each cycle of a drain
+turn, with eight streams in the window. Every case starts from a core reset asserted at a falling
+edge and runs the same cycles up to its fault, so the cases can be compared with each other. Stream
+181 drains first and fetches ahead alone while egress is held. Stream 180 and six streams with three
+or four ring records each are then resumed, and the six fetch all their records into the slots left.
+The records of 180 join the ring only after its resume. When egress runs, the turn of 181 ends and it
+moves to window entry 7 with eight records landed. Stream 180 then drains with room for five records
+and no free slot, so each of its fetches drops the youngest record of 181. From the second drop on,
+181 is the only stream in the window with a record left to fetch. The case without a fault comes
+first and must show two or more drops, each paid back by one read of 180. The fault on 180 is then
+sent at every offset from the cycle in which egress runs to four cycles past the end of the turn of
+180 in that case, 0 to 152 in the bench check. Stream 180 is resumed 100 cycles after its fault, and
+every beat must leave in order within 2,500 cycles.
+
+A drop is decided one cycle after its search, and only if the draining stream still needs the slot
+then. A fault that reaches the refill engine in that very cycle leaves the slot to the next stream
+that fetches, which reads its own dropped record again with no drain to take the slot. A fault one
+cycle earlier must find no drop made. So the run counts the offsets at which a record of another
+stream is read again beyond the reads of the draining stream into a full set of slots, and fails if
+there are more of them than drops in the case without a fault. In the bench check both numbers are
+5. A match at window entry 7 that reads as entry 15 in ``victim_now`` makes 181 drop its own record
+when the fault reaches the refill engine one cycle before a drop, which adds four offsets.
+
+On the release 1.1 RTL, and on the release 1.0 RTL, these cases fail. A fault that reaches the refill
+engine while the turn of 180 settles into a rotation is overwritten when the rotation marks 180 as
+queued again. Stream 180 then leaves the window still marked queued, its resume is refused, and 13 of
+its beats never leave. With the release 1.1 RTL this happens at offsets 121 to 134. Release 1.2 keeps
+a stream that leaves during the settle out of the queue (section Landing slots), and all 153 offsets
+pass.
+
 Mutants
 -------
 
-The bench catches every mutant of the sign-off draw except the ones below. The draw of release 1.1,
-on the patched copy, has the same survivors at their new line numbers and one more. Each changes no output, or
-only the cycle of an internal step that the ports leave free, so no check at the ports can catch it.
+The bench catches every mutant of the sign-off draw except the ones below. The draws of releases 1.1
+and 1.2, on the patched copies, have the same survivors at their new line numbers. The one other
+survivor of release 1.1, bit 1 of the match at window entry 7 stuck at 1 in ``victim_now``
+(``zfsq_refill.sv`` line 187), is caught in release 1.2 by the fault timing cases of ``landing_drop``. Each mutant below changes no
+output, or only the cycle of an internal step that the ports leave free, so no check at the ports
+can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -987,11 +1029,3 @@ only the cycle of an internal step that the ports leave free, so no check at the
      - A consumed record in landing slot 0 is popped one cycle earlier, because records are consumed
        and popped in ring order, so a used slot 0 always holds the next record to pop. Only the cycle
        of the pop and of the ring slot's release changes.
-   * - release 1.1 draw, ``zfsq_refill.sv`` line 187, bit 1 of the match at window entry 7 stuck at 1
-       in ``victim_now``, so a victim at entry 7 reads as 15
-     - Not caught, and listed as a weakness of the testbench. The value differs only in the compare
-       with ``walk_pick``, and only when the walker has moved to entry 7 in the cycle after a victim
-       search. The search is made while the draining stream is the one to fetch, and that stream stays
-       the one to fetch a cycle later unless it faults or fails in exactly that cycle. A run that
-       reaches this needs a fault timed to one cycle with a full window of eight streams, and none
-       was written. The same fault at entries 1 to 5 (a hand-made mutant) fails ``landing_drop``.
