@@ -17,11 +17,26 @@ does it in the specification. These notes cover what the chip needs on top of th
 Release 1.2
 ===========
 
-Release 1.2 adds the scan capture mode to the block's sign-off and hand-off. The layout, the netlist
-and every view of release 1.1 stay as they are. The new files in the hand-off are the capture
-constraints (``constraints/capture.sdc``), the capture-mode timing models at the three corners and the
-scan chain description (section Scan test). The capture mode is signed off at the three corners with the
-layout of release 1.1, under the test rules in section Scan test, which pattern generation must follow.
+Release 1.2 adds the scan capture mode to the block's sign-off and hand-off, and mends a fault of the
+refill engine that releases 1.0 and 1.1 both have: a stream that faulted while its drain turn was
+ending could be left marked as queued, so that its next resume was refused and its backlog never left
+(specification, section Landing slots). The mend is a functional ECO of release 1.1's layout that adds
+37 cells and resizes 12 inside the refill engine's part of the block.
+
+What stays the same as release 1.1:
+
+- the outline, every pin with its shape, layer and order, the abstract's size and the macros;
+- the power grid, the scan chains (lengths and order) and the clock tree's cells and places;
+- the registers, the register map and every port's function, apart from the fault above.
+
+What the integrator must take again:
+
+- the hand-off views, which ``make handoff`` now writes to build/eco2/handoff/ (``make handoff-1.1``
+  writes those of release 1.1 to build/eco1/handoff/);
+- the functional timing models and the netlists, since cells were added and resized;
+- the new files: the capture constraints (``constraints/capture.sdc``), the capture-mode timing models
+  at the three corners and the scan chain description (section Scan test). Pattern generation must
+  follow the test rules of that section.
 
 Release 1.1
 ===========
@@ -41,7 +56,7 @@ What stays the same as release 1.0:
 
 What the integrator must take again:
 
-- the hand-off views, which ``make handoff`` now writes to build/eco1/handoff/ from the ECO's
+- the hand-off views, which ``make handoff-1.1`` writes to build/eco1/handoff/ from the ECO's
   database, each read back as for release 1.0: database, DEF, GDS, abstract, timing models, netlists,
   SPEF and constraints;
 - the timing models, written from the new layout. Against the 1.0 models each interface's worst
@@ -57,7 +72,8 @@ Hand-off views
 ==============
 
 ``make handoff-1.0`` brings the release 1.0 layout up to date and writes its hand-off folder,
-build/handoff/, and ``make handoff`` does the same for release 1.1 into build/eco1/handoff/.
+build/handoff/, ``make handoff-1.1`` does the same for release 1.1 into build/eco1/handoff/, and
+``make handoff`` for release 1.2 into build/eco2/handoff/, with the capture files added.
 ``make handoff-views`` writes the 1.0 folder from the layout as it stands. All views come from the one final
 database. The make rule reads each file back once with the tool that would consume it, and stops at the
 first read-back that fails. Nothing in the folder is committed.
@@ -98,6 +114,16 @@ first read-back that fails. Nothing in the folder is committed.
        ``set_driving_cell`` lines
      - OpenSTA in OpenROAD: the abstract's pins, a wrapper linked with abstract and model, and every
        port path timed against the budgets
+   * - capture timing models (from release 1.2)
+     - ``zfsq_capture_slow.lib``, ``zfsq_capture_typical.lib``, ``zfsq_capture_fast.lib``
+     - the scan capture mode, made as the functional models but from ``capture.sdc``, so they hold
+       the arcs of ``scan_en`` to both clocks
+     - as the functional models, against the capture budgets (``reports/timing_model_capture.rpt``)
+   * - scan chain description (from release 1.2)
+     - ``zfsq_chains.txt``
+     - ``scripts/scan_chains.py`` traces every chain in ``zfsq.v`` and lists its flops in order with
+       their inversion. It fails on a broken, doubly used or mixed-clock chain
+     - written by the trace (``reports/scan_chains.log``)
    * - netlist
      - ``zfsq.v``
      - the final database without fill, tap and decap cells, so logic, scan chains, clock tree, hold
@@ -113,9 +139,10 @@ first read-back that fails. Nothing in the folder is committed.
      - extracted in the finishing stage with the kit's one set of extraction rules
      - read onto ``zfsq.v``, with every driver that has a load annotated
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc`` and the files they source
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``, from release 1.2 ``constraints/capture.sdc``,
+       and the files they source
      - the block's own constraints by mode, with the port budgets it was closed to
-     - read onto ``zfsq.v`` (func) and ``zfsq_physical.v`` (shift) without an unmatched name
+     - read onto ``zfsq.v`` (func, capture) and ``zfsq_physical.v`` (shift) without an unmatched name
    * - cell list
      - ``cells/restrict_cells.py``, ``cells/allowed_cells.txt``, ``cells/removed_cells.txt``
      - the script that derives the restricted list from the installed kit by removing cells, and the
@@ -127,7 +154,8 @@ first read-back that fails. Nothing in the folder is committed.
        ``zfsq_physical.v``
      - written by the check, which must pass
    * - timing-model report
-     - ``reports/timing_model.rpt``, with ``reports/budgets_*.sdc`` and ``reports/model_*``
+     - ``reports/timing_model.rpt`` (and ``reports/timing_model_capture.rpt``), with
+       ``reports/budgets_*.sdc`` and ``reports/model_*``
      - each model's input setup and clock-to-output figures against the port budgets, at each corner
      - written by the hand-off, which fails on a negative slack, an untimed interface, or output delays
        that do not fall from slow to fast
@@ -141,8 +169,11 @@ extraction rules and none by corner, so ``zfsq.spef`` is the one parasitic file 
 serves the slow, typical and fast corners alike. No corner was made by scaling it.
 
 The timing models are at the slow (0.63 V, 100 C), typical (0.70 V, 25 C) and fast (0.77 V, 0 C)
-corners, in the functional mode only. Shift is timed at the chip level from the netlist, the SPEF and
-``shift.sdc``. Each corner is written in a session of its own, because with several corners loaded the
+corners, in the functional mode, and from release 1.2 in the capture mode too. Chip-level test timing
+needs the capture models, because the functional models hold ``scan_en`` at 0 and so have no arc from
+it, while in capture it switches between the shift and capture edges. Shift needs no model of its own,
+since its paths are the chains from ``scan_in`` to ``scan_out``, and it is timed at the chip level from
+the netlist, the SPEF and ``shift.sdc``. Each corner is written in a session of its own, because with several corners loaded the
 fast model took the slow corner's clock-to-output delays, which would hide hold misses at the chip
 level. The driving cells are left out of the constraints for the models, or the port driver would be
 counted into every arc. Each model carries the insertion delay of ``core_clk`` and ``reg_clk`` as clock
@@ -553,7 +584,8 @@ The 22 macros are not scanned and have no bypass or test port. Their clocks come
 ``core_clk``, so they are clocked on every shift edge with addresses and enables driven by the flops
 being shifted. Their contents are lost in a scan load, and their read data is unknown at the capture
 pulse. With one capture pulse per pattern, pattern generation must treat the macros as black boxes.
-``reports/sram_shadow.txt`` in the hand-off counts the logic that this hides, from ``zfsq.v``:
+``reports/sram_shadow.txt`` in the hand-off counts the logic that this hides, from ``zfsq.v`` of
+release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +605,7 @@ pulse. With one capture pulse per pattern, pattern generation must treat the mac
      - 768
    * - ``fakeram_256x64`` (parking, descriptors)
      - 14
-     - 664
+     - 665
      - 3,702
      - 120
      - 1,496
@@ -585,13 +617,13 @@ pulse. With one capture pulse per pattern, pattern generation must treat the mac
      - 94
    * - block
      - 22
-     - 1,324 (1.3%)
+     - 1,325 (1.3%)
      - 6,685 (6.5%)
      - 986
      - 2,358
 
 The input shadow is the logic that feeds only macro inputs, which no flop observes. The output shadow is
-the logic with a path from read data, which is partly testable through its other inputs. The 2,310 cells
+the logic with a path from read data, which is partly testable through its other inputs. The 2,311 cells
 (2.2% of the standard cells) in the input shadow or fed only by read data cannot be tested by scan at
 all. Read data reaches the capturing flops through one to eight logic cells and never reaches a port.
 The block does nothing about this in release 1.2. A sequential pattern with a write, a read and a capture
@@ -692,6 +724,16 @@ Known limits
   the testbench's landing_drop run). This cost host read bandwidth, never order or data. Release 1.1
   reads a record again only for a read error, for a slot that a drain needs, or when its stream faults,
   fails or leaves a full window.
+- In releases 1.0 and 1.1 a stream that faulted or failed while its drain turn was ending could be
+  queued again. After a turn that kept it in the window, its next resume was refused and its backlog
+  never left egress. After a turn that ended with it leaving a full window, it was drained before its
+  resume. Release 1.2 mends this. With an earlier release, a fault that meets the end of a drain turn
+  can leave that stream's backlog stalled in the block.
+- Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
+  Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
+  run on the block, so its test coverage is not known.
+- Capture runs only at the shift rate, one clock per capture, with both resets held, so no at-speed
+  test is offered and the reset pins' bypass paths are not tested by scan.
 - Synthesis gives about 83,000 cells against the requirements' estimate of 50,000 (the README, section
   Targets and results).
 

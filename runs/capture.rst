@@ -4,7 +4,9 @@ Release 1.2: the scan capture mode
 Releases 1.0 and 1.1 were signed off in ``func`` and ``shift`` only. For full scan the tester also
 drops ``scan_en`` between load and unload and pulses a capture clock once, and that mode had no
 constraints and no timing. Release 1.2 defines it in the specification (section Scan test), constrains
-it in ``constraints/capture.sdc`` and signs it off on the layout of release 1.1, which is unchanged.
+it in ``constraints/capture.sdc`` and signs it off in ``signoff/zfsq_eco2.toml``. The capture mode
+needed no layout change. Release 1.2's layout is that of release 1.1 with a functional ECO of the refill
+engine (runs/eco2.rst), which touches neither the register bridge nor the clock trees.
 
 The mode
 --------
@@ -73,9 +75,11 @@ take their values from the load.
 Sign-off of the capture mode
 ----------------------------
 
-``signoff run signoff/zfsq_eco1.toml --only lock,crossings,structure,corners,parasitics,slack,clocks,
-electrical,sdc,constrained,exceptions`` on the 1.1 layout with the constraints of commit 5ee2158 passed
-every item in all three modes. The worst paths of the capture mode:
+``signoff run --only lock,crossings,structure,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions`` on the 1.1 layout, with the capture mode added to its configuration and the
+constraints of commit 5ee2158, passed every item in all three modes. The same run of
+``signoff/zfsq_eco2.toml`` on the release 1.2 layout (commit 65b1c87, without the audit checks) gave the
+same capture paths to the picosecond. The worst paths of the capture mode:
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +142,14 @@ Before and after
    * - capture hold with both clocks pulsed together, FF
      - not timed
      - -76.5 ps at 460 endpoints, ruled out by the one-clock rule
-   * - layout, netlist, functional and shift margins
+   * - functional and shift margins
      - +33.8 ps setup SS, +9.1 ps hold FF, +66.0 ps shift
-     - unchanged: same layout
+     - +33.9 ps, +9.1 ps, +66.2 ps on the layout of the functional ECO (runs/eco2.rst)
    * - hand-off
      - func and shift constraints, functional models
      - adds ``capture.sdc``, capture models at SS, TT and FF, the chain description
 
-No capture path missed, so no ECO was made and there is no ``zfsq_eco2`` configuration.
+No capture path missed, so the capture mode needed no ECO of its own.
 
 What was not checked
 --------------------
