@@ -161,3 +161,21 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - 30,896 (13,717 cells, 17,179 macros)
+   * - capture: the 1.1 layout timed in three modes, partial sign-off
+     - c87ff5e (layout of 1de808e)
+     - sign-off timing, crossings and structure
+     - +33.8
+     - 0
+     - +9.1 (capture: +5.2 from ``scan_en``)
+     - none
+     - n/a
+     - 30,896 (13,717 cells, 17,179 macros)
+   * - eco2: the fault-at-turn-end ECO on the 1.1 layout, partial sign-off
+     - fad96b5
+     - ECO to GDS, partial sign-off
+     - +33.9
+     - 0
+     - +9.1 (capture: +5.2 from ``scan_en``)
+     - none
+     - n/a
+     - 30,899 (13,720 cells, 17,179 macros)

@@ -6,7 +6,9 @@ reports a translation fault on one of 256 streams, that stream's later writes pa
 spill to a ring in host DRAM over an AXI4 manager port when parking runs short, and are merged back in
 sequence order once the fault is resolved, while the other streams keep flowing. The block is one flat
 level, `zfsq`, with 22 SRAM macros on a restricted cell list. Release 1.1 is a functional ECO of
-release 1.0 that ends the refill engine's needless second reads of landing records.
+release 1.0 that ends the refill engine's needless second reads of landing records. Release 1.2 is a
+second functional ECO, which mends a stream that faults at the end of its drain turn, and adds the scan
+capture mode to the sign-off and the hand-off.
 
 ![Routed layout](runs/layout.png)
 
@@ -23,6 +25,7 @@ Release 1.1's figures are in the section Status.
 | hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +9.0 ps at FF, +19.3 ps at SS | sign-off slack |
 | reg_clk, asynchronous | 10 ns | met | sign-off slack |
 | scan shift, both clocks | 10 ns | +66.0 ps setup at SS | sign-off slack |
+| scan capture (release 1.2), one clock per capture, resets held | 10 ns; setup, hold, recovery, removal and gating at SS, TT and FF | setup +4.46 ns at SS, hold +9.1 ps at FF (+5.2 ps from `scan_en`); no recovery or removal check arises | sign-off slack of `zfsq_eco2` |
 | port budgets (ingress 360, egress 410, AXI 455, ATS 410 ps; register port 4.0 ns) | met at the mean clock arrival | met; the timing models meet them at SS, TT and FF | sign-off slack, hand-off timing-model report |
 | live throughput | at least 281.6 Gb/s | 281.63 Gb/s | testbench workload |
 | live latency, no contention | at most 7 cycles | 5 cycles | testbench workload and live_rr |
@@ -116,14 +119,20 @@ Known weaknesses, none of them a sign-off miss:
   RTL). A stream that leaves a full window of eight still loses its fetched records, by the rule.
 - The count of extra refetches is a lower bound, and is meaningful only in a run without faults or a
   full window after its resumes (specification, section Testbench).
-- The mutant draw of release 1.1 has one survivor that no run reaches: a wrong window entry for the
-  victim at entry 7 shows only when the draining stream faults in one exact cycle, and no run times a
-  fault that finely.
 - Mutant 93 (an early pop of landing slot 0) changes only pop timing, which the interface leaves free,
   so no port check can catch it.
 - Figures that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates, the
   kit has one set of extraction rules for every corner, and it has no antenna rules.
-- Of the scan modes only shift is constrained and timed; no capture mode has been timed.
+- Releases 1.0 and 1.1 can stall a stream's backlog when a fault meets the end of its drain turn
+  (runs/eco2.rst). Release 1.2 mends it; the earlier releases stay as released.
+- Scan capture runs at the shift rate only, one clock per capture and with both resets held, so no
+  at-speed test is offered and the reset pins' bypass paths are not tested by scan. Logic that only
+  feeds the SRAM macros or only depends on their read data (2,311 cells, 2.2%) cannot be tested by
+  scan, the macros have no memory test, and no pattern generation has been run, so test coverage is
+  not known (doc/integration.rst, section Scan test).
+- The testbench's core reset pulse of the older runs asserts the reset at a random phase, which can
+  meet a rising edge and race the run's own checks; the fault timing cases assert it at a falling edge.
+  It gave one spurious error in a scratch run on the 1.0 RTL and none in the sign-off runs.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
@@ -134,8 +143,9 @@ good, and release 1.1 changes them only through the patches in `eco/`.
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's function
 checks (lock, design, testbench, coverage and mutants), synthesis and the layout through global
 placement, the cell compliance check, equivalence of the placed netlist with the RTL, the early
-constraint checks, the floorplan and scan check, the scan shift simulation and the four-state reset
-simulation. It prints one line `ci: N passed, M failed`.
+constraint checks, the floorplan and scan check, the scan shift simulation, the four-state reset
+simulation, and the function checks of releases 1.1 and 1.2 on their patched copies. It prints one line
+`ci: N passed, M failed`.
 
 | target | what it builds or checks |
 |---|---|
@@ -143,13 +153,14 @@ simulation. It prints one line `ci: N passed, M failed`.
 | `make synth` | the synthesized netlist and its cell count |
 | `make place` | floorplan, scan flops, global and detailed placement |
 | `make backend` | clock tree, routing, ECO, fill, GDS, abstract, timing models, netlists, clock report and cell check |
-| `make handoff` | every hand-off view of release 1.1 in `build/eco1/handoff/`, each read back (see doc/integration.rst) |
-| `make handoff-1.0` | every hand-off view of release 1.0 in `build/handoff/` |
-| `make signoff` | every stage of both releases from a clean checkout, both sign-off configurations side by side with `--record`, and the project's own checks on both |
+| `make handoff` | every hand-off view of release 1.2 in `build/eco2/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
+| `make handoff-1.1`, `make handoff-1.0` | the hand-off views of releases 1.1 and 1.0 in `build/eco1/handoff/` and `build/handoff/` |
+| `make signoff` | every stage of the three releases from a clean checkout, the three sign-off configurations side by side with `--record`, and the project's own checks on each layout |
 | `make final-picture` | the routed layout picture |
 | `make eco` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the ECO stage on the 1.0 database, finishing, views and checks in `build/eco1/` |
 | `make eco-picture` | the netlist difference against release 1.0 and the ECO layout picture with the changed cells marked |
 | `make eco-function` | the function checks of the ECO configuration on the patched copy (also in CI) |
+| `make eco2`, `make eco2-picture`, `make eco2-function` | release 1.2: the ECO on the 1.1 database in `build/eco2/`, its picture, and its function checks (also in CI) |
 | `make model` | the two Murphi protocol models (outside CI) |
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools named in
