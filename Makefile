@@ -157,26 +157,40 @@ own-checks: backend
 	$(MAKE) four-state
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
-# every level from a clean checkout to GDS, release 1.0 and the ECO layouts of releases 1.1 and 1.2,
-# then the three sign-offs side by side, whose main figures are written to runs/signoff.csv. Release
-# 1.2 is timed in three modes, and seven cores let its three constraint audits, the longest part of
-# its run, go side by side.
+# every level from a clean checkout to GDS, for the three releases, then the sign-off of release
+# 1.2 with --record (its figures go to runs/signoff.csv) and the project's own checks on every
+# layout. Release 1.2 is timed in three modes, and seven cores let its three constraint audits, the
+# longest part of its run, go side by side. A second or third sign-off beside it ran the machine out
+# of memory, so releases 1.0 and 1.1 are shown unchanged by their rebuilt layouts, whose DEF must be
+# that of their releases, and make signoff-1.0 and signoff-1.1 run their own configurations.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RELEASE_THREADS ?= 7
-SIGNOFF_LOGS = $(BUILD)/signoff_zfsq.log $(BUILD)/signoff_zfsq_eco1.log $(BUILD)/signoff_zfsq_eco2.log
+RELEASE_1_0_DEF := afd498f5a952c99146d349a2e7a2ac07708a01b49cd2381cbaae8b96093cd639
+RELEASE_1_1_DEF := 7596092476db607228e08dd6ac70856a9894a65f8efe8b54ee7f6c3acd34d1df
+
+.PHONY: released-layouts signoff-1.0 signoff-1.1
+
+released-layouts: backend eco
+	@echo "$(RELEASE_1_0_DEF)  $(FLOW_DIR)/final.def" | sha256sum -c - && \
+	  echo "$(RELEASE_1_1_DEF)  $(ECO1_FLOW)/final.def" | sha256sum -c - && \
+	  echo "ok   the layouts of releases 1.0 and 1.1 are rebuilt as released"
+
 signoff: handoff-1.0 handoff-1.1 handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_zfsq.log 2>&1 & first=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_zfsq_eco1.log 2>&1 & \
-	second=$$!; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_eco2.log 2>&1 & \
-	third=$$!; \
-	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
-	for log in $(SIGNOFF_LOGS); do echo "== $$log"; tail -40 $$log; done; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_eco2.log 2>&1 \
+	  || status=1; \
+	tail -40 $(BUILD)/signoff_zfsq_eco2.log; \
+	$(MAKE) released-layouts || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
+
+signoff-1.0: handoff-1.0
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record
+
+signoff-1.1: handoff-1.1
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) --record
 
 # what CI runs on every landing
 ci:
