@@ -179,3 +179,21 @@ and macros). A record of each run stands beside this table.
      - none
      - n/a
      - 30,899 (13,720 cells, 17,179 macros)
+   * - signoff_eco2 first (three sign-offs side by side, stopped: out of memory)
+     - 2c2aec3
+     - every layout and hand-off built; sign-offs killed
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+   * - signoff_eco2 (whole sign-off of release 1.2, SIGNOFF PASS)
+     - 6134cff
+     - GDS and sign-off, zfsq_eco2
+     - +33.9
+     - 0
+     - +9.1 (capture: +5.2 from ``scan_en``)
+     - none
+     - 0
+     - 30,899 (13,720 cells, 17,179 macros)

@@ -152,6 +152,33 @@ Before and after
 
 No capture path missed, so the capture mode needed no ECO of its own.
 
+Whole sign-off
+--------------
+
+The first whole ``make signoff`` of this release, from a clean checkout of 2c2aec3, ran the sign-offs
+of releases 1.0, 1.1 and 1.2 side by side after building every layout and hand-off. A few minutes into
+them the machine ran out of memory and all three sign-off processes were killed, so that run failed.
+The recipe was changed (6134cff) to run release 1.2's sign-off alone, with seven cores, and to check
+instead that the rebuilt layouts of releases 1.0 and 1.1 have the DEF of their releases. The second
+whole run, from a clean checkout of 6134cff, ran as committed with no step started by hand, and took
+143 minutes:
+
+::
+
+  SIGNOFF PASS zfsq_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+  PASS  slack        60 of 60 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  26 of 26 items passed
+  PASS  clocks       24 of 24 items passed
+  PASS  sdc          30 of 30 items passed
+  PASS  faults       6 of 6 items passed
+
+Its capture figures are those of the partial runs above: setup +4,460 ps at SS, +4,945 ps at TT and
++5,207 ps at FF, hold +19.4, +12.1 and +5.2 ps. Its functional and shift figures are in runs/eco2.rst.
+The full log is in runs/excerpts/signoff_eco2.txt. The own checks passed on all three layouts: the released-layout check, the floorplan check, the scan
+shift simulation through all 16 chains of each final netlist, the four-state reset simulation of each
+RTL, the clock reports, the cell checks and the utilization script (59.95%, 59.97% and 59.97%).
+
 What was not checked
 --------------------
 

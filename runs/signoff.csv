@@ -32,3 +32,20 @@ zfsq_eco1,setup_slack_ns,0.033776
 zfsq_eco1,synth_cells,82956
 zfsq_eco1,timed_endpoints,63806
 zfsq_eco1,wire_length_um,1.00927e+06
+zfsq_eco2,bench_extra_refetches,0
+zfsq_eco2,bench_live_gbps,281.628
+zfsq_eco2,bench_live_latency_cycles,5
+zfsq_eco2,bench_refill_gbytes_per_s,3.999
+zfsq_eco2,cell_area_um2,13719.7
+zfsq_eco2,core_area_um2,51915.8
+zfsq_eco2,die_area_um2,53943.7
+zfsq_eco2,excepted_endpoints,37360
+zfsq_eco2,exceptions,17
+zfsq_eco2,hold_slack_ns,0.005164
+zfsq_eco2,max_delays_ns,10.909
+zfsq_eco2,period_ns,0.909
+zfsq_eco2,power_mw,182.846
+zfsq_eco2,setup_slack_ns,0.033896
+zfsq_eco2,synth_cells,83451
+zfsq_eco2,timed_endpoints,110161
+zfsq_eco2,wire_length_um,1.00966e+06

@@ -41,6 +41,37 @@ Release 1.1's figures are in the section Status.
 
 ## Status
 
+**Release 1.2, signed off by the whole run; release run not yet made.** One whole `make signoff`
+from a clean checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0,
+1.1 and 1.2 with their hand-off views, gave `SIGNOFF PASS` for `zfsq_eco2` (30 checks passed; antenna, rebuilt and levels had nothing to judge, and the record was written), found the
+layouts of releases 1.0 and 1.1 rebuilt with their released DEF, and passed the project's own checks
+on all three layouts. The first run of the recipe, at 2c2aec3, ran three sign-offs side by side and was
+stopped by the machine running out of memory a few minutes into them; the recipe now runs release
+1.2's sign-off alone (runs/capture.rst, section Whole sign-off). The release run of `zfsq_eco2` with
+`--release` has not been made, so release 1.2 has no release commit yet. `signoff/pending` is empty.
+
+| figure | release 1.1 | release 1.2 | from |
+|---|---|---|---|
+| core_clk setup at SS | +33.8 ps | +33.9 ps (TT +145.5, FF +199.6) | sign-off slack |
+| hold at FF | +9.1 ps | +9.1 ps (+19.4 at SS) | sign-off slack |
+| scan shift setup at SS | +66.0 ps | +66.2 ps | sign-off slack |
+| scan capture setup at SS, hold at FF | not timed | +4.46 ns setup; hold +5.2 ps (`scan_en`), +9.1 ps between flops | sign-off slack |
+| static IR drop | 1.83% (12.8 mV) | 1.83% (12.8 mV) | sign-off ir |
+| power, workload at TT | 182.8 mW | 182.8 mW | sign-off power |
+| live throughput, latency, refill rate | 281.63 Gb/s, 5 cycles, 3.999 GB/s | 281.63 Gb/s, 5 cycles, 3.999 GB/s | testbench |
+| cells added, removed, resized, moved; nets rerouted (goals: 43, -, -, 6, 219) | | 37, 0, 12, 5; 190 | sign-off frozen |
+| mutants caught (all, control) | 28 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants |
+
+Release 1.2 has two parts. The testbench's new fault timing cases (specification, section Testbench)
+send a fault to the draining stream in each cycle of a drain turn. They catch the last mutant that
+release 1.1's testbench missed, and they found that a fault meeting the end of a turn left the stream
+marked as queued, so its next resume was refused and its backlog stalled. A second functional ECO on
+release 1.1's layout mends it (runs/eco2.rst, picture runs/eco2.png). And the scan capture mode is
+specified (specification, section Scan test), constrained in `constraints/capture.sdc` and signed off
+at SS, TT and FF, with one clock per capture and both resets held by the tester (runs/capture.rst). The
+hand-off adds the capture constraints and timing models and a scan chain description, and the
+integration notes have a section on scan test.
+
 **Release 1.1, signed off.** Release 1.1 is commit fcd6566. One whole `make signoff` from a clean
 checkout of 1de808e rebuilt release 1.0 and the ECO and gave `SIGNOFF PASS` for `zfsq` (29 checks, every
 figure equal to release 1.0's) and for `zfsq_eco1` (30 checks), and the project's own checks passed on
@@ -155,7 +186,8 @@ simulation, and the function checks of releases 1.1 and 1.2 on their patched cop
 | `make backend` | clock tree, routing, ECO, fill, GDS, abstract, timing models, netlists, clock report and cell check |
 | `make handoff` | every hand-off view of release 1.2 in `build/eco2/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
 | `make handoff-1.1`, `make handoff-1.0` | the hand-off views of releases 1.1 and 1.0 in `build/eco1/handoff/` and `build/handoff/` |
-| `make signoff` | every stage of the three releases from a clean checkout, the three sign-off configurations side by side with `--record`, and the project's own checks on each layout |
+| `make signoff` | every stage of the three releases from a clean checkout, the sign-off of release 1.2 (`zfsq_eco2`) with `--record`, the check that releases 1.0 and 1.1 rebuild to their released layouts, and the project's own checks on each layout |
+| `make signoff-1.0`, `make signoff-1.1` | the sign-off of release 1.0 (`zfsq`) or 1.1 (`zfsq_eco1`) alone |
 | `make final-picture` | the routed layout picture |
 | `make eco` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the ECO stage on the 1.0 database, finishing, views and checks in `build/eco1/` |
 | `make eco-picture` | the netlist difference against release 1.0 and the ECO layout picture with the changed cells marked |
