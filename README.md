@@ -17,7 +17,7 @@ capture mode to the sign-off and the hand-off.
 The table gives release 1.0. Every figure comes from the whole sign-off of commit 595cee1 (`make signoff`
 from a clean checkout, record in [runs/signoff_closure.rst](runs/signoff_closure.rst), figures in
 `runs/signoff.csv`) unless another source is named, and the whole sign-off of 1de808e gave the same.
-Release 1.1's figures are in the section Status.
+The capture row is release 1.2's, and the figures of releases 1.1 and 1.2 are in the section Status.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -43,9 +43,10 @@ Release 1.1's figures are in the section Status.
 
 **Release 1.2, signed off by the whole run; release run not yet made.** One whole `make signoff`
 from a clean checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0,
-1.1 and 1.2 with their hand-off views, gave `SIGNOFF PASS` for `zfsq_eco2` (30 checks passed; antenna, rebuilt and levels had nothing to judge, and the record was written), found the
-layouts of releases 1.0 and 1.1 rebuilt with their released DEF, and passed the project's own checks
-on all three layouts. The first run of the recipe, at 2c2aec3, ran three sign-offs side by side and was
+1.1 and 1.2 with their hand-off views, gave `SIGNOFF PASS` for `zfsq_eco2` (30 checks passed;
+antenna, rebuilt and levels had nothing to judge, and the record was written), found the layouts of
+releases 1.0 and 1.1 rebuilt with their released DEF, and passed the project's own checks on all three
+layouts. The figures below come from that run; later commits change only records and documents. The first run of the recipe, at 2c2aec3, ran three sign-offs side by side and was
 stopped by the machine running out of memory a few minutes into them; the recipe now runs release
 1.2's sign-off alone (runs/capture.rst, section Whole sign-off). The release run of `zfsq_eco2` with
 `--release` has not been made, so release 1.2 has no release commit yet. `signoff/pending` is empty.
