@@ -156,7 +156,10 @@ Known weaknesses, none of them a sign-off miss:
 - Figures that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates, the
   kit has one set of extraction rules for every corner, and it has no antenna rules.
 - Releases 1.0 and 1.1 can stall a stream's backlog when a fault meets the end of its drain turn
-  (runs/eco2.rst). Release 1.2 mends it; the earlier releases stay as released.
+  (runs/eco2.rst). Release 1.2 mends it; the earlier releases stay as released. The testbench reaches
+  only the turn that keeps its stream in the window. The other case, a turn that ends with the stream
+  leaving a full window while a resumed stream waits outside, was seen only in a scratch run with a
+  ninth stream, and no testbench run builds it, so the half of the fix that serves it is not tested.
 - Scan capture runs at the shift rate only, one clock per capture and with both resets held, so no
   at-speed test is offered and the reset pins' bypass paths are not tested by scan. Logic that only
   feeds the SRAM macros or only depends on their read data (2,311 cells, 2.2%) cannot be tested by
