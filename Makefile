@@ -162,7 +162,8 @@ own-checks: backend
 # layout. Release 1.2 is timed in three modes, and seven cores let its three constraint audits, the
 # longest part of its run, go side by side. A second or third sign-off beside it ran the machine out
 # of memory, so releases 1.0 and 1.1 are shown unchanged by their rebuilt layouts, whose DEF must be
-# that of their releases, and make signoff-1.0 and signoff-1.1 run their own configurations.
+# that of their releases, and make signoff-1.0 and signoff-1.1 run their own configurations. The
+# layouts are built by then, so the check does not run the back ends and their clock reports again.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_RELEASE_THREADS ?= 7
 RELEASE_1_0_DEF := afd498f5a952c99146d349a2e7a2ac07708a01b49cd2381cbaae8b96093cd639
@@ -180,7 +181,7 @@ signoff: handoff-1.0 handoff-1.1 handoff
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_eco2.log 2>&1 \
 	  || status=1; \
 	tail -40 $(BUILD)/signoff_zfsq_eco2.log; \
-	$(MAKE) released-layouts || status=1; \
+	$(MAKE) -o backend -o eco released-layouts || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco2-own-checks || status=1; \

@@ -78,8 +78,8 @@ Sign-off of the capture mode
 ``signoff run --only lock,crossings,structure,corners,parasitics,slack,clocks,electrical,sdc,
 constrained,exceptions`` on the 1.1 layout, with the capture mode added to its configuration and the
 constraints of commit 5ee2158, passed every item in all three modes, the constraint audits included
-(sdc 30 items, constrained 26, exceptions 3, clocks 24; the capture mode's audit alone took an hour). The same run of
-``signoff/zfsq_eco2.toml`` on the release 1.2 layout (commit 65b1c87, without the audit checks) gave the
+(sdc 30 items, constrained 26, exceptions 3, clocks 24; the capture mode's audit alone took an hour).
+The same run of ``signoff/zfsq_eco2.toml`` on the release 1.2 layout (commit 65b1c87, without the audit checks) gave the
 same capture paths to the picosecond. The worst paths of the capture mode:
 
 .. list-table::
@@ -175,8 +175,8 @@ whole run, from a clean checkout of 6134cff, ran as committed with no step start
 
 Its capture figures are those of the partial runs above: setup +4,460 ps at SS, +4,945 ps at TT and
 +5,207 ps at FF, hold +19.4, +12.1 and +5.2 ps. Its functional and shift figures are in runs/eco2.rst.
-The full log is in runs/excerpts/signoff_eco2.txt. The own checks passed on all three layouts: the released-layout check, the floorplan check, the scan
-shift simulation through all 16 chains of each final netlist, the four-state reset simulation of each
+The full log is in runs/excerpts/signoff_eco2.txt. The own checks passed on all three layouts: the
+released-layout check, the floorplan check, the scan shift simulation through all 16 chains of each final netlist, the four-state reset simulation of each
 RTL, the clock reports, the cell checks and the utilization script (59.95%, 59.97% and 59.97%).
 
 What was not checked

@@ -46,9 +46,10 @@ from a clean checkout of 6134cff, run as committed with no step started by hand,
 1.1 and 1.2 with their hand-off views, gave `SIGNOFF PASS` for `zfsq_eco2` (30 checks passed;
 antenna, rebuilt and levels had nothing to judge, and the record was written), found the layouts of
 releases 1.0 and 1.1 rebuilt with their released DEF, and passed the project's own checks on all three
-layouts. The figures below come from that run; later commits change only records and documents. The first run of the recipe, at 2c2aec3, ran three sign-offs side by side and was
-stopped by the machine running out of memory a few minutes into them; the recipe now runs release
-1.2's sign-off alone (runs/capture.rst, section Whole sign-off). The release run of `zfsq_eco2` with
+layouts. The figures below come from that run; later commits change only records, documents and
+how the recipe calls its released-layout check. The first run of the recipe, at 2c2aec3, ran three
+sign-offs side by side and was stopped by the machine running out of memory a few minutes into them;
+the recipe now runs release 1.2's sign-off alone (runs/capture.rst, section Whole sign-off). The release run of `zfsq_eco2` with
 `--release` has not been made, so release 1.2 has no release commit yet. `signoff/pending` is empty.
 
 | figure | release 1.1 | release 1.2 | from |
