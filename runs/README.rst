@@ -197,3 +197,12 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - 30,899 (13,720 cells, 17,179 macros)
+   * - release_eco2 (release run of zfsq_eco2, SIGNOFF PASS)
+     - b39a666 (layout of 6134cff)
+     - sign-off with the release bars
+     - +33.9
+     - 0
+     - +9.1 (capture: +5.2 from ``scan_en``)
+     - none
+     - 0
+     - 30,899 (13,720 cells, 17,179 macros)

@@ -176,8 +176,25 @@ whole run, from a clean checkout of 6134cff, ran as committed with no step start
 Its capture figures are those of the partial runs above: setup +4,460 ps at SS, +4,945 ps at TT and
 +5,207 ps at FF, hold +19.4, +12.1 and +5.2 ps. Its functional and shift figures are in runs/eco2.rst.
 The full log is in runs/excerpts/signoff_eco2.txt. The own checks passed on all three layouts: the
-released-layout check, the floorplan check, the scan shift simulation through all 16 chains of each final netlist, the four-state reset simulation of each
-RTL, the clock reports, the cell checks and the utilization script (59.95%, 59.97% and 59.97%).
+released-layout check, the floorplan check, the scan shift simulation through all 16 chains of each
+final netlist, the four-state reset simulation of each RTL, the clock reports, the cell checks and the
+utilization script (59.95%, 59.97% and 59.97%).
+
+Release run
+-----------
+
+From the clean checkout of the whole run, brought to b39a666 (which adds the recorded figures, the
+documents and a mend of how the recipe calls its released-layout check, and changes no input of a
+layout), ``signoff run signoff/zfsq_eco2.toml --release -j 7`` ran alone and took 102 minutes:
+
+::
+
+  SIGNOFF PASS zfsq_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+  PASS  faults       7 of 7 items passed
+  PASS  record       19 of 19 items passed
+
+Its figures line equals the whole run's. The full list is in runs/excerpts/release_eco2.txt. Release
+1.2 is commit b39a666.
 
 What was not checked
 --------------------

@@ -41,16 +41,19 @@ The capture row is release 1.2's, and the figures of releases 1.1 and 1.2 are in
 
 ## Status
 
-**Release 1.2, signed off by the whole run; release run not yet made.** One whole `make signoff`
-from a clean checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0,
-1.1 and 1.2 with their hand-off views, gave `SIGNOFF PASS` for `zfsq_eco2` (30 checks passed;
-antenna, rebuilt and levels had nothing to judge, and the record was written), found the layouts of
-releases 1.0 and 1.1 rebuilt with their released DEF, and passed the project's own checks on all three
-layouts. The figures below come from that run; later commits change only records, documents and
-how the recipe calls its released-layout check. The first run of the recipe, at 2c2aec3, ran three
-sign-offs side by side and was stopped by the machine running out of memory a few minutes into them;
-the recipe now runs release 1.2's sign-off alone (runs/capture.rst, section Whole sign-off). The release run of `zfsq_eco2` with
-`--release` has not been made, so release 1.2 has no release commit yet. `signoff/pending` is empty.
+**Release 1.2, signed off.** Release 1.2 is commit b39a666. One whole `make signoff` from a clean
+checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0, 1.1 and 1.2
+with their hand-off views, gave `SIGNOFF PASS` for `zfsq_eco2` (30 checks passed; antenna, rebuilt
+and levels had nothing to judge, and the record was written), found the layouts of releases 1.0 and
+1.1 rebuilt with their released DEF, and passed the project's own checks on all three layouts. The
+first run of the recipe, at 2c2aec3, ran three sign-offs side by side and was stopped by the machine
+running out of memory a few minutes into them; the recipe now runs release 1.2's sign-off alone
+(runs/capture.rst, section Whole sign-off). From the clean checkout of the whole run brought to
+b39a666 (which adds the recorded figures, documents and a mend of how the recipe calls its
+released-layout check), `signoff run signoff/zfsq_eco2.toml --release` gave `SIGNOFF PASS` with 31
+checks, the 7 faults caught and the record check passed (19 of 19 items)
+([runs/excerpts/release_eco2.txt](runs/excerpts/release_eco2.txt)). The figures below come from the
+whole run of 6134cff, and the release run gave the same. `signoff/pending` is empty.
 
 | figure | release 1.1 | release 1.2 | from |
 |---|---|---|---|
