@@ -79,8 +79,8 @@ Sign-off of the capture mode
 constrained,exceptions`` on the 1.1 layout, with the capture mode added to its configuration and the
 constraints of commit 5ee2158, passed every item in all three modes, the constraint audits included
 (sdc 30 items, constrained 26, exceptions 3, clocks 24; the capture mode's audit alone took an hour).
-The same run of ``signoff/zfsq_eco2.toml`` on the release 1.2 layout (commit 65b1c87, without the audit checks) gave the
-same capture paths to the picosecond. The worst paths of the capture mode:
+The same run of ``signoff/zfsq_eco2.toml`` on the release 1.2 layout (commit 65b1c87, without the
+audit checks) gave the same capture paths to the picosecond. The worst paths of the capture mode:
 
 .. list-table::
    :header-rows: 1
