@@ -75,3 +75,25 @@ four-state:
 	grep -q '^X CHECK' $(FOUR_STATE_DIR)/sim.log || tail -5 $(FOUR_STATE_DIR)/sim.log; \
 	grep -q '^X CHECK PASS' $(FOUR_STATE_DIR)/sim.log || status=1; \
 	if [ $$status = 0 ]; then echo PASS; else echo FAIL; exit 1; fi
+
+# Soak: one testbench run over many seeds in the four-state simulator, a seed a core. The first
+# seed builds the image alone, and the rest find it in the cache.
+SOAK_DIR ?= $(BUILD)/soak
+SOAK_TEST ?= fault_storm
+SOAK_SEEDS ?= 1
+SOAK_ARGS ?=
+SOAK_JOBS ?= $(CHECK_THREADS)
+SOAK_RTL_FILES ?= $(RTL_FILES)
+SOAK_TB ?= tb
+SOAK_SIM = $(CHECK_SIM) sim $(abspath $(SIM_CELLS) $(wildcard macros/*.sv) $(SOAK_RTL_FILES) $(SOAK_TB)/$(BENCH_TOP).sv) \
+  -I $(abspath $(SOAK_TB)) --top $(BENCH_TOP) --timescale 1ns/1ps --threads 1 --build-threads 1 \
+  --cache $(abspath $(SOAK_DIR))/cache +test=$(SOAK_TEST) $(SOAK_ARGS) +period_ns=$(PERIOD_NS)
+
+.PHONY: soak
+
+soak:
+	@rm -rf $(SOAK_DIR); mkdir -p $(SOAK_DIR)/cache
+	@echo "$(CHECK_SIM) sim ... +test=$(SOAK_TEST) $(SOAK_ARGS) +seed=N > $(SOAK_DIR)/seed_N.log, $(words $(SOAK_SEEDS)) seeds, $(SOAK_JOBS) at a time"
+	@printf '%s\n' $(SOAK_SEEDS) | head -1 | xargs -I @ sh -c '$(SOAK_SIM) +seed=@ > $(SOAK_DIR)/seed_@.log 2>&1; echo $$? > $(SOAK_DIR)/seed_@.status'
+	@printf '%s\n' $(SOAK_SEEDS) | tail -n +2 | xargs -P $(SOAK_JOBS) -I @ sh -c '$(SOAK_SIM) +seed=@ > $(SOAK_DIR)/seed_@.log 2>&1; echo $$? > $(SOAK_DIR)/seed_@.status'
+	python3 scripts/soak_summary.py $(SOAK_DIR) $(SOAK_SEEDS)
