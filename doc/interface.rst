@@ -584,8 +584,8 @@ A spilled group stays parked until its B response. On success it joins the tail 
 list and its parking slot is freed. If a drain takes the group from parking before the response, the
 record is never read and its ring slot is released at the response. Groups join a ring list only in the
 order of their stream's parked list. A refill reads a record only after its B response was a success, so
-no read ever overtakes the write of the same slot. A ring slot is freed when the last beat of its record
-has left egress, and is not written again before that.
+no read ever overtakes the write of the same slot. A ring slot is freed once the merge has taken the last beat of its
+record, and is not written again before that.
 
 AXI errors and failed streams
 -----------------------------
@@ -895,7 +895,7 @@ outcome is "order free", a testbench accepts every order the table allows.
      - The counter is unchanged.
    * - a spill write and a refill read of the same ring slot
      - Cannot meet: a slot is read only after its write's successful B response, and written again only
-       after its record has left egress or been discarded.
+       after the merge has taken its record's last beat or the record has been discarded.
    * - ``quiesce`` set with AXI transfers in flight
      - Spills and fetches already started run to their end, retries included. No new spill or fetch
        starts. ``STATUS.idle`` rises when nothing is outstanding and all credits are back.

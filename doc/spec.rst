@@ -299,8 +299,8 @@ the tail of the stream's ring list and its parking slot is freed. So no refill c
 not yet in host memory: AXI4 does not order a read behind a write to the same address, and without this
 rule a resume right after a spill could fetch the slot's old contents. If the merge takes the group
 from parking before the response arrives, the ring slot is released at the response. A ring slot is freed
-when the last beat of its record has left egress, so it is not reused while its record may still be
-read.
+once the merge has taken the last beat of its record into M3, where the beat may still wait for an
+egress credit, so it is not reused while its record may still be read.
 
 A refill read takes one tag per record, eight beats and 256 bytes. The refill engine knows the record's
 stream from the ring list it walks and takes the group's beat count from the record header. The read tag
@@ -370,7 +370,7 @@ Landing slots
 -------------
 
 The 32 landing slots go to streams in drain order. A record takes a free slot at its AR and holds it
-until its last beat has left egress, so a stream queued behind the drain may hold slots with records
+until the merge has taken its last beat into M3, so a stream queued behind the drain may hold slots with records
 fetched ahead. Two rules keep those records from being read twice without need. They are the rules of
 release 1.1; release 1.0 dropped more records than a drain needed, as the release notes say.
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Every landing: function checks, the flow through global placement, equivalence
-# of the placed netlist, early constraint checks and the floorplan targets.
+# Every landing: the lock, the function checks of the current release, the flow through global
+# placement, equivalence of the placed netlist, early constraint checks and the floorplan targets.
+# The function checks of the superseded releases run in make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -23,7 +24,7 @@ step() {
   fi
 }
 
-step function make function THREADS="$threads"
+step lock make lock
 step place make place THREADS="$threads"
 step cells make cells-check NETLIST=build/flow/place.v
 step equiv make equiv NETLIST=build/flow/place.v EQUIV_SCAN=1 THREADS="$threads"
@@ -31,8 +32,8 @@ step early make early THREADS="$threads"
 step floorplan make check-floorplan
 step scan make scan-sim NETLIST=build/flow/place.v
 step four-state make four-state
-step eco-function make eco-function THREADS="$threads"
-step eco2-function make eco2-function THREADS="$threads"
+step eco3-four-state make eco3-four-state
+step eco3-function make eco3-function THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

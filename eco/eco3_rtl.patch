@@ -1,0 +1,43 @@
+--- a/rtl/zfsq_refill.sv
++++ b/rtl/zfsq_refill.sv
+@@ -263,7 +263,8 @@
+   end
+ 
+   assign first_cap = (started && turn_count < 4'(TURN)) ? 4'(TURN) - turn_count : (started ? 4'd0 : 4'(TURN));
+-  assign first_room = ~others_waiting | (window_held[0] < {2'b00, first_cap});
++  // A discard's turn never ends, so it is never held to a turn's room.
++  assign first_room = ~others_waiting | window_discard[0] | (window_held[0] < {2'b00, first_cap});
+ 
+   entry_t  walk_pick;
+   logic        walk_any;
+@@ -1032,6 +1033,11 @@
+                          & (find_entry(scan_stream, window_valid, window_stream) == NONE);
+   assign insert_stream = scan_stream;
+ 
++  // A stream that faults or fails in the cycle of its insert is inserted as leaving.
++  logic insert_leaves;
++
++  assign insert_leaves = (fault_valid & (fault_stream == insert_stream)) | (fail_event & (fail_stream == insert_stream));
++
+   // scan of the pending set, sixteen streams a cycle
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -1170,7 +1176,8 @@
+         new_descriptor_wait[walk_entry[IW-1:0]] = 1'b1;
+       end
+     end
+-    if (descriptor_return && descriptor_now != NONE) begin
++    // An entry that left with its read out and came back waits for no descriptor, and ignores it.
++    if (descriptor_return && descriptor_now != NONE && window_descriptor_wait[descriptor_now[IW-1:0]]) begin
+       new_cursor[descriptor_now[IW-1:0]] = desc_rd_next;
+       new_descriptor_wait[descriptor_now[IW-1:0]] = 1'b0;
+     end
+@@ -1242,7 +1249,7 @@
+           new_valid[k] = 1'b1;
+           new_stream[k] = insert_stream;
+           new_discard[k] = failed[insert_stream];
+-          new_leave[k] = 1'b0;
++          new_leave[k] = insert_leaves;
+           new_read[k] = READ_ASK;
+           new_cursor[k] = '0;
+           new_unfetched[k] = '0;

@@ -1,0 +1,79 @@
+Release 1.3: three drain scheduler faults, a functional ECO on release 1.2
+==========================================================================
+
+Release 1.3 model-checks the refill engine's drain scheduler and stress-tests it against fault,
+resume, read-failure and discard timing. The new Murphi model (``murphi/drain_scheduler.m``) found
+three faults in the release 1.2 RTL, and release 1.3 mends them by a functional ECO on the final
+layout of release 1.2.
+
+The faults
+----------
+
+Each was first seen as a counterexample of the model with the rules of release 1.2. The
+specification's Protocol models section gives the traces.
+
+1. **A fault in the cycle of a window insert is lost.** The insert takes a stream from the pending
+   set by its registered flag. A fault (or a read failure) of that stream in the same cycle clears
+   its queued and pending flags, but it looks for the stream in the window as it was before the
+   insert, so the new entry gets no leave mark. The stream then drains while it is faulted, and its
+   next resume is refused while the entry is there.
+2. **A descriptor read can return into a re-inserted entry.** The leave rule holds an entry while a
+   descriptor read is out for the entry number that issued it. That number goes stale when the window
+   shifts, so an entry can leave with its read out. If its stream is inserted again before the read
+   returns, the return finds the new entry by stream and overwrites the cursor that its ring-list read
+   gave, and the stream's records leave out of order.
+3. **A discard of more than a turn of records hangs.** Once a discard at window entry 0 has sent
+   ``DRAIN_TURN_GROUPS`` records while another stream waits, the walker's turn room is used up, but a
+   discard's turn never ends, so nothing is fetched again and the refill engine waits for ever.
+
+``eco/eco3_rtl.patch`` changes four lines of the refill engine. An insert of a stream that faults or
+fails in the same cycle marks the new entry as leaving. A descriptor return updates only an entry that
+waits for a descriptor, which an entry inserted again does not. A discard at entry 0 is never held to
+a turn's room. The entry number of a descriptor read stays in the leave rule, where it can only delay
+another entry's leave by the read's few cycles, so its three registers and their scan flops stay.
+
+Netlist change and the ECO's bounds
+-----------------------------------
+
+The bounds on the frozen figures are derived here from the netlist change, counted before the ECO
+was built. ``make eco3-netlist-change`` synthesizes the patched copy with the 1.0 script, makes the
+target netlist with the scan structure of release 1.2 (as for releases 1.1 and 1.2), and has a copy
+of the release 1.2 database take on that netlist, with no placement, routing or repair, and nothing
+written (``flow/eco_count.tcl``):
+
+::
+
+  netlist change: 207 cells added, 48 removed, 0 resized, 83 cells that stay with 121 pins on other nets, 476 nets touched
+
+The 207 cells are 51 inverters, 15 tie cells and 141 gates. The 48 removed cells are listed by name
+in the count and under the frozen table's ``except``. The repair allowance follows the two earlier
+ECOs. In release 1.1 the repair added one cell for each cell of the netlist change (53 and 53),
+resized 159 cells and moved 56 (0.35 a resized cell). In release 1.2 it added three a cell (28 for
+9), all of them on the one slow enable net of the 256-bit queued and pending sets, which this change
+does not touch. So the allowance is one repair cell added and one resized for each cell of the
+netlist change, with moves at release 1.1's rate, and every added, resized or moved cell reroutes
+the 2.65 nets that it did on average in release 1.1 (851 nets for 321 such cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - netlist change
+     - repair allowance
+     - bound
+   * - ``cells_added``
+     - 207
+     - 207
+     - 414
+   * - ``cells_removed``
+     - 48
+     - 0, the repair removes no start cell
+     - 48
+   * - ``cells_moved``
+     - 0, the legalizer moves only new cells
+     - 0.35 x 207 resized = 73
+     - 73
+   * - ``nets_rerouted``
+     - 476 touched
+     - 2.65 x (207 + 207 + 73) = 1,290
+     - 1,766
