@@ -22,17 +22,23 @@
    // scan of the pending set, sixteen streams a cycle
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -1170,7 +1176,8 @@
+@@ -1170,9 +1176,12 @@
          new_descriptor_wait[walk_entry[IW-1:0]] = 1'b1;
        end
      end
 -    if (descriptor_return && descriptor_now != NONE) begin
+-      new_cursor[descriptor_now[IW-1:0]] = desc_rd_next;
+-      new_descriptor_wait[descriptor_now[IW-1:0]] = 1'b0;
 +    // An entry that left with its read out and came back waits for no descriptor, and ignores it.
-+    if (descriptor_return && descriptor_now != NONE && window_descriptor_wait[descriptor_now[IW-1:0]]) begin
-       new_cursor[descriptor_now[IW-1:0]] = desc_rd_next;
-       new_descriptor_wait[descriptor_now[IW-1:0]] = 1'b0;
++    for (int k = 0; k < WINDOW; k++) begin
++      if (descriptor_return && descriptor_now == entry_t'(k) && window_descriptor_wait[k]) begin
++        new_cursor[k] = desc_rd_next;
++        new_descriptor_wait[k] = 1'b0;
++      end
      end
-@@ -1242,7 +1249,7 @@
+ 
+     // a dropped youngest record is fetched again later
+@@ -1242,7 +1251,7 @@
            new_valid[k] = 1'b1;
            new_stream[k] = insert_stream;
            new_discard[k] = failed[insert_stream];

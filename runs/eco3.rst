@@ -43,9 +43,9 @@ written (``flow/eco_count.tcl``):
 
 ::
 
-  netlist change: 207 cells added, 48 removed, 0 resized, 83 cells that stay with 121 pins on other nets, 476 nets touched
+  netlist change: 215 cells added, 72 removed, 0 resized, 76 cells that stay with 100 pins on other nets, 612 nets touched
 
-The 207 cells are 51 inverters, 15 tie cells and 141 gates. The 48 removed cells are listed by name
+The 215 cells are 60 inverters, 26 tie cells and 129 gates. The 72 removed cells are listed by name
 in the count and under the frozen table's ``except``. The repair allowance follows the two earlier
 ECOs. In release 1.1 the repair added one cell for each cell of the netlist change (53 and 53),
 resized 159 cells and moved 56 (0.35 a resized cell). In release 1.2 it added three a cell (28 for
@@ -62,18 +62,26 @@ the 2.65 nets that it did on average in release 1.1 (851 nets for 321 such cells
      - repair allowance
      - bound
    * - ``cells_added``
-     - 207
-     - 207
-     - 414
+     - 215
+     - 215
+     - 430
    * - ``cells_removed``
-     - 48
+     - 72
      - 0, the repair removes no start cell
-     - 48
+     - 72
    * - ``cells_moved``
      - 0, the legalizer moves only new cells
-     - 0.35 x 207 resized = 73
-     - 73
+     - 0.35 x 215 resized = 75
+     - 75
    * - ``nets_rerouted``
-     - 476 touched
-     - 2.65 x (207 + 207 + 73) = 1,290
-     - 1,766
+     - 612 touched
+     - 2.65 x (215 + 215 + 75) = 1,338
+     - 1,950
+
+These are the bounds of the second build. The first form of the descriptor guard picked the wait
+flag of the entry that the return found by stream, a multiplexer on the encoded entry number. It put
+ten more levels on the path from the descriptor read's stream to the window cursors, and its ECO
+ended at -166.3 ps of setup at SS after the repair (-507.1 ps before it). Its count was 207 cells
+added, 48 removed and 476 nets, with bounds of 414, 48, 73 and 1,766 derived the same way. The guard
+is now written for each entry, and the count and bounds above were made again before the second
+build.
