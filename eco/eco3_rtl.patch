@@ -1,16 +1,17 @@
 --- a/rtl/zfsq_refill.sv
 +++ b/rtl/zfsq_refill.sv
-@@ -263,7 +263,8 @@
-   end
- 
-   assign first_cap = (started && turn_count < 4'(TURN)) ? 4'(TURN) - turn_count : (started ? 4'd0 : 4'(TURN));
--  assign first_room = ~others_waiting | (window_held[0] < {2'b00, first_cap});
-+  // A discard's turn never ends, so it is never held to a turn's room.
-+  assign first_room = ~others_waiting | window_discard[0] | (window_held[0] < {2'b00, first_cap});
- 
-   entry_t  walk_pick;
-   logic        walk_any;
-@@ -1032,6 +1033,11 @@
+@@ -789,7 +789,9 @@
+           end
+         end
+       endcase
+-      if (drain_state == DRAIN_RUN && ((present_consume) || (phead_pop && phead_gclose)) && turn_count != 4'hf) begin
++      // A discard's turn never ends, so it counts nothing and keeps a whole turn's room for fetches.
++      if (drain_state == DRAIN_RUN && ((present_consume) || (phead_pop && phead_gclose)) && turn_count != 4'hf
++          && !window_discard[0]) begin
+         turn_count <= turn_count + 4'd1;
+       end
+     end
+@@ -1032,6 +1034,11 @@
                           & (find_entry(scan_stream, window_valid, window_stream) == NONE);
    assign insert_stream = scan_stream;
  
@@ -22,7 +23,7 @@
    // scan of the pending set, sixteen streams a cycle
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -1170,9 +1176,12 @@
+@@ -1170,9 +1177,12 @@
          new_descriptor_wait[walk_entry[IW-1:0]] = 1'b1;
        end
      end
@@ -38,7 +39,7 @@
      end
  
      // a dropped youngest record is fetched again later
-@@ -1242,7 +1251,7 @@
+@@ -1242,7 +1252,7 @@
            new_valid[k] = 1'b1;
            new_stream[k] = insert_stream;
            new_discard[k] = failed[insert_stream];

@@ -43,9 +43,9 @@ written (``flow/eco_count.tcl``):
 
 ::
 
-  netlist change: 215 cells added, 72 removed, 0 resized, 76 cells that stay with 100 pins on other nets, 612 nets touched
+  netlist change: 94 cells added, 11 removed, 0 resized, 63 cells that stay with 78 pins on other nets, 246 nets touched
 
-The 215 cells are 60 inverters, 26 tie cells and 129 gates. The 72 removed cells are listed by name
+The 94 cells are 22 inverters, 2 tie cells and 70 gates. The 11 removed cells are listed by name
 in the count and under the frozen table's ``except``. The repair allowance follows the two earlier
 ECOs. In release 1.1 the repair added one cell for each cell of the netlist change (53 and 53),
 resized 159 cells and moved 56 (0.35 a resized cell). In release 1.2 it added three a cell (28 for
@@ -62,26 +62,30 @@ the 2.65 nets that it did on average in release 1.1 (851 nets for 321 such cells
      - repair allowance
      - bound
    * - ``cells_added``
-     - 215
-     - 215
-     - 430
+     - 94
+     - 94
+     - 188
    * - ``cells_removed``
-     - 72
+     - 11
      - 0, the repair removes no start cell
-     - 72
+     - 11
    * - ``cells_moved``
      - 0, the legalizer moves only new cells
-     - 0.35 x 215 resized = 75
-     - 75
+     - 0.35 x 94 resized = 33
+     - 33
    * - ``nets_rerouted``
-     - 612 touched
-     - 2.65 x (215 + 215 + 75) = 1,338
-     - 1,950
+     - 246 touched
+     - 2.65 x (94 + 94 + 33) = 586
+     - 832
 
-These are the bounds of the second build. The first form of the descriptor guard picked the wait
-flag of the entry that the return found by stream, a multiplexer on the encoded entry number. It put
-ten more levels on the path from the descriptor read's stream to the window cursors, and its ECO
-ended at -166.3 ps of setup at SS after the repair (-507.1 ps before it). Its count was 207 cells
-added, 48 removed and 476 nets, with bounds of 414, 48, 73 and 1,766 derived the same way. The guard
-is now written for each entry, and the count and bounds above were made again before the second
-build.
+These are the bounds of the third build. Two earlier forms of the patch missed setup in their ECO
+builds. In the first, the descriptor guard picked the wait flag of the entry that the return found
+by stream, a multiplexer on the encoded entry number that put ten more levels on the path from the
+descriptor read's stream to the window cursors: -166.3 ps at SS after the repair (207 cells added,
+48 removed, 476 nets; bounds 414, 48, 73 and 1,766). In the second, with the guard written for each
+entry, the discard's room was opened in the walker's own turn-room term, on the path from the
+pending set through the walker to the record counters, which the layout of release 1.0 had
+restructured for speed. The netlist change rebuilt that cone as synthesis writes it, 44 levels
+deep, and the ECO ended at -175.6 ps after the repair (-542.7 ps before it; 215 cells added, 72
+removed, 612 nets; bounds 430, 72, 75 and 1,950). The discard now stops its turn count instead, a
+register off that path, and the count and bounds above were made again before the third build.

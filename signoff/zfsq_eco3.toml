@@ -16,16 +16,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The netlist change removes these cells of the start, as the count before the build lists them
 # (runs/eco3.rst).
 except = [
-  "_124651_", "_124789_", "_129674_", "_129819_", "_129832_", "_129833_", "_129834_", "_130193_",
-  "_130194_", "_130195_", "_137011_", "_137430_", "_137431_", "_137517_", "_137559_", "_140707_",
-  "_140708_", "_140726_", "_140734_", "_140741_", "_140742_", "_140743_", "_140744_", "_140747_",
-  "_140770_", "_140777_", "_140795_", "_140932_", "_140967_", "_141007_", "_149019_", "_152094_",
-  "rebuffer18755", "remap14290", "remap15070", "remap16625", "remap17202", "remap18074",
-  "remap18191", "remap18261", "remap19240", "remap19260", "remap20095", "remap24541", "remap24563",
-  "remap24564", "remap24565", "remap24683", "remap24733", "remap24738", "remap24739", "remap24776",
-  "remap24880", "remap24881", "remap24954", "remap24976", "remap24977", "remap24980", "remap25716",
-  "remap25952", "remap26923", "remap26924", "remap26926", "remap27181", "remap27203", "remap27242",
-  "remap27243", "remap27265", "remap27324", "remap27326", "remap27327", "remap27329"
+  "_129828_", "_129829_", "_129832_", "_129833_", "_129834_", "_130192_", "_138990_", "_140734_",
+  "_140746_", "_140747_", "_140824_"
 ]
 reason = "the netlist change of the patched logic removes these cells, as counted before the ECO was built"
 
@@ -36,19 +28,19 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 430
+max = 188
 
 [[goal]]
 figure = "cells_removed"
-max = 72
+max = 11
 
 [[goal]]
 figure = "cells_moved"
-max = 75
+max = 33
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1950
+max = 832
 
 [[macro]]
 name = "fakeram_256x64"
