@@ -13,9 +13,12 @@ const
   FAILURES: 1;
   DISCARDS: 1;
 
-  -- End of turn: 11 queues the stream again whatever its leave mark, as
-  -- releases 1.0 and 1.1 do, and 12 only if it is not leaving (release 1.2).
-  END_RULE: 12;
+  -- 11, 12 or 13 for the rules of release 1.1, 1.2 or 1.3. From 1.2 a turn's
+  -- end queues its stream again only if it is not leaving. 1.3 holds off the
+  -- insert of a stream that faults or fails in that edge, keeps an entry whose
+  -- stream has a descriptor read out, and gives a discard at entry 0 room to
+  -- fetch.
+  RELEASE: 13;
 
 type
   stream_t: scalarset(STREAMS);
@@ -148,6 +151,18 @@ begin
   return descriptor != DESC_IDLE;
 end;
 
+-- the descriptor read that keeps entry k in the window
+function DescriptorKeeps(k: entry_t): boolean;
+begin
+  if !DescriptorBusy() then
+    return false;
+  endif;
+  if RELEASE >= 13 then
+    return descriptor_stream = window[k].stream;
+  endif;
+  return descriptor_entry = k;
+end;
+
 function Started(): boolean;
 begin
   return drain_state = DRAIN_RUN | drain_state = DRAIN_STOP;
@@ -200,7 +215,7 @@ function LeaveEntry(): find_t;
 begin
   for k: entry_t do
     if window[k].valid & window[k].leave & window[k].read != READ_WAIT
-       & !(DescriptorBusy() & descriptor_entry = k)
+       & !DescriptorKeeps(k)
        & (k != 0 | drain_state = DRAIN_IDLE) then
       return k;
     endif;
@@ -212,6 +227,11 @@ function Insert(): boolean;
 begin
   if EndApply() | LeaveEntry() != WINDOW | !scan_found | WindowCount() = WINDOW then
     return false;
+  endif;
+  if RELEASE >= 13 & fail_event then
+    if fail_stream = scan_stream then
+      return false;
+    endif;
   endif;
   return streams[scan_stream].pending & !InWindow(scan_stream);
 end;
@@ -461,7 +481,13 @@ begin
   if !end_apply & leave_entry != WINDOW then
     remove_entry := leave_entry;
   endif;
+  -- The RTL's search may find a stream again whose insert a fault holds off
+  -- here. Its pending flag is clear after the edge, so that find is the same
+  -- as none, and the model does not make it.
   insert := Insert();
+  if RELEASE >= 13 & insert & event = EV_FAULT then
+    insert := es != scan_stream;
+  endif;
 
   -- The classifier passes on a resume only for a stream with a backlog.
   resume_take := false;
@@ -497,8 +523,10 @@ begin
     first_cap := DRAIN_TURN_GROUPS;
   endif;
   first_room := !others_waiting;
-  if window[0].valid & window[0].held < first_cap then
-    first_room := true;
+  if window[0].valid then
+    if window[0].held < first_cap | (RELEASE >= 13 & window[0].discard) then
+      first_room := true;
+    endif;
   endif;
   walk := WINDOW;
   for j: entry_t do
@@ -626,7 +654,7 @@ begin
   if start_ack then
     streams[s0].queued := false;
   endif;
-  requeue_ok := END_RULE = 11;
+  requeue_ok := RELEASE = 11;
   if window[0].valid then
     requeue_ok := requeue_ok | !window[0].leave;
   endif;
@@ -760,7 +788,9 @@ begin
   if walk_needs_descriptor then
     descriptor := DESC_PENDING;
     descriptor_stream := window[walk].stream;
-    descriptor_entry := walk;
+    if RELEASE < 13 then
+      descriptor_entry := walk;
+    endif;
     descriptor_owner := true;
   endif;
 

@@ -13,24 +13,28 @@ MODEL_TIME_LIMIT := 300
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off
 MODEL_DEADLOCK = $(if $(filter drain_scheduler%,$(1)),stuttering,stuck)
 
-# The drain scheduler with the end-of-turn rule of release 1.1 must break this
-# invariant. It may break others first, so every error is counted, and the
-# verifier then exits 0 whatever it found.
-RULE11_CHECK := invariant "queued only while pending or in the window" failed
+# The drain scheduler source holds the rules of release 1.3, which must pass.
+# With the rules of release 1.2 it must break the first invariant below, which
+# is the fault at the edge of a window insert, and it stops there. With those
+# of release 1.1 it must break the second. That one may come after others, so
+# every error is counted, and the verifier then exits 0 whatever it found.
+RELEASE12_CHECK := invariant "a faulted or failed stream holds no drain entry" failed
+RELEASE11_CHECK := invariant "queued only while pending or in the window" failed
+RELEASE11_FLAGS := --max-errors 1000000 --counterexample-trace off
 
 .PHONY: model model-tools
 
 model-tools:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 
-$(MODEL_BUILD)/drain_scheduler_rule11.m: $(MODEL_SOURCE)/drain_scheduler.m
+$(MODEL_BUILD)/drain_scheduler_release%.m: $(MODEL_SOURCE)/drain_scheduler.m
 	mkdir -p $(MODEL_BUILD)
-	sed 's/^  END_RULE: 12;/  END_RULE: 11;/' $< > $@
-	grep -q '^  END_RULE: 11;' $@
+	sed 's/^  RELEASE: 13;/  RELEASE: $*;/' $< > $@
+	grep -q '^  RELEASE: $*;' $@
 
-$(MODEL_BUILD)/drain_scheduler_rule11.c: $(MODEL_BUILD)/drain_scheduler_rule11.m | model-tools
-	rumur $(RUMUR_FLAGS) --deadlock-detection stuttering --max-errors 1000000 \
-	  --counterexample-trace off --output $@ $<
+$(MODEL_BUILD)/drain_scheduler_release%.c: $(MODEL_BUILD)/drain_scheduler_release%.m | model-tools
+	rumur $(RUMUR_FLAGS) --deadlock-detection stuttering $(if $(filter 11,$*),$(RELEASE11_FLAGS)) \
+	  --output $@ $<
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | model-tools
 	mkdir -p $(MODEL_BUILD)
@@ -41,7 +45,8 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 
 # Run one model at a time so that no more than MODEL_THREADS cores are busy.
 # Every model runs even after one fails, and the target fails at the end.
-model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier) $(MODEL_BUILD)/drain_scheduler_rule11.verifier
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier) \
+       $(MODEL_BUILD)/drain_scheduler_release12.verifier $(MODEL_BUILD)/drain_scheduler_release11.verifier
 	@failed=0; \
 	for name in $(MODEL_NAMES); do \
 	  log=$(MODEL_BUILD)/$$name.log; \
@@ -58,17 +63,20 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier) $(MODEL_BUILD)/drain_scheduler
 	    failed=1; \
 	  fi; \
 	done; \
-	log=$(MODEL_BUILD)/drain_scheduler_rule11.log; \
-	echo "model drain_scheduler with the end-of-turn rule of release 1.1"; \
-	start=$$(date +%s); \
-	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/drain_scheduler_rule11.verifier > $$log 2>&1; \
-	status=$$?; \
-	grep -E 'states, .* rules fired|error\(s\) found' $$log; \
-	echo "  $$(( $$(date +%s) - start )) s, exit $$status, log $$log"; \
-	if [ $$status -gt 1 ] || ! grep -q 'error(s) found' $$log || ! grep -qF '$(RULE11_CHECK)' $$log; then \
-	  echo "model drain_scheduler with the release 1.1 rule did not give its counterexample"; \
-	  failed=1; \
-	else \
-	  echo "  $$(grep -cF '$(RULE11_CHECK)' $$log) states break the queued invariant, as expected"; \
-	fi; \
+	for release in 12 11; do \
+	  log=$(MODEL_BUILD)/drain_scheduler_release$$release.log; \
+	  if [ $$release = 12 ]; then check='$(RELEASE12_CHECK)'; else check='$(RELEASE11_CHECK)'; fi; \
+	  echo "model drain_scheduler with the rules of release 1.$${release#1}"; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/drain_scheduler_release$$release.verifier > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E 'states, .* rules fired|error\(s\) found' $$log; \
+	  echo "  $$(( $$(date +%s) - start )) s, exit $$status, log $$log"; \
+	  if [ $$status -gt 1 ] || ! grep -q 'error(s) found' $$log || ! grep -qF "$$check" $$log; then \
+	    echo "model drain_scheduler with the release 1.$${release#1} rules did not give its counterexample"; \
+	    failed=1; \
+	  else \
+	    echo "  as expected: $$check, $$(grep -cF "$$check" $$log) error(s)"; \
+	  fi; \
+	done; \
 	exit $$failed
