@@ -14,10 +14,10 @@ const
   DISCARDS: 1;
 
   -- 11, 12 or 13 for the rules of release 1.1, 1.2 or 1.3. From 1.2 a turn's
-  -- end queues its stream again only if it is not leaving. 1.3 holds off the
-  -- insert of a stream that faults or fails in that edge, keeps an entry whose
-  -- stream has a descriptor read out, and gives a discard at entry 0 room to
-  -- fetch.
+  -- end queues its stream again only if it is not leaving. 1.3 inserts a
+  -- stream that faults or fails in that edge as leaving, lets a descriptor
+  -- return move only an entry that waits for it, and counts no turn for a
+  -- discard.
   RELEASE: 13;
 
 type
@@ -27,6 +27,8 @@ type
   find_t: 0..WINDOW;
   fill_t: 0..WINDOW;
   count_t: 0..RECORDS;
+  -- a place in the ring list, from its head; RECORDS names no record
+  position_t: 0..RECORDS;
   turn_t: 0..DRAIN_TURN_GROUPS;
 
   read_t: enum { READ_ASK, READ_WAIT, READ_DONE };
@@ -46,6 +48,7 @@ type
     discard: boolean;
     leave: boolean;
     read: read_t;
+    cursor: position_t;
     unfetched: count_t;
     descriptor_wait: boolean;
     held: count_t;
@@ -87,11 +90,11 @@ var
   discard_done_stream: stream_t;
   discard_blocked: boolean;
 
-  -- descriptor step, and whether the entry that asked is still there
+  -- descriptor step and the successor that it returns
   descriptor: descriptor_t;
   descriptor_stream: stream_t;
   descriptor_entry: entry_t;
-  descriptor_owner: boolean;
+  descriptor_next: position_t;
 
   groups_left: 0..GROUPS;
   faults_left: 0..FAULTS;
@@ -151,16 +154,21 @@ begin
   return descriptor != DESC_IDLE;
 end;
 
--- the descriptor read that keeps entry k in the window
-function DescriptorKeeps(k: entry_t): boolean;
+-- a ring-list place after the head has been popped
+function AfterPop(p: position_t): position_t;
 begin
-  if !DescriptorBusy() then
-    return false;
+  if p = 0 then
+    return RECORDS;
+  elsif p = RECORDS then
+    return RECORDS;
   endif;
-  if RELEASE >= 13 then
-    return descriptor_stream = window[k].stream;
-  endif;
-  return descriptor_entry = k;
+  return p - 1;
+end;
+
+-- the record a cursor names is the entry's next one to fetch
+function CursorUsed(e: window_entry_t): boolean;
+begin
+  return e.valid & e.read = READ_DONE & e.unfetched != 0 & !e.descriptor_wait;
 end;
 
 function Started(): boolean;
@@ -215,7 +223,7 @@ function LeaveEntry(): find_t;
 begin
   for k: entry_t do
     if window[k].valid & window[k].leave & window[k].read != READ_WAIT
-       & !DescriptorKeeps(k)
+       & !(DescriptorBusy() & descriptor_entry = k)
        & (k != 0 | drain_state = DRAIN_IDLE) then
       return k;
     endif;
@@ -227,11 +235,6 @@ function Insert(): boolean;
 begin
   if EndApply() | LeaveEntry() != WINDOW | !scan_found | WindowCount() = WINDOW then
     return false;
-  endif;
-  if RELEASE >= 13 & fail_event then
-    if fail_stream = scan_stream then
-      return false;
-    endif;
   endif;
   return streams[scan_stream].pending & !InWindow(scan_stream);
 end;
@@ -391,7 +394,7 @@ begin
   descriptor := DESC_IDLE;
   undefine descriptor_stream;
   undefine descriptor_entry;
-  undefine descriptor_owner;
+  undefine descriptor_next;
   groups_left := GROUPS;
   faults_left := FAULTS;
   failures_left := FAILURES;
@@ -422,6 +425,7 @@ var
   remove: boolean;
   remove_entry: entry_t;
   insert: boolean;
+  insert_leaves: boolean;
   resume_take: boolean;
   discard_take: boolean;
   fault_entry: find_t;
@@ -481,12 +485,18 @@ begin
   if !end_apply & leave_entry != WINDOW then
     remove_entry := leave_entry;
   endif;
-  -- The RTL's search may find a stream again whose insert a fault holds off
-  -- here. Its pending flag is clear after the edge, so that find is the same
-  -- as none, and the model does not make it.
+  -- Release 1.3 marks the new entry of a stream that faults or fails here.
   insert := Insert();
-  if RELEASE >= 13 & insert & event = EV_FAULT then
-    insert := es != scan_stream;
+  insert_leaves := false;
+  if insert & event = EV_FAULT then
+    insert_leaves := es = scan_stream;
+  endif;
+  if insert & fail_event then
+    insert_leaves := insert_leaves | fail_stream = scan_stream;
+  endif;
+  cover "a fault or failure meets the insert of its stream" insert_leaves;
+  if RELEASE < 13 then
+    insert_leaves := false;
   endif;
 
   -- The classifier passes on a resume only for a stream with a backlog.
@@ -523,10 +533,8 @@ begin
     first_cap := DRAIN_TURN_GROUPS;
   endif;
   first_room := !others_waiting;
-  if window[0].valid then
-    if window[0].held < first_cap | (RELEASE >= 13 & window[0].discard) then
-      first_room := true;
-    endif;
+  if window[0].valid & window[0].held < first_cap then
+    first_room := true;
   endif;
   walk := WINDOW;
   for j: entry_t do
@@ -544,6 +552,13 @@ begin
   if walk_fetch then
     walk_needs_descriptor := window[walk].unfetched != 1
       | (event = EV_APPEND & es = window[walk].stream);
+    if window[walk].cursor
+       != streams[window[walk].stream].ring - window[walk].unfetched then
+      error "a read address names a record out of ring-list order";
+    endif;
+    if window[walk].discard & others_waiting & pops >= DRAIN_TURN_GROUPS then
+      cover "a discard fetches after a turn of records while others wait" true;
+    endif;
   endif;
 
   read_ask := WINDOW;
@@ -557,15 +572,17 @@ begin
     endif;
   endfor;
 
-  -- The returning successor overwrites the cursor of whichever entry holds
-  -- the stream now, after a ring-list note of the same cycle.
+  -- The returning successor is found by stream and overrides a ring-list note
+  -- of the same cycle. Release 1.3 drops it for an entry that does not wait.
   descriptor_now := WINDOW;
   if descriptor = DESC_RETURN then
     descriptor_now := FindEntry(descriptor_stream);
-    if descriptor_now != WINDOW & !descriptor_owner then
-      if window[descriptor_now].read = READ_DONE
-         | (step = STEP_READ & note_entry = descriptor_now) then
-        error "descriptor read returned into a later entry of its stream";
+  endif;
+  if descriptor_now != WINDOW then
+    if !window[descriptor_now].descriptor_wait then
+      cover "a descriptor read returns to an entry that does not wait" true;
+      if RELEASE >= 13 then
+        descriptor_now := WINDOW;
       endif;
     endif;
   endif;
@@ -577,6 +594,7 @@ begin
   endif;
   if step = STEP_READ then
     w[note_entry].read := READ_DONE;
+    w[note_entry].cursor := 0;
     w[note_entry].unfetched := streams[w[note_entry].stream].ring;
   endif;
   if event = EV_APPEND then
@@ -584,6 +602,9 @@ begin
     if k != WINDOW then
       if window[k].read = READ_DONE then
         w[k].unfetched := w[k].unfetched + 1;
+        if window[k].unfetched = 0 then
+          w[k].cursor := streams[es].ring;
+        endif;
       endif;
     endif;
   endif;
@@ -595,6 +616,7 @@ begin
     endif;
   endif;
   if descriptor_now != WINDOW then
+    w[descriptor_now].cursor := descriptor_next;
     w[descriptor_now].descriptor_wait := false;
   endif;
   if step = STEP_LANDED then
@@ -610,13 +632,12 @@ begin
     w[fail_entry].leave := true;
   endif;
 
+  if step = STEP_POPPED & !isundefined(w[0].cursor) then
+    w[0].cursor := AfterPop(w[0].cursor);
+  endif;
+
   -- settle, leave, then insert
   moved := w[0];
-  if remove & descriptor != DESC_IDLE then
-    if window[remove_entry].stream = descriptor_stream then
-      descriptor_owner := false;
-    endif;
-  endif;
   if remove | rotate then
     for j: entry_t do
       if j >= remove_entry & j < WINDOW - 1 then
@@ -632,7 +653,7 @@ begin
     w[count].valid := true;
     w[count].stream := scan_stream;
     w[count].discard := streams[scan_stream].failed;
-    w[count].leave := false;
+    w[count].leave := insert_leaves;
     w[count].read := READ_ASK;
     w[count].unfetched := 0;
     w[count].descriptor_wait := false;
@@ -768,7 +789,7 @@ begin
     endif;
   endswitch;
   if state = DRAIN_RUN & (step = STEP_LANDED | step = STEP_PARKED)
-     & turn_count < DRAIN_TURN_GROUPS then
+     & turn_count < DRAIN_TURN_GROUPS & !(RELEASE >= 13 & window[0].discard) then
     turn_count := turn_count + 1;
   endif;
 
@@ -788,10 +809,13 @@ begin
   if walk_needs_descriptor then
     descriptor := DESC_PENDING;
     descriptor_stream := window[walk].stream;
-    if RELEASE < 13 then
-      descriptor_entry := walk;
+    descriptor_entry := walk;
+    descriptor_next := window[walk].cursor + 1;
+  endif;
+  if step = STEP_POPPED & descriptor != DESC_IDLE then
+    if descriptor_stream = s0 then
+      descriptor_next := AfterPop(descriptor_next);
     endif;
-    descriptor_owner := true;
   endif;
 
   -- registered failure and discard end
@@ -825,8 +849,13 @@ begin
   if descriptor = DESC_IDLE then
     undefine descriptor_stream;
     undefine descriptor_entry;
-    undefine descriptor_owner;
+    undefine descriptor_next;
   endif;
+  for j: entry_t do
+    if window[j].valid & !CursorUsed(window[j]) then
+      undefine window[j].cursor;
+    endif;
+  endfor;
   if drain_state != DRAIN_RUN & drain_state != DRAIN_STOP then
     undefine turn_count;
   endif;
