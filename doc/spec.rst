@@ -847,31 +847,33 @@ murphi/drain_scheduler.m models the drain scheduler of the refill engine with on
 ``core_clk`` edge, for three streams, a drain window of two entries, turns of one group and at most two
 records a stream. The constant ``RELEASE`` selects the rules of release 1.1, 1.2 or 1.3, and the source
 holds those of release 1.3. The model holds the queued, pending and failed sets, the registered search of
-the pending set, the window entries with their leave and discard marks, ring-list read state, descriptor
-wait and record counts, the turn states from idle to settle with their end actions, the pops that a
-settle waits for, the descriptor read, the registered failure and discard end, and the classifier's
-faulted and backlog flags. In the whole run the environment may park three groups, send four faults, make
-one read fail for good and write one discard, and it resumes only a faulted stream. Each edge may take
-one such event (or a spill of a parked group) together with one step of the merge, the queue manager or
-the descriptor read. The model checks that no stream is queued while it is neither pending nor in the
-window, that a faulted or failed stream holds no window entry without a leave mark (a discard apart),
-that a resume of a faulted stream that is not failed is taken, that a descriptor read returns only into
-the entry that asked for it, that the backlog flag covers every parked group and ring record, that each
-entry's counts match its stream's ring list, and that everything drains. The scheduler has an enabled
-rule at every edge, so a deadlock is a state that every rule leaves as it is, and the drained end state
-toggles a bit to avoid counting as one.
+the pending set, the window entries with their leave and discard marks, ring-list read state, cursor,
+descriptor wait and record counts, the turn states from idle to settle with their end actions, the pops
+that a settle waits for, the descriptor read, the registered failure and discard end, and the
+classifier's faulted and backlog flags. In the whole run the environment may park three groups, send four
+faults, make one read fail for good and write one discard, and it resumes only a faulted stream. Each
+edge may take one such event (or a spill of a parked group) together with one step of the merge, the
+queue manager or the descriptor read. The model checks that no stream is queued while it is neither
+pending nor in the window, that a faulted or failed stream holds no window entry without a leave mark (a
+discard apart), that a resume of a faulted stream that is not failed is taken, that every read address
+names the next record of its stream in ring-list order, that the backlog flag covers every parked group
+and ring record, that each entry's counts match its stream's ring list, and that everything drains. The
+scheduler has an enabled rule at every edge, so a deadlock is a state that every rule leaves as it is,
+and the drained end state toggles a bit to avoid counting as one.
 
-Its writer made these choices. Records are counts, so the cursor of a window entry is checked only
-through the owner of the descriptor read. Read addresses, read tags and landing slots are always free, so
-a record is fetched as soon as the walker picks it and no record is dropped for the draining stream (the
-message model covers that). A held record may fail for good whether it has landed or not, and a spill
-joins the ring list in one step with its note. The search may find any pending stream, or none for a
-cycle, which covers the RTL's stream order and its walk over sixteen groups of streams. The RTL's search
-may also find a stream whose insert a fault holds off in that cycle. Its pending flag is clear after the
-edge, so that find acts as none and the model leaves it out. The merge may acknowledge at any edge of a
-start or a stop, and may send any number of records while a stop waits. A group that parks in the
-acknowledge cycle of a final stop keeps the drain going, and one that parks in the settle cycle or the
-next keeps its backlog flag at the discard end, as the classifier's checks of I0 and I1 do. The
+Its writer made these choices. Records are counts, and a cursor is a place in its stream's ring list,
+counted from the head and moved down by each pop. A ring-list read sets it to the head, a record that
+joins a list with nothing left to fetch sets it to that record, and a descriptor read returns the place
+after the record just fetched. Each fetch compares the cursor with the first record that the entry has
+not fetched yet. The successor that a pop hands to the queue manager, which can also come from the
+cursor, is not checked. Read addresses, read tags and landing slots are always free, so a record is
+fetched as soon as the walker picks it and no record is dropped for the draining stream (the message
+model covers that). A held record may fail for good whether it has landed or not, and a spill joins the
+ring list in one step with its note. The search may find any pending stream, or none for a cycle, which
+covers the RTL's stream order and its walk over sixteen groups of streams. The merge may acknowledge at
+any edge of a start or a stop, and may send any number of records while a stop waits. A group that parks
+in the acknowledge cycle of a final stop keeps the drain going, and one that parks in the settle cycle or
+the next keeps its backlog flag at the discard end, as the classifier's checks of I0 and I1 do. The
 classifier passes a resume on if the stream has a backlog at that edge. A resume of a stream that is not
 faulted is left out, because it would put back on the queue a stream that the scheduler had lost. Two
 events never arrive at one edge. The model leaves out the landing slots and their drops, re-reads after
@@ -884,33 +886,42 @@ is refused. A turn that ends at its limit while another stream waits, as in the 
 ``landing_drop``, does the same.
 
 With the rules of release 1.2 the model finds three counterexamples, all of them in the release 1.2
-RTL. Release 1.3 removes each one, and with its rules the model finds no error and hits every cover.
-With any one of the three corrections taken out again, its counterexample comes back.
+RTL. Release 1.3 removes each one, and with its rules the model finds no error and hits every cover. Three
+of the covers show each correction at work: a fault or failure that meets the insert of its stream, a
+descriptor read that returns to an entry that does not wait for it, and a discard that fetches after a
+turn's worth of records while another stream waits. With any one of the three corrections taken out
+again, its counterexample comes back.
 
 - A fault or failure that reaches the refill engine in the cycle in which the search inserts its stream
   into the window is lost. The insert reads the pending flag before the fault clears it, and the new entry
   has no leave mark, so the stream drains while it is faulted and its next resume is refused. A fault
   that follows a resume by two cycles or more can meet the insert, although section ATS events of the
-  interface document takes such a stream off the queue again. Release 1.3 holds the insert off when
-  ``fault_valid`` or ``fail_event`` names the stream in that cycle, so the fault clears the pending flag
-  and the stream stays out of the window until its next resume.
+  interface document takes such a stream off the queue again. Release 1.3 still inserts the stream, but
+  with its leave mark set when ``fault_valid`` or ``fail_event`` names it in that cycle. The fault clears
+  the queued and pending flags as before, the entry never starts a drain and is removed by the leave rule,
+  and the next resume is taken.
 - A descriptor read keeps the window entry number at which it was issued. When a settle moves the entry
   down the window, the leave rule lets it go with the read in flight, and if its stream is resumed and
   inserted again before the read returns, the returned successor overwrites the new entry's cursor. The
-  read must be held off by link writes to its descriptor macro for about six cycles. Release 1.3 keeps
-  any entry whose stream has a descriptor read in flight (``descriptor_stream``), wherever the entry has
-  moved, so the stream cannot be inserted again before the read returns.
+  new entry then fetches the stream's second record first and never its head record, so the stream leaves
+  egress out of order. The read must be held off by link writes to its descriptor macro for about six
+  cycles. Release 1.3 keeps the leave rule, and a returning successor sets the cursor and clears the
+  descriptor wait only of an entry that waits for it (``window_descriptor_wait``). An entry inserted again
+  waits for none, so it ignores the late return and keeps the cursor of its own ring-list read. The model
+  sees this fault only through the order of the read addresses. Without that check, the rules of release
+  1.3 with this correction taken out pass every other check.
 - A discard that has sent ``DRAIN_TURN_GROUPS`` records while another stream is queued fetches no more,
   because the walker leaves the draining stream no room in its turn, but a discard's turn never ends. The
-  refill engine then waits for ever. Release 1.3 gives a discard at entry 0 room to fetch whatever its
-  turn count (``first_room``).
+  refill engine then waits for ever. Release 1.3 leaves the walker's room (``first_room``) as it was and
+  stops ``turn_count`` while the drain is a discard, so a discard keeps a whole turn's room for as long as
+  it runs.
 
 ``make model`` runs the model with the rules of release 1.3, which must pass. It then runs the rules of
 release 1.2 up to their first error, which must be the fault at the insert edge, seen as a faulted or
 failed stream that holds a window entry without a leave mark. Last it runs the rules of release 1.1,
 which must break the queued check. Those rules break other checks first, so that run counts every
 error. With the rules of release 1.3 the model also passes with four parked groups, five faults and
-three records a stream, but that run takes about eight minutes, so ``make model`` keeps the smaller
+three records a stream, but that run takes about nine minutes, so ``make model`` keeps the smaller
 size.
 
 

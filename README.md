@@ -201,7 +201,7 @@ simulation, and the function checks of releases 1.1 and 1.2 on their patched cop
 | `make eco-picture` | the netlist difference against release 1.0 and the ECO layout picture with the changed cells marked |
 | `make eco-function` | the function checks of the ECO configuration on the patched copy (also in CI) |
 | `make eco2`, `make eco2-picture`, `make eco2-function` | release 1.2: the ECO on the 1.1 database in `build/eco2/`, its picture, and its function checks (also in CI) |
-| `make model` | the two Murphi protocol models (outside CI) |
+| `make model` | the three Murphi protocol models (outside CI) |
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools named in
 [tools/README.rst](tools/README.rst); everything that names a particular synthesis, layout, simulation
