@@ -5,7 +5,8 @@ Zeravshan-FSQ design review
 The plan of the fault stall queue was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan step by step and reported
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
-changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2. Each fix below
+changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2, and M1 to M3
+are the counterexamples of the drain scheduler model on the RTL of release 1.2, mended in release 1.3. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -156,6 +157,30 @@ Each run must fail on the unfixed behaviour.
        capture constraints bound those paths by one test cycle and check no hold across the clocks.
      - the capture mode of the sign-off (setup, hold and gating at SS, TT and FF), and the timing run
        with both clocks in one capture in runs/capture.rst
+   * - M1
+     - major
+     - A stream is resumed and faults again in the cycle in which the refill engine inserts it into the
+       drain window. The fault clears its queued flag but finds no window entry, so the new entry has
+       no leave mark. The faulted stream drains, and its next resume is refused while it holds the
+       entry.
+     - A stream that faults or fails in the cycle of its insert is inserted as leaving, so it never
+       starts and leaves the window at once.
+     - drain_collide (fault 1 to 24 cycles after a resume), murphi/drain_scheduler.m
+   * - M2
+     - minor
+     - A stream leaves the window while the descriptor read of its next record is out, and enters it
+       again before the read returns. The return finds the new entry by stream and overwrites the read
+       position of its ring-list read, so its records are fetched out of order. The RTL cannot build
+       this timing, since a descriptor read waits one cycle at most.
+     - A descriptor return updates only an entry that waits for a descriptor.
+     - murphi/drain_scheduler.m only; no testbench run can reach it
+   * - M3
+     - critical
+     - A failed stream with more ring records than a drain turn takes is discarded while another stream
+       waits. After eight records the walker gives the discard no more room, the discard's turn never
+       ends, and the refill engine stops for good.
+     - A discard counts no groups in its turn, so it keeps a whole turn's room for its fetches.
+     - axi_errors (discard of 39 records with a stream waiting), murphi/drain_scheduler.m
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

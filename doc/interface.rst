@@ -853,6 +853,10 @@ outcome is "order free", a testbench accepts every order the table allows.
    * - a fault and a resume of one stream
      - Taken in the order of arrival, one per edge. Resume then fault in consecutive cycles: the stream
        ends faulted (section ATS events).
+   * - a fault or read failure of a resumed stream in the cycle in which it enters the drain window
+     - The stream enters the window marked as leaving and leaves it again, as any queued stream that
+       faults does, and drains only after its next resume. Releases 1.0 to 1.2 drained it while it was
+       faulted and refused its next resume while it held the window entry.
    * - a fault while the stream's group is part-way through ingress
      - The group goes on live to its closing beat, and the stream's next group parks.
    * - a fault accepted at the edge that accepts the first beat of a group of that stream

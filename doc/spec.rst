@@ -394,8 +394,9 @@ leaves the window and is not queued again, whatever the turn's end would have do
 only after its next resume. Releases 1.0 and 1.1 queued such a stream again at the end of the turn. A
 stream that moved to the tail of the window was then marked queued while it left, its next resume was
 refused and its backlog never left egress. One that left a full window was drained again before its
-resume. Release 1.2 corrects this, and the fault timing sweep of ``landing_drop`` (section Testbench)
-fails without the correction.
+resume. Release 1.2 corrects this. The fault timing sweep of ``landing_drop`` (section Testbench)
+fails without the correction of the rotation, and from release 1.3 a second sweep fails without the
+correction of the requeue.
 
 Drain handshakes
 ----------------
@@ -955,7 +956,8 @@ Verilator.
      - back-to-back beats of three and four streams, with random egress stalls (R1)
    * - ``drain_collide``
      - a drain under live traffic of another stream with the same sequence numbers, drains behind
-       held live beats, and drain turns (R2, S2, S4, S6)
+       held live beats, drain turns, and, from release 1.3, a fault in each cycle after a resume,
+       across the cycle in which the stream enters the drain window (R2, S2, S4, S6, M1)
    * - ``spill_order``
      - B after 1 us with R early and a resume right after a spill, no record read twice without a
        cause, a fault of a queued stream, long ring lists, spills of a draining stream, and drain turns
@@ -964,8 +966,9 @@ Verilator.
      - eight streams in the window with the last one short of landing slots, then the draining stream
        short of slots while the latest reads of another stream are in flight, with a bound on each
        queued stream's wait for a read, and, from release 1.1, a drain turn that ends while resumed
-       streams wait outside a window that is not full, and, from release 1.2, a fault on the draining
-       stream in each cycle of a drain turn with a full window (S1)
+       streams wait outside a window that is not full, from release 1.2, a fault on the draining
+       stream in each cycle of a drain turn with a full window, and, from release 1.3, the same sweep
+       on a turn after which its stream leaves the full window for a resumed stream waiting outside (S1)
    * - ``park_groups``
      - one-beat groups back to back, an open group at a drain, ring and parking full, and a long gap
        inside an open group while parking is full (R5, R10)
@@ -973,7 +976,9 @@ Verilator.
      - sequence gaps, a repeated beat, protocol errors, ATS corner cases, the register map and a core
        reset in mid-traffic (R6)
    * - ``axi_errors``
-     - SLVERR and DECERR on B and on R, a failed stream and its discard (R9)
+     - SLVERR and DECERR on B and on R, a failed stream and its discard, and, from release 1.3, the
+       discard of a failed stream with more ring records than a drain turn takes while another
+       stream waits behind it (R9, M3)
    * - ``reset_core``
      - ``core_rst_n`` in mid-burst and during refill reads, after quiesce, and with ``reg_rst_n``
        (R7, R8)
@@ -1078,6 +1083,97 @@ queued again. Stream 180 then leaves the window still marked queued, its resume 
 its beats never leave. With the release 1.1 RTL this happens at offsets 121 to 134. Release 1.2 keeps
 a stream that leaves during the settle out of the queue (section Landing slots), and all 153 offsets
 pass.
+
+**Leaving a full window.** From release 1.3, ``landing_drop`` ends with the same kind of sweep on a
+turn after which its stream leaves the window, the other half of the release 1.2 correction. Stream
+190 drains first and fetches its 16 ring records ahead while egress is held with no credit left.
+Streams 191 to 197, with one ring record each, are resumed behind it and fill the window, and stream
+198, with one ring record, is resumed as egress runs and waits outside. The turn of 190 ends after
+eight records, so 190 leaves the window for 198, drops its eight landed records and is queued behind
+198. The case without a fault must show this at the ports: eight groups in the turn, no read for 198
+before the last beat of the turn, eight records of 190 read again and none of another stream, and
+every beat of 198 out before the next beat of 190. The fault on 190 is then sent at every offset from
+the cycle in which egress runs to four cycles past the end of the turn, 0 to 61 in the bench check.
+The resume of 190 waits until all other streams have drained and 40 cycles more, so that a stream
+queued again despite its fault would start to drain before it. No beat of 190 may leave egress later
+than 16 cycles after the fault's handshake and before the resume, no record of another stream may
+be read again, and every beat must leave within 2,500 cycles of the resume. Each case starts from a
+core reset at a falling edge, and the ring stays at host address 0, the reset value of its base, so
+that only its size and the enable are written.
+
+On the release 1.1 RTL this sweep fails at offsets 22 to 42, the 21 cycles in which the fault reaches
+the refill engine while the turn settles. Stream 190 is queued again at the end of the turn, and eight
+of its beats leave egress before its resume. The release 1.2 RTL with only the rotation half of its
+correction fails at the same offsets, while the first sweep passes. The release 1.2 RTL passes at all
+62 offsets, and the last beat of a stopped drain leaves at most 5 cycles after the fault's handshake.
+
+**Fault at the window insert.** From release 1.3, ``drain_collide`` ends with a fault that follows a
+resume by 1 to 24 cycles. Every case starts from a core reset asserted at a falling edge and runs the
+same cycles up to its fault. Stream 32 starts to drain while egress is held with no credit left, so it
+keeps window entry 0. Stream 33 has ring records and about 120 parked groups. It is resumed, enters the
+window behind 32 and reads ahead, and its fault is sent the given number of cycles after the resume.
+Since 33 never reaches the head of the window before its fault, no beat of it may leave egress before
+its next resume, at any offset. That resume must be accepted, and every beat must leave in order within
+3,000 cycles of it. A resumed stream enters the window at most 17 cycles after its resume, because the
+refill engine searches the queued streams sixteen at a time, so the sweep takes in the cycle of the
+insert whatever the phase of that search. The cases in which 33 reads a record before its fault show
+that it was in the window by then, and the run fails unless the first offset has no such read and the
+last one has. In the bench check the reads begin at offset 18.
+
+The first counterexample of the drain scheduler model (section Protocol models) is a fault in the very
+cycle of the insert, which was lost. The stream entered the window without a leave mark, was drained
+while faulted, and had its next resume refused while it held the entry. On the release 1.2 RTL, and on
+the release 1.1 RTL, the case with the fault 13 cycles after the resume fails, with 7 beats of 33 at
+egress before its next resume. Release 1.3 inserts such a stream as leaving, and all 24 offsets pass.
+
+A read failure in the cycle of the insert has no case. The refill engine fails a stream only while the
+stream holds a window entry, so the failure can meet the insert only when the stream's leaving entry is
+removed in the cycle in which the last beat of its fourth failed read arrives, with its resume already
+taken. As far as the RTL shows, the stream would then read its failed record again before a discard, and
+no beat would leave egress.
+
+**Discard of a long ring list.** From release 1.3, ``axi_errors`` ends with the discard of a failed
+stream that has more ring records than a drain turn takes. Stream 106 spills part of its backlog to the
+ring and fails on its first record, and it holds 39 ring records at the discard in the bench check.
+Stream 107, with parked groups and ring records, starts to drain while egress is held, and the discard
+of 106 is written meanwhile, so the turn of 107 ends with the discard of 106 ahead of it in the window.
+A discard's turn never ends. Every ring record of 106 must be read once, ``PARKED_GROUPS``,
+``RING_USED`` and the stream's ``FAILED`` bit must return to 0, no beat of 106 may leave egress, and 107
+must drain within 20,000 cycles. The third counterexample of the drain scheduler model is this case. The
+refill engine held a discard at the head of the window to the room of a drain turn, so after eight
+records it fetched no more while another stream waited, and neither the turn nor the discard could end.
+On the release 1.2 RTL, and on the release 1.1 RTL, the discard reads 8 of the 39 records and 107 keeps
+12 beats. Release 1.3 counts no groups in a discard's turn, so the discard keeps a whole turn's room for
+its fetches, and all 39 records are read.
+
+**Descriptor return into a stream that entered again.** The second counterexample of the drain scheduler
+model has no case. In it a stream leaves the window while the descriptor read for its next record is
+outstanding, enters again, and the late descriptor overwrites the read position of the new entry. The
+model lets a descriptor read wait any number of cycles, but in the RTL it waits only while a ring link
+is written to the same descriptor macro. Links come from spill completions, and the spill engine takes a
+B response only while no completion waits for the queue manager, so two links are at least two cycles
+apart and a descriptor read waits one cycle at most. Leaving the window, entering it again and passing
+the ring-list read through the queue manager takes at least seven cycles, so the descriptor always
+returns first. The release 1.3 check that such a return is ignored is therefore not exercised by any
+run.
+
+**Seeding of the host model.** Each process of the four-state simulator draws from a generator of its
+own, while in Verilator all processes share one. The cases that must run the same cycles up to their
+fault therefore seed the host model's generator, which orders the R beats of reads that are due
+together, as well as their own, at a cycle in which nothing draws, so the Verilator runs make the same
+draws as before.
+
+**Reset phase.** Apart from the sweeps whose cases each start from ``core_rst_n`` asserted at a falling
+edge, the testbench asserts ``core_rst_n`` and ``reg_rst_n`` at a random phase of the cycle, drawn so
+that the assertion and the release both stay at least 50 ps clear of every rising edge of ``core_clk``
+and ``reg_clk``. A reset pin that changed in the time step of an edge would race the checks that the
+testbench makes at that edge. The rest of the cycle is still drawn at random, so the assertion stays
+asynchronous, as the crossing reasons of the sign-off configuration assume. The resets at a falling edge
+of ``core_clk`` keep their assertion and release clear of ``reg_clk`` too. The window predicts the edges
+in whole picoseconds, so the testbench sets its own timescale of 1 ns with 1 ps precision and checks the
+second edge of each clock against the prediction. The cell models set a precision of 10 ps, which a
+simulator that keeps a timescale from one file to the next would otherwise give the testbench, running
+``core_clk`` at 910 ps.
 
 Mutants
 -------
