@@ -987,6 +987,10 @@ Verilator.
        after ``reg_rst_n``
    * - ``reset_random``
      - both resets and each alone, in mid-traffic, from a random power-up state
+   * - ``fault_storm``, seeds 1 to 3
+     - line-rate traffic of 16 to 24 streams with faults, resumes, read errors and discards at random,
+       aimed at streams outside a full window, in the window, draining and at the end of a turn, with
+       a stall bound on every resumed stream (S1)
 
 **Live figures.** The workload prints ``live_gbps``, the egress data rate over a window of 1,500 cycles
 of uncontended line-rate traffic on four streams, and ``live_latency_cycles``, the largest number of
@@ -1174,6 +1178,79 @@ in whole picoseconds, so the testbench sets its own timescale of 1 ns with 1 ps 
 second edge of each clock against the prediction. The cell models set a precision of 10 ps, which a
 simulator that keeps a timescale from one file to the next would otherwise give the testbench, running
 ``core_clk`` at 910 ps.
+
+**Fault storm.** ``fault_storm`` draws its events at random, so that the timing of faults, resumes,
+read errors and discards is not limited to the cases that a directed run builds. Each round of the run
+(``+storm_cycles``, 150,000 cycles by default, from the seed of ``+seed``) takes 16 to 24 streams, a
+ring of 32 to 96 slots and a round trip for each read of 20 to 600 cycles, most of them under 120. The
+source offers groups of one to four beats of all the streams back to back. In waves, it faults 3 to 20
+of them until parking and the ring are full, and resumes them, the larger sets within 40 cycles so that
+streams wait outside a full window. Each wave ends with slow ingress, so that drains reach their final
+stops. About every 24 cycles the run sends a fault, a resume or a write to ``DISCARD``, and it puts an
+error response on reads in flight. A record gets at most one such error, in its first three reads. In
+about half of the waves one stream is made to fail by an error on every read of one of its records,
+and it is discarded once ``FAILED`` shows it. Egress credits stall at random in a third of the waves.
+
+The run keeps its own drain order from what it sees at the ports. A stream that is resumed with beats
+parked joins its tail. The stream whose parked groups leave egress is draining, and when another
+stream's parked group starts, the last one has gone to the tail, or has left the order if it was
+faulted or its backlog is empty. The first eight streams are the window. A stream is at the end of its
+turn from the start of its eighth group while another stream is queued, or of its last parked group,
+until another stream's parked group starts. The run aims its events at these places, and at the end
+of a turn it sends them from the seventh group on, because an ATS event takes a few cycles to reach the
+refill engine. It counts each event where the stream stands when the event takes effect. These places
+are estimates. In a build that also read the refill engine's state, more than 80% of the faults counted
+outside the window, in the window or draining met the same state there, while a turn end seen at the
+ports lasts longer than the settle state, and about one fault in six counted there met the settle
+state. A ``DISCARD`` write for a stream that is not failed is dropped by the register block, so such
+writes check only that nothing happens.
+
+Besides the reference model and host memory, the run keeps the refill progress check of
+``landing_drop`` on whenever at most eight streams can hold window entries, counting a stream from its
+resume until a fault or a final stop, and a faulted one for 900 cycles more. After a fault, a parked
+group of the stream may start at egress only within 48 cycles with a credit, until its next resume. The
+fault takes about four cycles to stop the drain, and the group in progress, one live group ahead and
+the two egress stages add at most ten beats, so 48 leaves three times that. Every failure must have
+been planned, in ``REFILL_FAILURES`` and ``FAILED``, and the round ends with every stream resumed, every
+failed stream discarded, every beat left and the counters, ``PARKED_GROUPS``, ``RING_USED`` and
+``FAILED`` as expected.
+
+**Stall bound.** A stream waits from a resume that leaves it with parked beats until they have left,
+unless it is faulted, fails or is discarded meanwhile. A drain turn sends at most 8 groups or records
+while another stream is queued (rule 4), and a turn that ends puts its stream at the tail of the drain
+order, behind the streams outside the window when the window is full. So each of the other N - 1
+streams of the round has at most one turn between two turns of a waiting stream, and at most one ahead
+of its first. A stream with G groups needs G/8 turns, rounded up, and its backlog must have left before
+the others have started 8 × (N - 1) × (G/8 + 1) parked groups at egress. This bound catches a stream that
+others overtake without end. A stream that nothing drains, such as one whose resume was refused, is
+caught by a second bound. While a stream waits, a parked group must start at egress, or a record of a
+stream under discard be read, within 2 × (600 + 128) + 256 + 64 = 1,776 cycles in which the block holds
+an egress credit, counted from the last such group, fault of a queued stream or error response. This
+covers the end of one turn and the start of the next with the merge's handshakes (64 cycles), the next
+stream's ring-list read and read address (256 cycles, the refill progress bound) and at worst one dropped
+read to wait for and one read of its own, each at the longest round trip of 600 cycles with up to 128
+beats of the other fifteen reads ahead of its last beat.
+
+**Event classes.** Each round prints how often it met each class, and the run fails if one of them stays
+at zero: each of fault, resume, read error and discard outside the window, in the window, draining and
+at the end of a turn; turn ends by rotation, by requeue and by a final stop; faults at a turn end before
+a rotation and before a requeue; a full window with streams waiting; a landing record read again with no
+fault or failure of its stream since its last read; a failure and the discard of a failed stream; and,
+from register samples every few hundred cycles, a full ring and ingress stalled on full parking. In the
+rounds of 150,000 cycles of seeds 1 to 24 on the release 1.2 RTL that reach their end, the rarest classes,
+discards outside the window and faults before a requeue, were met 1 to 24 and 2 to 37 times.
+
+The release 1.1 RTL fails 11 of seeds 1 to 24 first on the fault at the end of a turn. Either the stream
+leaves the window still marked queued, and the refill progress check or the stall bound finds its
+backlog stuck, or it is drained again after a requeue while faulted, which the 48-cycle check finds. No
+other run builds the requeue case. The release 1.2 RTL fails every one of seeds 1 to 24 on two other
+faults of the refill engine. A fault that reaches the refill engine in the cycle in which its stream
+enters the window leaves the stream in the window without the mark that it is leaving, so it drains
+while faulted (6 seeds). A discard with more than eight ring records, while other streams are queued,
+stops fetching after its eighth record, because the fetch limit of a turn applies to it while its turn
+never ends, and from then on nothing drains (18 seeds). A third fault shows in longer runs: the drain of
+a stream with nothing left cannot end while a first beat of that stream waits at ingress for a parking
+slot, with parking and the ring full, so parking is never freed.
 
 Mutants
 -------

@@ -27,6 +27,15 @@ $(ECO3_FLOW)/netlist_change.txt: $(ECO3_FLOW)/eco3_target.v flow/eco_count.tcl
 	$(call run_eco3_stage,eco_count)
 	grep '^netlist change:' $(ECO3_FLOW)/eco_count.log > $@
 
-$(ECO3_FLOW)/eco.odb: $(ECO3_FLOW)/eco3_target.v
-	rm -rf $(ECO3_FLOW)/final.* $(ECO3_FLOW)/views
+$(ECO3_FLOW)/eco_repair.odb: $(ECO3_FLOW)/eco3_target.v
+	rm -rf $(ECO3_FLOW)/final.* $(ECO3_FLOW)/views $(ECO3_FLOW)/eco.odb
 	$(call run_eco3_stage,eco1)
+	mv $(ECO3_FLOW)/eco.odb $@
+
+$(ECO3_DIR)/stamps/eco3_trim.inputs: FORCE
+	@scripts/hash_inputs.sh $@ flow/eco3_trim.tcl flow/settings/eco3.tcl
+
+# the trim stage starts again from the repaired database
+$(ECO3_FLOW)/eco.odb: $(ECO3_FLOW)/eco_repair.odb $(ECO3_DIR)/stamps/eco3_trim.inputs
+	rm -rf $(ECO3_FLOW)/final.* $(ECO3_FLOW)/views
+	$(call run_eco3_stage,eco3_trim)
