@@ -55,7 +55,6 @@
     "plusargs": [
       "+test=workload",
       "+test=live_rr",
-      "+test=live_rr +seed=2",
       "+test=drain_collide",
       "+test=spill_order",
       "+test=landing_drop",
@@ -64,7 +63,8 @@
       "+test=axi_errors",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_random +verilator+rand+reset+2 +seed=3"
+      "+test=reset_random +verilator+rand+reset+2 +seed=3",
+      "+test=fault_storm +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

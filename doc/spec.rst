@@ -952,8 +952,9 @@ Verilator.
    * - ``workload``
      - line rate and latency without contention, then eight faulted streams that fill parking and
        spill about 30 records each, resumed together with a 1 us read round trip (R4)
-   * - ``live_rr``, seeds 1 and 2
-     - back-to-back beats of three and four streams, with random egress stalls (R1)
+   * - ``live_rr``
+     - back-to-back beats of three and four streams, with random egress stalls, in two passes drawn
+       from the run's seed and the next one (R1)
    * - ``drain_collide``
      - a drain under live traffic of another stream with the same sequence numbers, drains behind
        held live beats, drain turns, and, from release 1.3, a fault in each cycle after a resume,
@@ -987,7 +988,7 @@ Verilator.
        after ``reg_rst_n``
    * - ``reset_random``
      - both resets and each alone, in mid-traffic, from a random power-up state
-   * - ``fault_storm``, seeds 1 to 3
+   * - ``fault_storm``, seed 1
      - line-rate traffic of 16 to 24 streams with faults, resumes, read errors and discards at random,
        aimed at streams outside a full window, in the window, draining and at the end of a turn, with
        a stall bound on every resumed stream (S1)

@@ -89,3 +89,98 @@ restructured for speed. The netlist change rebuilt that cone as synthesis writes
 deep, and the ECO ended at -175.6 ps after the repair (-542.7 ps before it; 215 cells added, 72
 removed, 612 nets; bounds 430, 72, 75 and 1,950). The discard now stops its turn count instead, a
 register off that path, and the count and bounds above were made again before the third build.
+
+ECO flow
+--------
+
+``make eco3`` runs release 1.1's ECO stages again, from the final database of release 1.2, with the
+copy that carries the patches of all three releases, and then a timing trim of its own:
+
+1. The copy is synthesized with the 1.0 script (83,404 cells before scan, 14,458 flops).
+2. The scan plan of the 1.2 layout and the target netlist are made as for releases 1.1 and 1.2.
+3. The layout takes on the target netlist (94 cells placed, 11 removed, 213 nets routed again with
+   no router violation). Setup at SS on the flow's extraction falls to -140.8 ps (-298.6 ps total),
+   all of it on the refill window's record counter paths that pass through the changed cells.
+4. The repair on extracted parasitics resizes 85 cells and adds three, to +26.9 ps setup and
+   +9.3 ps hold on the flow's extraction (release 1.2: +27.2 ps). Its legalizer moves 9 cells of the
+   start a few sites along their rows.
+5. The trim (``flow/eco3_trim.tcl``) gives ``_127814_``, an OR5 on the slowest shift path from the
+   register bridge, the LVT threshold in its footprint, and then tries the next drive of every cell
+   on the 20 slowest paths and keeps none, since none gains 0.2 ps.
+
+Netlist difference
+------------------
+
+Counted by the sign-off frozen check against the release 1.2 final layout (run ``eco3_frozen`` of the
+layout before the trim; the trim changes one cell's threshold and six nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - bound
+   * - cells added
+     - 97
+     - 188
+   * - cells removed
+     - 11
+     - 11
+   * - cells resized or threshold changed
+     - 65
+     - no bound
+   * - cells moved
+     - 9
+     - 33
+   * - nets rerouted
+     - 454
+     - 832
+
+Timing at sign-off
+------------------
+
+From ``signoff run signoff/zfsq_eco3.toml --only slack,corners,parasitics,electrical`` on the trimmed
+layout (run ``eco3_timing2``), against release 1.2's whole sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+     - release 1.3
+   * - functional setup at SS
+     - +33.896 ps
+     - +33.667 ps
+   * - functional hold at FF
+     - +9.096 ps
+     - +9.108 ps
+   * - scan shift setup at SS
+     - +66.209 ps
+     - +69.148 ps
+   * - scan capture setup at SS
+     - +4.4599 ns
+     - +4.459 ns
+   * - scan capture hold at FF (``scan_en``)
+     - +5.164 ps
+     - +5.164 ps
+
+Setup at SS gives 0.23 ps away, which the release 1.3 configuration fails as a goal (release 1.2's
++33.896 ps). The slowest paths are those of release 1.2, from ``window_stream[1]`` to the record
+counters ``window_unfetched``, cell for cell and delay for delay. The difference is in the launching
+clock. Three nets of the frozen clock tree that lead to those flops (``clkbuf_3_7_0``,
+``clkbuf_5_38__f`` and ``clkbuf_leaf_669``) carry 0.058, 0.090 and 0.022 fF more, the coupling of
+signal wires that the ECO routed near them, and the launch comes 0.2 ps later:
+
+::
+
+  release 1.2:  15  31.4128  0.0505  0.0649  0.2916 ^ clkbuf_5_38__f_core_clk/Y (BUFx12f_ASAP7_75t_R)
+  release 1.3:  15  31.5029  0.0506  0.0650  0.2917 ^ clkbuf_5_38__f_core_clk/Y (BUFx12f_ASAP7_75t_R)
+
+Three attempts did not win it back. The ECO's repair aims at 40 ps on the flow's extraction and ends
+at +26.9 ps there, as release 1.2's did. The trim's search for a larger drive on the 20 slowest paths
+on the flow's extraction keeps nothing. And every larger drive of the same threshold on the 124
+cells of the six slowest paths of each group, and every smaller drive of the 57 side loads on the
+nets of the five slowest, tried one at a time in a scratch session on the sign-off's own timing (its netlist, parasitics,
+constraints and derates), lost between 0.04 and 17.8 ps or gained at most 0.006 ps. The paths are at
+their best sizes and every cell on them is SLVT, so the loss can only be won in the clock tree's
+wires, which the frozen table keeps. The miss stays in ``signoff/pending``.

@@ -1,0 +1,153 @@
+# Timing trim of release 1.3 after the ECO's repair: a few cells on the slowest paths take a larger
+# drive or a faster threshold, are legalized with every other cell locked, and only their nets are
+# routed again.
+
+source flow/settings.tcl
+source flow/settings/route.tcl
+source flow/settings/eco1.tcl
+source flow/settings/eco3.tcl
+
+read_db $build_dir/eco_repair.odb
+source flow/views.tcl
+set_routing_layers -signal $signal_layers
+foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
+
+proc time_on {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set ::clock_tree_built 1
+  uplevel #0 source flow/constraints.tcl
+  set_propagated_clock [all_clocks]
+}
+proc worst {kind} { return [sta::worst_slack_cmd $kind] }
+
+time_on $build_dir/eco1_repair.spef
+set block [ord::get_db_block]
+set db [ord::get_db]
+puts "trim: before, setup [format %.2f [expr {[worst max] * 1e12}]] ps, hold [format %.2f [expr {[worst min] * 1e12}]] ps"
+
+# the listed threshold swaps
+set swapped [dict create]
+foreach {name master} $eco3_trim_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "trim: no cell $name" }
+  if {[$db findMaster $master] eq "NULL"} { error "trim: no master $master" }
+  dict set swapped $name [[$inst getMaster] getName]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  puts "trim: $name [dict get $swapped $name] -> $master"
+}
+
+# next drive of the same function and threshold, for cells on the slowest setup paths
+proc next_drive {master} {
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix flavour]} { return "" }
+  set best ""
+  set best_drive 1000
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_${flavour}\$" $name -> other other_suffix]} continue
+    if {$other > $drive && $other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+set candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count $eco3_trim_paths -sort_by_slack] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] < 0} continue
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    if {[lsearch -exact $candidates $inst_name] < 0} { lappend candidates $inst_name }
+  }
+}
+set setup [worst max]
+set hold_floor [expr {$eco3_trim_hold_margin * 1e-12}]
+foreach name $candidates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [dict exists $swapped $name]} continue
+  set old [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG|BUFx\d+f_.*_R$)} $old]} continue
+  set new [next_drive $old]
+  if {$new eq ""} continue
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+  set trial [worst max]
+  if {$trial - $setup >= $eco3_trim_gain * 1e-12 && [worst min] >= $hold_floor} {
+    puts "trim: $name $old -> $new, setup [format %.2f [expr {$trial * 1e12}]] ps"
+    dict set swapped $name $old
+    set setup $trial
+  } else {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+  }
+}
+
+# Wider cells take room from fillers beside them and are legalized with every other cell locked.
+set room {}
+set dbu [$block getDefUnits]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {name old} $swapped {
+  set box [[$block findInst $name] getBBox]
+  lappend room [list [expr {[$box xMin] - round($eco_room_x * $dbu)}] [$box yMin] \
+    [expr {[$box xMax] + round($eco_room_x * $dbu)}] [$box yMax]]
+}
+set cleared 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
+  set box [$inst getBBox]
+  foreach area $room {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+set places [dict create]
+dict for {name old} $swapped { dict set places $name [[$block findInst $name] getLocation] }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $swapped [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set nets [dict create]
+dict for {name old} $swapped {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+global_route -start_incremental
+dict for {net_name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+set drc_file $build_dir/eco3_trim_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+set handle [open $drc_file]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "trim: [dict size $swapped] cells changed, $cleared filler cells cleared, [dict size $nets] nets routed again, $violations routing violations left"
+if {$violations > 0} { error "$violations routing violations after the trim" }
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco3_trim.spef
+time_on $build_dir/eco3_trim.spef
+puts "trim: after, setup [format %.2f [expr {[worst max] * 1e12}]] ps, hold [format %.2f [expr {[worst min] * 1e12}]] ps"
+
+global_connect
+write_db $build_dir/eco.odb
+
+# cells that the trim's legalizer moved, for the frozen table's exceptions
+set handle [open $build_dir/eco3_trim_moved.txt w]
+dict for {name place} $places {
+  if {[[$block findInst $name] getLocation] ne $place} { puts $handle $name }
+}
+close $handle
