@@ -1253,11 +1253,19 @@ never ends, and from then on nothing drains (18 seeds). A third fault shows in l
 a stream with nothing left cannot end while a first beat of that stream waits at ingress for a parking
 slot, with parking and the ring full, so parking is never freed.
 
+The release 1.3 RTL mends the first two, and the bench check's seed 1 passes on it. The third is not
+mended in release 1.3: a drain with nothing left asks for a final stop, which the classifier refuses
+while a first beat of the stream waits in I1 or I0 to park, and with parking and the ring full the
+refill engine asks again every other cycle while the other queued streams wait. In the four-state
+simulator 5 of seeds 101 to 116 of 1,000,000 cycles fail on it, so the soak of ``make signoff`` fails
+until it is mended.
+
 Mutants
 -------
 
-The bench catches every mutant of the sign-off draw except the ones below. The draws of releases 1.1
-and 1.2, on the patched copies, have the same survivors at their new line numbers. The one other
+The bench catches every mutant of the sign-off draw except the ones below. The draws of releases 1.1,
+1.2 and 1.3, on the patched copies, have the same survivors at their new line numbers (in release 1.3
+``zfsq_refill.sv`` lines 1299, 1276 and 1279 for lines 1273, 1250 and 1253 below). The one other
 survivor of release 1.1, bit 1 of the match at window entry 7 stuck at 1 in ``victim_now``
 (``zfsq_refill.sv`` line 187), is caught in release 1.2 by the fault timing cases of ``landing_drop``. Each mutant below changes no
 output, or only the cycle of an internal step that the ports leave free, so no check at the ports

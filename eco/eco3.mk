@@ -63,8 +63,8 @@ eco3-picture: eco3
 	  > $(ECO3_FLOW)/eco1_picture.log 2>&1 || { tail -20 $(ECO3_FLOW)/eco1_picture.log; exit 1; }
 
 # the stress soak: many more and longer seeds of fault_storm than the bench check runs
-ECO3_SOAK_SEEDS := $(shell seq 1001 1048)
-ECO3_SOAK_ARGS := +storm_cycles=200000
+ECO3_SOAK_SEEDS := $(shell seq 101 148)
+ECO3_SOAK_ARGS := +storm_cycles=1000000
 
 eco3-soak: $(ECO3_SRC)/patched
 	$(MAKE) --no-print-directory soak SOAK_DIR=$(ECO3_DIR)/soak SOAK_RTL_FILES="$(ECO3_RTL_FILES)" SOAK_TB=$(ECO3_SRC)/tb \

@@ -206,3 +206,30 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - 30,899 (13,720 cells, 17,179 macros)
+   * - eco3 first: three drain scheduler fixes on the 1.2 layout, descriptor guard as a multiplexer
+     - 6bff93c
+     - ECO stage (flow's extraction)
+     - -166.3
+     - -10,704.5
+     - +9.3
+     - none
+     - 0 (router)
+     - n/a
+   * - eco3 second: guard for each entry, discard room in the walker
+     - 05b7e8c
+     - ECO stage (flow's extraction)
+     - -175.6
+     - -40,506.9
+     - +9.3
+     - none
+     - 0 (router)
+     - n/a
+   * - eco3 third: discard stops its turn count; then the trim (eco3_timing2, eco3_frozen2, partial sign-off)
+     - 070f841, trim at f2146a7
+     - ECO to GDS, partial sign-off
+     - +33.67 (flow +26.9)
+     - 0
+     - +9.1 (capture: +5.2 from ``scan_en``)
+     - none
+     - 0 (router)
+     - n/a

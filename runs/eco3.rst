@@ -111,8 +111,8 @@ copy that carries the patches of all three releases, and then a timing trim of i
 Netlist difference
 ------------------
 
-Counted by the sign-off frozen check against the release 1.2 final layout (run ``eco3_frozen`` of the
-layout before the trim; the trim changes one cell's threshold and six nets).
+Counted by the sign-off frozen check against the release 1.2 final layout, on the trimmed layout (run
+``eco3_frozen2``).
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +127,13 @@ layout before the trim; the trim changes one cell's threshold and six nets).
      - 11
      - 11
    * - cells resized or threshold changed
-     - 65
+     - 66
      - no bound
    * - cells moved
      - 9
      - 33
    * - nets rerouted
-     - 454
+     - 459
      - 832
 
 Timing at sign-off
@@ -184,3 +184,99 @@ nets of the five slowest, tried one at a time in a scratch session on the sign-o
 constraints and derates), lost between 0.04 and 17.8 ps or gained at most 0.006 ps. The paths are at
 their best sizes and every cell on them is SLVT, so the loss can only be won in the clock tree's
 wires, which the frozen table keeps. The miss stays in ``signoff/pending``.
+
+Drain scheduler model
+---------------------
+
+``murphi/drain_scheduler.m`` (specification, section Protocol models) holds the scheduler at three
+streams, a window of two entries and turns of one group, with the rules of releases 1.1, 1.2 and 1.3.
+``make model`` runs it three times. With the 1.3 rules it passes (430,231 states, 28 s, every cover
+hit). With the 1.2 rules it must give the fault at the window insert (101 states to the first error),
+and with the 1.1 rules the stream left marked queued while neither pending nor in the window (39,533
+errors counted, 9,121 of them that check), and the target fails if either does not. Each 1.3 fix,
+taken out alone in a scratch copy, brings back its own counterexample. A larger size (four groups,
+five faults, three records a stream) passed once by hand with the 1.3 rules: 6,867,713 states in
+562 s. A full ``make model`` takes 6 min 27 s, 314 s of it in the two older models.
+
+Directed cases
+--------------
+
+Each counterexample that the RTL can build became a case, and every case was run on the RTL of
+releases 1.1, 1.2 and 1.3 (specification, section Testbench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - release 1.2
+     - release 1.3
+   * - ``landing_drop``, fault on a turn that leaves a full window (offsets 0 to 61)
+     - fails at offsets 22 to 42
+     - passes
+     - passes
+   * - ``drain_collide``, fault 1 to 24 cycles after a resume (model case M1)
+     - fails at offset 13
+     - fails at offset 13, 7 beats of stream 33 out before its resume
+     - passes
+   * - ``axi_errors``, discard of 39 ring records with a stream waiting (model case M3)
+     - fails
+     - fails, 8 of 39 records read and 12 beats of stream 107 kept
+     - passes
+
+The descriptor case (M2) has no run: a descriptor read waits one cycle at most, and a stream needs at
+least seven to leave the window and come back. The testbench also had two faults of its own, seen
+only in the four-state simulator, and both are mended: the host model's read order was not seeded
+again for each case of a sweep, since each process of that simulator draws from a generator of its
+own, and the bench took the cell models' precision of 10 ps, so ``core_clk`` ran at 910 ps and a reset
+pulse met a clock edge.
+
+Stress
+------
+
+``fault_storm`` (specification, section Testbench) found the model's first and third faults on its own.
+On the release 1.2 RTL every one of seeds 1 to 24 of 150,000 cycles fails, 6 on the fault at the window
+insert and 18 on the discard, and on the release 1.1 RTL 11 of them fail first on the fault at the end
+of a turn, including its requeue half, which no earlier run reached. On the release 1.3 RTL the bench
+check's seed 1 passes.
+
+It also found a fault that release 1.3 does not mend. A drain with nothing left asks for a final stop,
+and the classifier refuses it while a first beat of the stream waits in I1 or I0 to park. With parking
+and the ring full, that beat waits for a slot that only another drain can free, the turn never reaches
+eight groups, and the refill engine asks again every other cycle until a later fault on the stream
+breaks the loop. A trace of soak seed 1014 shows it:
+
+::
+
+  PEEK 28212 st=RUN->STOP w0=18 final_now=1 sfinal=1 ack=1 live=0 blk=1 i1s=18 park_rdy=0 used=128 ring=32/32 in_rdy=0 stalled=1 tc=0 oth=1
+
+On the 1.3 RTL, 1 of 24 seeds of 200,000 cycles (1001 to 1024, before the run's own wind-down fault
+below was mended) and 5 of 16 seeds of 1,000,000 cycles (101 to 116, after it) fail on it in the
+four-state simulator, and so did seed 2 of 150,000 cycles in Verilator. The soak of
+``make signoff`` (48 seeds of 1,000,000 cycles) therefore fails until it is mended. A candidate fix
+ends the turn as a non-final stop when the draining stream's first beat waits for a parking slot and
+another stream waits (the classifier's ``stall_wait & block_drain`` into the refill engine's
+``stop_final``). With it, 60 of 60 seeds of 200,000 cycles pass, but 1 of 16 seeds of 1,000,000
+cycles (104) fails with a beat of stream 151 out of order after a fault, which is not yet diagnosed,
+so the fix is not in release 1.3's patch.
+
+The run also had a fault of its own, mended: its wind-down read ``FAILED`` while the planned
+persistent failure's last erroring read was still out, took the stream as not failed and waited for
+beats that only a discard would drop. Planned errors are now injected only while the storm runs.
+
+Still open, with their reasons: the fourth fault above and the order failure of seed 104 with its
+candidate fix; the soak's failing seeds; the whole ``make signoff`` and the release run; and setup at
+SS, 0.23 ps short of release 1.2's.
+
+Mutants
+-------
+
+The draw of release 1.3 on its patched copy (run ``eco3_function``) catches 29 of 30 and 16 of 20, with
+the survivors of releases 1.0 to 1.2 at their new line numbers. The specification's Mutants table gives
+why no port can see them.
+
+Function checks
+---------------
+
+``make eco3-function`` (run ``eco3_function``): lock, design, bench (12 runs), coverage and mutants
+pass, with 281.63 Gb/s, 5 cycles, 3.999 GB/s and 0 extra refetches.

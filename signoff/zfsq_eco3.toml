@@ -338,6 +338,14 @@ needs = [
 ]
 release = true
 
+# the stress soak, on three short seeds, with the discard fix of release 1.3 taken out of the copy
+[[fault]]
+name = "soak_discard_turn_room"
+build = "python3 tests/faults/discard_turn_room.py build/eco3/src/rtl/zfsq_refill.sv"
+command = "make -o build/eco3/src/patched eco3-soak ECO3_SOAK_SEEDS='1 2 3' ECO3_SOAK_ARGS="
+says = "SOAK FAIL"
+needs = ["build/eco3/src/patched", "build/eco3/src/rtl/zfsq_refill.sv"]
+
 [[fault]]
 name = "buffers_doubled"
 build = "python3 tests/faults/double_buffers.py build/eco3/flow/final.def"

@@ -8,7 +8,9 @@ sequence order once the fault is resolved, while the other streams keep flowing.
 level, `zfsq`, with 22 SRAM macros on a restricted cell list. Release 1.1 is a functional ECO of
 release 1.0 that ends the refill engine's needless second reads of landing records. Release 1.2 is a
 second functional ECO, which mends a stream that faults at the end of its drain turn, and adds the scan
-capture mode to the sign-off and the hand-off.
+capture mode to the sign-off and the hand-off. Release 1.3, in progress, model-checks and
+stress-tests the refill engine's drain scheduler and mends three faults that this found, in a third
+functional ECO.
 
 ![Routed layout](runs/layout.png)
 
@@ -40,6 +42,36 @@ The capture row is release 1.2's, and the figures of releases 1.1 and 1.2 are in
 | DRC and LVS | no class of error beyond a stock block's | DRC 0 beyond the stock classes, LVS clean, 0 router markers | sign-off drc, lvs, routing |
 
 ## Status
+
+**Release 1.3, not signed off.** Release 1.3 adds a third Murphi model, of the refill engine's drain
+scheduler (`murphi/drain_scheduler.m`), a constrained-random stress run, `fault_storm`, directed cases
+for the half of the release 1.2 fix that no run reached and for each counterexample, and a reset phase
+that keeps clear of clock edges. The model and the stress run each found two faults of the release 1.2
+RTL, the same two: a fault in the cycle in which its stream enters the drain window is lost, so the
+faulted stream drains and its next resume is refused, and the discard of a failed stream with more
+than eight ring records stops the refill engine for good. The model found a third, a descriptor read
+returning into a stream that left the window and came back, which the RTL's timing cannot build. A
+functional ECO on release 1.2's layout mends all three (runs/eco3.rst). What stands open:
+
+- The stress run found a fourth fault, which is not mended: a drain with nothing left cannot end while
+  a first beat of its stream waits at ingress for a parking slot with parking and the ring full, so
+  ingress stalls until a later fault breaks it (runs/eco3.rst, section Stress). The soak of
+  `make signoff` fails on it.
+- Setup at SS is +33.67 ps against release 1.2's +33.90 ps. The ECO's wires add a little coupling to
+  three clock nets of the frozen tree, and three attempts did not win the 0.23 ps back. It stands in
+  `signoff/pending` as a goal of the release 1.3 configuration.
+- No whole `make signoff` and no release run of `signoff/zfsq_eco3.toml` has been made.
+
+| figure | release 1.2 | release 1.3 (so far) | from |
+|---|---|---|---|
+| core_clk setup at SS | +33.896 ps | +33.667 ps | sign-off slack, run `eco3_timing2` |
+| hold at FF | +9.096 ps | +9.108 ps | sign-off slack, run `eco3_timing2` |
+| scan shift setup at SS | +66.209 ps | +69.148 ps | sign-off slack, run `eco3_timing2` |
+| scan capture setup at SS, hold at FF | +4.4599 ns, +5.164 ps | +4.459 ns, +5.164 ps | sign-off slack, run `eco3_timing2` |
+| cells added, removed, resized, moved; nets rerouted (goals: 188, 11, -, 33, 832) | 37, 0, 12, 5; 190 | 97, 11, 66, 9; 459 | sign-off frozen, run `eco3_frozen2` |
+
+The runs named above are partial sign-off runs (`--only`) of commit f2146a7's layout in a working
+tree, recorded in runs/eco3.rst.
 
 **Release 1.2, signed off.** Release 1.2 is commit b39a666. One whole `make signoff` from a clean
 checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0, 1.1 and 1.2
@@ -160,18 +192,27 @@ Known weaknesses, none of them a sign-off miss:
 - Figures that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates, the
   kit has one set of extraction rules for every corner, and it has no antenna rules.
 - Releases 1.0 and 1.1 can stall a stream's backlog when a fault meets the end of its drain turn
-  (runs/eco2.rst). Release 1.2 mends it; the earlier releases stay as released. The testbench reaches
-  only the turn that keeps its stream in the window. The other case, a turn that ends with the stream
-  leaving a full window while a resumed stream waits outside, was seen only in a scratch run with a
-  ninth stream, and no testbench run builds it, so the half of the fix that serves it is not tested.
+  (runs/eco2.rst), and releases 1.0 to 1.2 have the faults that release 1.3 mends. The earlier releases
+  stay as released. From release 1.3 both halves of the turn-end fix have a testbench run: the leaving
+  sweep of `landing_drop` fails on the 1.1 RTL at offsets 22 to 42, and `fault_storm` reaches both.
 - Scan capture runs at the shift rate only, one clock per capture and with both resets held, so no
   at-speed test is offered and the reset pins' bypass paths are not tested by scan. Logic that only
   feeds the SRAM macros or only depends on their read data (2,311 cells, 2.2%) cannot be tested by
   scan, the macros have no memory test, and no pattern generation has been run, so test coverage is
   not known (doc/integration.rst, section Scan test).
-- The testbench's core reset pulse of the older runs asserts the reset at a random phase, which can
-  meet a rising edge and race the run's own checks; the fault timing cases assert it at a falling edge.
-  It gave one spurious error in a scratch run on the 1.0 RTL and none in the sign-off runs.
+- The locked testbenches of releases 1.0 to 1.2 assert their core reset at a random phase that can
+  meet a rising edge and race the run's own checks. Release 1.3's testbench keeps every reset pulse at
+  least 50 ps from every rising edge of both clocks (specification, section Testbench).
+- The descriptor guard of release 1.3 (review finding M2) has no testbench run, since the RTL's timing
+  cannot build the case, and only the drain scheduler model checks it.
+- `fault_storm` places its events from what it sees at the ports, so its counts of events at a turn
+  end are estimates (specification, section Testbench), and a full `make model` takes about 6.5
+  minutes, of which the two older models take 314 s.
+- The testbench's slot count of the refill progress check holds a landing slot until the record's
+  last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
+  be one slot high while a beat waits for a credit.
+- All twelve bench runs take about 40 s of Verilator time together, most of it in `landing_drop`,
+  which the bench check's guidance puts as the limit.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
@@ -179,12 +220,13 @@ good, and release 1.1 changes them only through the patches in `eco/`.
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's function
-checks (lock, design, testbench, coverage and mutants), synthesis and the layout through global
-placement, the cell compliance check, equivalence of the placed netlist with the RTL, the early
-constraint checks, the floorplan and scan check, the scan shift simulation, the four-state reset
-simulation, and the function checks of releases 1.1 and 1.2 on their patched copies. It prints one line
-`ci: N passed, M failed`.
+The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's lock
+check, synthesis and the layout through global placement, the cell compliance check, equivalence of
+the placed netlist with the RTL, the early constraint checks, the floorplan and scan check, the scan
+shift simulation, the four-state reset simulations of release 1.0's RTL and of release 1.3's patched
+copy, and the function checks of release 1.3 (design, testbench, coverage and mutants). The function
+checks of releases 1.0, 1.1 and 1.2, whose sources are locked, run in `make signoff`. It prints one
+line `ci: N passed, M failed`.
 
 | target | what it builds or checks |
 |---|---|
@@ -192,15 +234,17 @@ simulation, and the function checks of releases 1.1 and 1.2 on their patched cop
 | `make synth` | the synthesized netlist and its cell count |
 | `make place` | floorplan, scan flops, global and detailed placement |
 | `make backend` | clock tree, routing, ECO, fill, GDS, abstract, timing models, netlists, clock report and cell check |
-| `make handoff` | every hand-off view of release 1.2 in `build/eco2/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
-| `make handoff-1.1`, `make handoff-1.0` | the hand-off views of releases 1.1 and 1.0 in `build/eco1/handoff/` and `build/handoff/` |
-| `make signoff` | every stage of the three releases from a clean checkout, the sign-off of release 1.2 (`zfsq_eco2`) with `--record`, the check that releases 1.0 and 1.1 rebuild to their released layouts, and the project's own checks on each layout |
-| `make signoff-1.0`, `make signoff-1.1` | the sign-off of release 1.0 (`zfsq`) or 1.1 (`zfsq_eco1`) alone |
+| `make handoff` | every hand-off view of the current release in `build/eco3/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
+| `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of releases 1.2, 1.1 and 1.0 in `build/eco2/handoff/`, `build/eco1/handoff/` and `build/handoff/` |
+| `make signoff` | every stage of the four releases from a clean checkout, the sign-off of release 1.3 (`zfsq_eco3`) with `--record`, beside it the function checks of releases 1.0 to 1.2, the protocol models and the stress soak, the check that releases 1.0, 1.1 and 1.2 rebuild to their released layouts, and the project's own checks on each layout |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | the sign-off of release 1.0 (`zfsq`), 1.1 (`zfsq_eco1`) or 1.2 (`zfsq_eco2`) alone |
 | `make final-picture` | the routed layout picture |
 | `make eco` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the ECO stage on the 1.0 database, finishing, views and checks in `build/eco1/` |
 | `make eco-picture` | the netlist difference against release 1.0 and the ECO layout picture with the changed cells marked |
-| `make eco-function` | the function checks of the ECO configuration on the patched copy (also in CI) |
-| `make eco2`, `make eco2-picture`, `make eco2-function` | release 1.2: the ECO on the 1.1 database in `build/eco2/`, its picture, and its function checks (also in CI) |
+| `make eco-function` | the function checks of the ECO configuration on the patched copy |
+| `make eco2`, `make eco2-picture`, `make eco2-function` | release 1.2: the ECO on the 1.1 database in `build/eco2/`, its picture, and its function checks |
+| `make eco3-netlist-change`, `make eco3`, `make eco3-picture`, `make eco3-function` | release 1.3: the netlist change counted before the ECO, the ECO on the 1.2 database with its timing trim in `build/eco3/`, its picture, and its function checks (also in CI) |
+| `make eco3-soak` | `fault_storm` on release 1.3's copy over 48 seeds of a million cycles (in `make signoff`) |
 | `make model` | the three Murphi protocol models (outside CI) |
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools named in
