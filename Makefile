@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/zfsq.toml
 
-.PHONY: FORCE all ci lock bench function early handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-views handoff-files signoff own-checks model clean
+.PHONY: FORCE all ci lock bench function early handoff handoff-1.0 handoff-1.1 handoff-1.3 handoff-views handoff-files signoff own-checks model clean
 .DEFAULT_GOAL := all
 FORCE:
 
@@ -61,11 +61,12 @@ HANDOFF_GIVEN = $(FLOW_DIR)/eco.odb $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/fi
 # after a read-back: its verdict lines, or the end of its log, and its status
 handoff_verdict = status=$$?; grep -E '^(ok|FAIL|[A-Z -]+ (PASS|FAIL))' $(1) || tail -20 $(1); [ $$status = 0 ]
 
-# make handoff writes the views of the current release, 1.3, which has the layout of release 1.2
-# (eco/eco3.mk); handoff-1.2, handoff-1.1 and handoff-1.0 write those of the earlier releases
-handoff: eco3-handoff
+# make handoff writes the views of the current release, 1.2 (eco/eco2.mk), and handoff-1.3 those of
+# release 1.3, which is not signed off yet; handoff-1.1 and handoff-1.0 write those of the earlier
+# releases
+handoff: eco2-handoff
 
-handoff-1.2: eco2-handoff
+handoff-1.3: eco3-handoff
 
 handoff-1.1: eco-handoff
 
@@ -204,7 +205,7 @@ signoff-side:
 	echo "signoff-side: exit $$status"; \
 	exit $$status
 
-signoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff
+signoff: handoff-1.0 handoff-1.1 handoff handoff-1.3
 	status=0; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_SIDE_THREADS) signoff-side > $(BUILD)/signoff_side.log 2>&1 & \
 	side=$$!; \
@@ -226,7 +227,7 @@ signoff-1.0: handoff-1.0
 signoff-1.1: handoff-1.1
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) --record
 
-signoff-1.2: handoff-1.2
+signoff-1.2: handoff
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record
 
 # what CI runs on every landing

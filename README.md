@@ -69,9 +69,13 @@ functional ECO on release 1.2's layout mends all three (runs/eco3.rst). What sta
 | scan shift setup at SS | +66.209 ps | +69.148 ps | sign-off slack, run `eco3_timing2` |
 | scan capture setup at SS, hold at FF | +4.4599 ns, +5.164 ps | +4.459 ns, +5.164 ps | sign-off slack, run `eco3_timing2` |
 | cells added, removed, resized, moved; nets rerouted (goals: 188, 11, -, 33, 832) | 37, 0, 12, 5; 190 | 97, 11, 66, 9; 459 | sign-off frozen, run `eco3_frozen2` |
+| live throughput, latency, refill rate | 281.63 Gb/s, 5 cycles, 3.999 GB/s | 281.63 Gb/s, 5 cycles, 3.999 GB/s | testbench, run `eco3_function` |
+| mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants, run `eco3_function` |
 
-The runs named above are partial sign-off runs (`--only`) of commit f2146a7's layout in a working
-tree, recorded in runs/eco3.rst.
+The runs named above are partial sign-off runs (`--only`) in a working tree, of the layout that
+`make eco3` builds from commit f2146a7 (unchanged since) and, for `eco3_function`, of the testbench
+of commit 15fca60. runs/eco3.rst records them, with excerpts in
+[runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt).
 
 **Release 1.2, signed off.** Release 1.2 is commit b39a666. One whole `make signoff` from a clean
 checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0, 1.1 and 1.2
@@ -234,8 +238,8 @@ line `ci: N passed, M failed`.
 | `make synth` | the synthesized netlist and its cell count |
 | `make place` | floorplan, scan flops, global and detailed placement |
 | `make backend` | clock tree, routing, ECO, fill, GDS, abstract, timing models, netlists, clock report and cell check |
-| `make handoff` | every hand-off view of the current release in `build/eco3/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
-| `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of releases 1.2, 1.1 and 1.0 in `build/eco2/handoff/`, `build/eco1/handoff/` and `build/handoff/` |
+| `make handoff` | every hand-off view of the current release, 1.2, in `build/eco2/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
+| `make handoff-1.3`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.3 (not signed off), 1.1 and 1.0 in `build/eco3/handoff/`, `build/eco1/handoff/` and `build/handoff/` |
 | `make signoff` | every stage of the four releases from a clean checkout, the sign-off of release 1.3 (`zfsq_eco3`) with `--record`, beside it the function checks of releases 1.0 to 1.2, the protocol models and the stress soak, the check that releases 1.0, 1.1 and 1.2 rebuild to their released layouts, and the project's own checks on each layout |
 | `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | the sign-off of release 1.0 (`zfsq`), 1.1 (`zfsq_eco1`) or 1.2 (`zfsq_eco2`) alone |
 | `make final-picture` | the routed layout picture |
