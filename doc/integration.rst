@@ -731,6 +731,20 @@ Known limits
   never left egress. After a turn that ended with it leaving a full window, it was drained before its
   resume. Release 1.2 mends this. With an earlier release, a fault that meets the end of a drain turn
   can leave that stream's backlog stalled in the block.
+- Releases 1.0 to 1.2 have three more faults of the refill engine, found by the drain scheduler model
+  and the stress run of release 1.3, which mends them and is not yet signed off. A fault (or a
+  persistent read failure) of a stream in the cycle in which the refill engine takes it into the
+  drain window, 1 to 17 cycles after its resume, is lost: the faulted stream drains, and its next
+  resume is refused while it holds the window entry. A ``DISCARD`` of a failed stream with more than
+  eight ring records while another stream is queued stops the refill engine, and only a core reset
+  ends that. A descriptor read returning into a stream that left the window and came back is the third,
+  which the RTL's timing cannot build. With these releases, a ``DISCARD`` whose stream's ``FAILED``
+  bit stays set while egress has credit needs a core reset.
+- Every release so far, 1.3 included, can stall ingress when parking and the ring are full and the
+  draining stream has nothing left but a first beat that waits for a parking slot. The refill engine
+  asks for a final stop that the classifier refuses until a later ATS event on that stream breaks the
+  loop, and meanwhile ``in_ready`` stays low for every stream. The block's stress run meets it in
+  about one run in three of a million cycles with a small ring (runs/eco3.rst).
 - Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
   Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
   run on the block, so its test coverage is not known.

@@ -108,6 +108,9 @@ copy that carries the patches of all three releases, and then a timing trim of i
    register bridge, the LVT threshold in its footprint, and then tries the next drive of every cell
    on the 20 slowest paths and keeps none, since none gains 0.2 ps.
 
+``make eco3-picture`` lists the netlist difference against release 1.2 and draws the layout with the
+changed cells marked (``runs/eco3.png``).
+
 Netlist difference
 ------------------
 
