@@ -5,8 +5,9 @@ Zeravshan-FSQ design review
 The plan of the fault stall queue was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan step by step and reported
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
-changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2, and M1 to M3
-are the counterexamples of the drain scheduler model on the RTL of release 1.2, mended in release 1.3. Each fix below
+changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2, M1 to M3
+are the counterexamples of the drain scheduler model on the RTL of release 1.2, mended in release 1.3,
+and F1 is a fault that the stress run found, which is still open. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -181,6 +182,15 @@ Each run must fail on the unfixed behaviour.
        ends, and the refill engine stops for good.
      - A discard counts no groups in its turn, so it keeps a whole turn's room for its fetches.
      - axi_errors (discard of 39 records with a stream waiting), murphi/drain_scheduler.m
+   * - F1
+     - major
+     - Parking and the ring are full, and the draining stream has nothing left but a first beat that
+       waits in I0 or I1 for a parking slot. The classifier refuses the final stop for that beat, the
+       turn never reaches its limit, and the refill engine asks again every other cycle, so no drain
+       frees a slot and ``in_ready`` stays low until a later ATS event on the stream.
+     - None yet. A candidate ends the turn as a non-final stop while another stream waits, and is
+       still under test (runs/eco3.rst, section Stress).
+     - fault_storm (long seeds of the soak); the bench check's seed does not reach it
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin
