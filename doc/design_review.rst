@@ -7,7 +7,7 @@ reviewers who had no part in it. They worked concrete cases through the plan ste
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
 changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2, M1 to M3
 are the counterexamples of the drain scheduler model on the RTL of release 1.2, mended in release 1.3,
-and F1 is a fault that the stress run found, which is still open. Each fix below
+and F1 and F2 are faults that the stress run found, which are still open. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -191,6 +191,16 @@ Each run must fail on the unfixed behaviour.
      - None yet. A candidate ends the turn as a non-final stop while another stream waits, and is
        still under test (runs/eco3.rst, section Stress).
      - fault_storm (long seeds of the soak); the bench check's seed does not reach it
+   * - F2
+     - critical
+     - A read of a draining stream's ring record fails for good, and its landing slot is freed at once.
+       The record before it is still popped, finds no fetched successor and names the walk cursor,
+       several records further on, so records drop out of the stream's ring list. The later discard
+       follows a stale descriptor into other streams' lists and frees their slots, which spills reuse
+       while they are still linked, and another stream's records leave egress.
+     - None yet. A candidate keeps the failed record's slot, with its tries used up, until its stream
+       leaves the window, so the pop finds it as the successor (runs/eco3.rst, section Stress).
+     - fault_storm (long seeds of the soak); no bench run reaches it
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

@@ -745,6 +745,13 @@ Known limits
   asks for a final stop that the classifier refuses until a later ATS event on that stream breaks the
   loop, and meanwhile ``in_ready`` stays low for every stream. The block's stress run meets it in
   about one run in three of a million cycles with a small ring (runs/eco3.rst).
+- Every release so far can corrupt the host ring lists after a persistent read error on a draining
+  stream. The failed record's landing slot is freed at once, the record before it then names the wrong
+  successor when it leaves, records drop out of the stream's ring list, and the later discard frees
+  ring slots of other streams that spills then reuse, so another stream's records can reach egress. The
+  stress run meets it in about 3 runs in 100 of a million cycles with error injection (runs/eco3.rst).
+  Until it is mended, a persistent refill read error (``REFILL_FAILURES`` rising) should be followed by
+  a quiesce and a core reset rather than a ``DISCARD``.
 - Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
   Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
   run on the block, so its test coverage is not known.

@@ -259,17 +259,38 @@ four-state simulator, and so did seed 2 of 150,000 cycles in Verilator. The soak
 ``make signoff`` (48 seeds of 1,000,000 cycles) therefore fails until it is mended. A candidate fix
 ends the turn as a non-final stop when the draining stream's first beat waits for a parking slot and
 another stream waits (the classifier's ``stall_wait & block_drain`` into the refill engine's
-``stop_final``). With it, 60 of 60 seeds of 200,000 cycles pass, but 1 of 16 seeds of 1,000,000
-cycles (104) fails with a beat of stream 151 out of order after a fault, which is not yet diagnosed,
-so the fix is not in release 1.3's patch.
+``stop_final``). With it, 60 of 60 seeds of 200,000 cycles pass, and 1 of 16 seeds of 1,000,000 cycles
+(104) fails on the next fault.
+
+A second open fault shows under the candidate's course, and also without it (seed 120 of a million
+cycles on the 1.3 RTL). When a read of the draining stream's ring record fails for good, its landing
+slot is freed at once. The record before it is still popped, finds no fetched successor and names the
+walk cursor, several records on, so records drop out of the stream's ring list. The later discard
+follows a stale descriptor into other streams' lists and frees their ring slots, spills reuse them while
+they are still linked, and at seed 104 a record of stream 151 is drained as stream 206's and leaves out
+of order:
+
+::
+
+  PEEKC 294326 pop s=30 ring=22 next_valid=1 next=90 cur0=90
+  PEEKR 303499 hdr stream=151 seq=1943 ring=65 | lstream=206 ... MISMATCH
+  ERROR cycle 303788: egress: stream 151 out of order, expected seq 1940 serial 39735, got stream 151 seq 1943
+
+A candidate fix keeps the failed record's slot in its re-read state with its tries used up, skipped by
+the re-read search, until the stream leaves the window, so the pop finds the failed record as the
+successor. With both candidates, 48 of 48 soak seeds of a million cycles (101 to 148) pass in the
+four-state simulator. Neither is in release 1.3's patch yet: they need a directed case each, the model
+(which leaves landing slots and read errors out), the bench check, mutants, and another ECO with its
+count, bounds and timing. Seed 19 of 200,000 cycles on the 1.3 RTL also once showed a beat out of order
+after repeated discards, which neither candidate explains and which was not traced.
 
 The run also had a fault of its own, mended: its wind-down read ``FAILED`` while the planned
 persistent failure's last erroring read was still out, took the stream as not failed and waited for
 beats that only a discard would drop. Planned errors are now injected only while the storm runs.
 
-Still open, with their reasons: the fourth fault above and the order failure of seed 104 with its
-candidate fix; the soak's failing seeds; the whole ``make signoff`` and the release run; and setup at
-SS, 0.23 ps short of release 1.2's.
+Still open, with their reasons: the two faults above (design review F1 and F2) with their candidate
+fixes, and seed 19; the soak's failing seeds; the whole ``make signoff`` and the release run; and setup
+at SS, 0.23 ps short of release 1.2's.
 
 Mutants
 -------

@@ -53,10 +53,14 @@ than eight ring records stops the refill engine for good. The model found a thir
 returning into a stream that left the window and came back, which the RTL's timing cannot build. A
 functional ECO on release 1.2's layout mends all three (runs/eco3.rst). What stands open:
 
-- The stress run found a fourth fault, which is not mended: a drain with nothing left cannot end while
-  a first beat of its stream waits at ingress for a parking slot with parking and the ring full, so
-  ingress stalls until a later fault breaks it (runs/eco3.rst, section Stress). The soak of
-  `make signoff` fails on it.
+- The stress run found two more faults, in every release so far, which are not mended (design review
+  F1 and F2, runs/eco3.rst, section Stress). A drain with nothing left cannot end while a first beat of
+  its stream waits at ingress for a parking slot with parking and the ring full, so ingress stalls until
+  a later fault breaks it. And after a persistent read error on a draining stream, a record leaves
+  with the wrong successor, records drop out of its ring list, and the discard that follows frees
+  other streams' ring slots, so another stream's records can reach egress. Candidate fixes pass 48 of
+  48 soak seeds of a million cycles together, but have no directed case, model run or ECO yet. The soak
+  of `make signoff` fails until they are in.
 - Setup at SS is +33.67 ps against release 1.2's +33.90 ps. The ECO's wires add a little coupling to
   three clock nets of the frozen tree, and three attempts did not win the 0.23 ps back. It stands in
   `signoff/pending` as a goal of the release 1.3 configuration.
