@@ -1258,7 +1258,11 @@ mended in release 1.3: a drain with nothing left asks for a final stop, which th
 while a first beat of the stream waits in I1 or I0 to park, and with parking and the ring full the
 refill engine asks again every other cycle while the other queued streams wait. In the four-state
 simulator 5 of seeds 101 to 116 of 1,000,000 cycles fail on it, so the soak of ``make signoff`` fails
-until it is mended.
+until it is mended. Long seeds show one more fault of every release so far. When a read of a draining
+stream's ring record fails for good, its landing slot is freed at once, the record before it then names
+the walk cursor as its successor, records drop out of the ring list, and the discard that follows frees
+other streams' ring slots, so another stream's record can reach egress out of order (seed 120 of
+1,000,000 cycles). Both faults stand open in the design review (F1 and F2).
 
 Mutants
 -------
