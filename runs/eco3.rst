@@ -299,6 +299,14 @@ The draw of release 1.3 on its patched copy (run ``eco3_function``) catches 29 o
 the survivors of releases 1.0 to 1.2 at their new line numbers. The specification's Mutants table gives
 why no port can see them.
 
+Gate simulation and faults
+--------------------------
+
+``signoff run signoff/zfsq_eco3.toml --only gatesim,faults`` (run ``eco3_gatesim``): every bench run,
+``fault_storm`` included, passes on the synthesized and final netlists from three random starts and from
+all ones (24 of 24), and the seven faults of the project's own checks are caught, the soak's among them
+(the clock report's fault is planted only at a release).
+
 Function checks
 ---------------
 
