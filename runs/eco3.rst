@@ -281,7 +281,10 @@ the re-read search, until the stream leaves the window, so the pop finds the fai
 successor. With both candidates, 48 of 48 soak seeds of a million cycles (101 to 148) pass in the
 four-state simulator. Neither is in release 1.3's patch yet: they need a directed case each, the model
 (which leaves landing slots and read errors out), the bench check, mutants, and another ECO with its
-count, bounds and timing. Seed 19 of 200,000 cycles on the 1.3 RTL also once showed a beat out of order
+count, bounds and timing. Both touch timing-critical logic: the F1 candidate takes the classifier's
+``block_drain``, which reads the decision in I0, across to the refill engine, and the F2 candidate adds
+a term to the re-read search, which feeds ``walk_fetch`` and so the record counters whose cone the
+second ECO build above had rebuilt at a loss of 176 ps. Seed 19 of 200,000 cycles on the 1.3 RTL also once showed a beat out of order
 after repeated discards, which neither candidate explains and which was not traced.
 
 The run also had a fault of its own, mended: its wind-down read ``FAILED`` while the planned
