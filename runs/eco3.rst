@@ -284,7 +284,11 @@ four-state simulator. Neither is in release 1.3's patch yet: they need a directe
 count, bounds and timing. Both touch timing-critical logic: the F1 candidate takes the classifier's
 ``block_drain``, which reads the decision in I0, across to the refill engine, and the F2 candidate adds
 a term to the re-read search, which feeds ``walk_fetch`` and so the record counters whose cone the
-second ECO build above had rebuilt at a loss of 176 ps. Seed 19 of 200,000 cycles on the 1.3 RTL also once showed a beat out of order
+second ECO build above had rebuilt at a loss of 176 ps. A trial ECO of both candidates in a scratch
+tree, from the same release 1.2 database, counted 389 cells added and 140 removed and ended at
+-92.1 ps of setup on the flow's extraction after two rounds of repair, at the read address register
+(``axi_araddr``) and the landing slot states, which the re-read search drives. The F2 fix needs a form
+that leaves that search alone. Seed 19 of 200,000 cycles on the 1.3 RTL also once showed a beat out of order
 after repeated discards, which neither candidate explains and which was not traced.
 
 The run also had a fault of its own, mended: its wind-down read ``FAILED`` while the planned
