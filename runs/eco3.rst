@@ -232,7 +232,10 @@ least seven to leave the window and come back. The testbench also had two faults
 only in the four-state simulator, and both are mended: the host model's read order was not seeded
 again for each case of a sweep, since each process of that simulator draws from a generator of its
 own, and the bench took the cell models' precision of 10 ps, so ``core_clk`` ran at 910 ps and a reset
-pulse met a clock edge.
+pulse met a clock edge. A third came with the two passes of ``live_rr``: an egress stall drawn at the
+end of the first pass held the credits into the second pass's uncontended window, which the four-state
+simulator measured as a latency of 49 cycles. The second pass now waits for that stall to end. With it
+all twelve runs pass in both simulators.
 
 Stress
 ------
