@@ -78,7 +78,7 @@ functional ECO on release 1.2's layout mends all three (runs/eco3.rst). What sta
 
 The runs named above are partial sign-off runs (`--only`) in a working tree, of the layout that
 `make eco3` builds from commit f2146a7 (unchanged since) and, for `eco3_function`, of the testbench
-of commit 15fca60. runs/eco3.rst records them, with excerpts in
+of commit d709cbc. runs/eco3.rst records them, with excerpts in
 [runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt).
 
 **Release 1.2, signed off.** Release 1.2 is commit b39a666. One whole `make signoff` from a clean
@@ -219,8 +219,9 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take about 40 s of Verilator time together, most of it in `landing_drop`,
-  which the bench check's guidance puts as the limit.
+- All twelve bench runs take 34.7 s of Verilator time together in the sign-off's bench check (run
+  `eco3_function`), most of it in `landing_drop`, close to the 40 s that the bench check's guidance
+  sets.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
