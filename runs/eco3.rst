@@ -320,5 +320,6 @@ all ones (24 of 24), and the seven faults of the project's own checks are caught
 Function checks
 ---------------
 
-``make eco3-function`` (run ``eco3_function``): lock, design, bench (12 runs), coverage and mutants
-pass, with 281.63 Gb/s, 5 cycles, 3.999 GB/s and 0 extra refetches.
+``make eco3-function`` (run ``eco3_function``, testbench of commit d709cbc): lock, design, bench (12
+runs, 34.7 s of simulation), coverage and mutants pass, with 281.63 Gb/s, 5 cycles, 3.999 GB/s and 0
+extra refetches.
