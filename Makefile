@@ -213,7 +213,7 @@ signoff: handoff-1.0 handoff-1.1 handoff handoff-1.3
 	  || status=1; \
 	tail -40 $(BUILD)/signoff_zfsq_eco3.log; \
 	wait $$side || status=1; \
-	grep -E '^(SIGNOFF |model |  [0-9]+ s, exit|soak|signoff-side)' $(BUILD)/signoff_side.log; \
+	grep -E '^(SIGNOFF |SOAK |model |  [0-9]+ s, exit|signoff-side)' $(BUILD)/signoff_side.log; \
 	$(MAKE) -o backend -o eco -o eco2 released-layouts || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \

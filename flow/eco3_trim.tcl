@@ -83,10 +83,10 @@ foreach name $candidates {
   }
 }
 
-# Wider cells take room from fillers beside them and are legalized with every other cell locked.
+# Fillers beside every changed cell make room for a wider one, and the changed cells are legalized
+# with every other cell locked.
 set room {}
 set dbu [$block getDefUnits]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 dict for {name old} $swapped {
   set box [[$block findInst $name] getBBox]
   lappend room [list [expr {[$box xMin] - round($eco_room_x * $dbu)}] [$box yMin] \

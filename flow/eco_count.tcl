@@ -8,16 +8,20 @@ set target [setting_from_env ECO_TARGET $build_dir/eco3_target.v]
 read_db $start_db
 source flow/views.tcl
 
-set block [ord::get_db_block]
-set before [dict create]
-set nets_before [dict create]
-foreach inst [$block getInsts] {
+# each pin of a cell with its net, empty where none
+proc pin_nets {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $pins]
+  return $pins
+}
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [pin_nets $inst]]
 }
 
 if {![info exists ::env(ECO_NETLIST_STEP)]} { error "ECO_NETLIST_STEP names no netlist step" }
@@ -33,11 +37,7 @@ set after [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set after $name 1
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
+  set pins [pin_nets $inst]
   if {![dict exists $before $name]} {
     lappend added $name
     foreach {pin net} $pins { if {$net ne ""} { dict set touched_nets $net 1 } }
