@@ -77,8 +77,8 @@ functional ECO on release 1.2's layout mends all three (runs/eco3.rst). What sta
 | mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants, run `eco3_function` |
 
 The runs named above are partial sign-off runs (`--only`) in a working tree, of the layout that
-`make eco3` builds from commit f2146a7 (unchanged since) and, for `eco3_function`, of the testbench
-of commit d709cbc. runs/eco3.rst records them, with excerpts in
+`make eco3` builds from commit f2146a7 (rebuilt with an equal final DEF at d6b194e) and, for
+`eco3_function`, of the testbench of commit d709cbc. runs/eco3.rst records them, with excerpts in
 [runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt).
 
 **Release 1.2, signed off.** Release 1.2 is commit b39a666. One whole `make signoff` from a clean
