@@ -4,7 +4,8 @@
 ECO3_FLOW := $(ECO3_DIR)/flow
 ECO3_ENV = $(ROUTE_ENV) FLOW_BUILD=$(ECO3_FLOW) ECO_START=$(ECO2_FLOW)/final.odb ECO_NETLIST=$(ECO3_SYNTH) \
   ECO_SCAN_PLAN=$(ECO3_FLOW)/scan_plan.tcl ECO_TARGET=$(ECO3_FLOW)/eco3_target.v \
-  ECO_NETLIST_STEP=tools/hooks/eco_netlist.tcl ECO_REPAIR_STEP=tools/hooks/eco_repair.tcl
+  ECO_NETLIST_STEP=tools/hooks/eco_netlist.tcl ECO_REPAIR_STEP=tools/hooks/eco_repair.tcl \
+  ECO3_REPAIR_STEP=tools/hooks/eco3_repair.tcl
 
 define run_eco3_stage
 	@mkdir -p $(ECO3_FLOW)
@@ -33,7 +34,7 @@ $(ECO3_FLOW)/eco_repair.odb: $(ECO3_FLOW)/eco3_target.v
 	mv $(ECO3_FLOW)/eco.odb $@
 
 $(ECO3_DIR)/stamps/eco3_trim.inputs: FORCE
-	@scripts/hash_inputs.sh $@ flow/eco3_trim.tcl flow/settings/eco3.tcl
+	@scripts/hash_inputs.sh $@ flow/eco3_trim.tcl flow/settings/eco3.tcl tools/hooks/eco3_repair.tcl
 
 # the trim stage starts again from the repaired database
 $(ECO3_FLOW)/eco.odb: $(ECO3_FLOW)/eco_repair.odb $(ECO3_DIR)/stamps/eco3_trim.inputs
