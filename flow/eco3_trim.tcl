@@ -1,4 +1,5 @@
-# Timing trim of release 1.3 after the ECO's repair: a few cells on the slowest paths take a larger
+# Timing trim of release 1.3 after the ECO's repair: more rounds of repair on the layout's own
+# extraction, with no cell of the start moved; then a few cells on the slowest paths take a larger
 # drive or a faster threshold, are legalized with every other cell locked, and only their nets are
 # routed again.
 
@@ -25,6 +26,16 @@ time_on $build_dir/eco1_repair.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 puts "trim: before, setup [format %.2f [expr {[worst max] * 1e12}]] ps, hold [format %.2f [expr {[worst min] * 1e12}]] ps"
+
+# Further rounds of repair (the step that ECO3_REPAIR_STEP names). The finishing stage lays the
+# fillers again.
+remove_fillers
+if {![info exists ::env(ECO3_REPAIR_STEP)]} { error "ECO3_REPAIR_STEP names no repair step" }
+source $::env(ECO3_REPAIR_STEP)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco3_repair.spef
+time_on $build_dir/eco3_repair.spef
+puts "trim: after the repair, setup [format %.2f [expr {[worst max] * 1e12}]] ps, hold [format %.2f [expr {[worst min] * 1e12}]] ps"
 
 # the listed threshold swaps
 set swapped [dict create]
