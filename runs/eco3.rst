@@ -39,20 +39,24 @@ The bounds on the frozen figures are derived here from the netlist change, count
 was built. ``make eco3-netlist-change`` synthesizes the patched copy with the 1.0 script, makes the
 target netlist with the scan structure of release 1.2 (as for releases 1.1 and 1.2), and has a copy
 of the release 1.2 database take on that netlist, with no placement, routing or repair, and nothing
-written (``flow/eco_count.tcl``):
+written (``flow/eco_count.tcl``). For the patch with all five fixes (M1 to M3, F1 and F2):
 
 ::
 
-  netlist change: 94 cells added, 11 removed, 0 resized, 63 cells that stay with 78 pins on other nets, 246 nets touched
+  netlist change: 290 cells added, 59 removed, 0 resized, 131 cells that stay with 165 pins on other nets, 815 nets touched
 
-The 94 cells are 22 inverters, 2 tie cells and 70 gates. The 11 removed cells are listed by name
-in the count and under the frozen table's ``except``. The repair allowance follows the two earlier
-ECOs. In release 1.1 the repair added one cell for each cell of the netlist change (53 and 53),
-resized 159 cells and moved 56 (0.35 a resized cell). In release 1.2 it added three a cell (28 for
-9), all of them on the one slow enable net of the 256-bit queued and pending sets, which this change
-does not touch. So the allowance is one repair cell added and one resized for each cell of the
-netlist change, with moves at release 1.1's rate, and every added, resized or moved cell reroutes
-the 2.65 nets that it did on average in release 1.1 (851 nets for 321 such cells).
+The 290 cells are 91 inverters, 14 tie cells and 185 gates. The 59 removed cells are listed by name
+in the count and under the frozen table's ``except``. The change is larger than its few lines: the
+F2 fix changes the next state of each of the 32 landing slots and the pop search over them, and
+synthesis rebuilds the refill engine's landing-slot and window logic around it. The repair allowance
+is the one that was set for the third build below, from the two earlier ECOs. In release 1.1 the repair
+added one cell for each cell of the netlist change (53 and 53), resized 159 cells and moved 56 (0.35
+a resized cell). In release 1.2 it added three a cell (28 for 9), all of them on the one slow enable
+net of the 256-bit queued and pending sets. So the allowance is one repair cell added and one resized
+for each cell of the netlist change, with moves at release 1.1's rate, and every added, resized or
+moved cell reroutes the 2.65 nets that it did on average in release 1.1 (851 nets for 321 such
+cells). The trim's further rounds of repair (section ECO flow) are repair, and count against the same
+allowance.
 
 .. list-table::
    :header-rows: 1
@@ -62,33 +66,73 @@ the 2.65 nets that it did on average in release 1.1 (851 nets for 321 such cells
      - repair allowance
      - bound
    * - ``cells_added``
-     - 94
-     - 94
-     - 188
+     - 290
+     - 290
+     - 580
    * - ``cells_removed``
-     - 11
+     - 59
      - 0, the repair removes no start cell
-     - 11
+     - 59
    * - ``cells_moved``
      - 0, the legalizer moves only new cells
-     - 0.35 x 94 resized = 33
-     - 33
+     - 0.35 x 290 resized = 102
+     - 102
    * - ``nets_rerouted``
-     - 246 touched
-     - 2.65 x (94 + 94 + 33) = 586
-     - 832
+     - 815 touched
+     - 2.65 x (290 + 290 + 102) = 1,808
+     - 2,623
 
-These are the bounds of the third build. Two earlier forms of the patch missed setup in their ECO
-builds. In the first, the descriptor guard picked the wait flag of the entry that the return found
-by stream, a multiplexer on the encoded entry number that put ten more levels on the path from the
-descriptor read's stream to the window cursors: -166.3 ps at SS after the repair (207 cells added,
-48 removed, 476 nets; bounds 414, 48, 73 and 1,766). In the second, with the guard written for each
-entry, the discard's room was opened in the walker's own turn-room term, on the path from the
-pending set through the walker to the record counters, which the layout of release 1.0 had
-restructured for speed. The netlist change rebuilt that cone as synthesis writes it, 44 levels
-deep, and the ECO ended at -175.6 ps after the repair (-542.7 ps before it; 215 cells added, 72
-removed, 612 nets; bounds 430, 72, 75 and 1,950). The discard now stops its turn count instead, a
-register off that path, and the count and bounds above were made again before the third build.
+These are the bounds of the fourth build, written before it was made.
+
+Earlier builds
+~~~~~~~~~~~~~~
+
+The third build held only the three model fixes (M1 to M3). Its count was 94 cells added, 11 removed
+and 246 nets touched (22 inverters, 2 tie cells and 70 gates), with the bounds 188, 11, 33 and 832 by
+the same allowance. It built to +26.9 ps on the flow's extraction and +33.667 ps at sign-off, and its
+figures stand in the section Timing at sign-off below, beside those of the fourth.
+
+Two earlier forms of the three fixes missed setup in their ECO builds. In the first, the descriptor
+guard picked the wait flag of the entry that the return found by stream, a multiplexer on the
+encoded entry number that put ten more levels on the path from the descriptor read's stream to the
+window cursors: -166.3 ps at SS after the repair (207 cells added, 48 removed, 476 nets; bounds 414,
+48, 73 and 1,766). In the second, with the guard written for each entry, the discard's room was
+opened in the walker's own turn-room term, on the path from the pending set through the walker to
+the record counters, which the layout of release 1.0 had restructured for speed. The netlist change
+rebuilt that cone as synthesis writes it, 44 levels deep, and the ECO ended at -175.6 ps after the
+repair (-542.7 ps before it; 215 cells added, 72 removed, 612 nets; bounds 430, 72, 75 and 1,950).
+The discard now stops its turn count instead, a register off that path.
+
+Before the fourth build, forms of the F1 and F2 fixes were tried in ECO builds of scratch trees from
+the same release 1.2 database, each through the ECO stage and its repair only, and judged by setup
+on the flow's extraction after the repair (release 1.2: +27.2 ps; the third build: +26.9 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - cells added, removed
+     - setup after the ECO's repair
+   * - F1 alone, the classifier's ``stall_wait & block_drain`` into ``stop_final``
+     - 116, 16
+     - +26.7 ps
+   * - F2 with the re-read search skipping a slot whose tries are used up (with F1)
+     - 389, 140
+     - -92.1 ps
+   * - F2 with a new slot state for a failed record, six forms (its code 6 or 7, set in the read's
+       branch, after it, or for each slot; with F1)
+     - 213 to 515, 51 to 221
+     - -33.3 to -152.3 ps
+   * - F1 as a turn end after any refused final stop, with F2 as below
+     - 303, 60
+     - -75.9 ps, and soak seed 109 failed on the refill progress check
+   * - F2 with the failed record's slot kept as used and skipped by the pop search (with F1), the
+       form of the patch
+     - 290, 59
+     - -8.8 ps
+
+The kept form changes one of the three state bits of the read's branch, and leaves the re-read search
+and the landing-slot searches that feed the read address alone.
 
 ECO flow
 --------

@@ -13,15 +13,19 @@ gds = "build/eco3/flow/final.gds"
 [frozen]
 start = "build/eco2/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The netlist change removes the first eleven cells, as the count before the build lists them
-# (runs/eco3.rst). The repair's legalizer moved the last nine a few sites along their rows, for
-# resized neighbours on the paths that the change slowed; the ECO stage lists them in eco1_moved.txt.
+# The netlist change removes these 59 cells, as the count before the build lists them
+# (runs/eco3.rst).
 except = [
-  "_129828_", "_129829_", "_129832_", "_129833_", "_129834_", "_130192_", "_138990_", "_140734_",
-  "_140746_", "_140747_", "_140824_", "_091877_", "_122043_", "_124646_", "_124649_", "_124791_",
-  "_124793_", "_136677_", "_136678_", "rebuffer10032"
+  "_085319_", "_085329_", "_085341_", "_102720_", "_102850_", "_102856_", "_103113_", "_103120_",
+  "_103140_", "_103148_", "_103158_", "_103165_", "_103173_", "_103178_", "_103182_", "_109145_",
+  "_110417_", "_113057_", "_113066_", "_113469_", "_114059_", "_114060_", "_114435_", "_121291_",
+  "_121292_", "_121845_", "_121846_", "_121863_", "_121864_", "_122092_", "_124644_", "_124793_",
+  "_127828_", "_127833_", "_129828_", "_129829_", "_130192_", "_130195_", "_133553_", "_133554_",
+  "_133555_", "_133556_", "_138990_", "_140734_", "_140743_", "_140744_", "_140746_", "_140747_",
+  "_140824_", "_152597_", "rebuffer9472", "remap25173", "remap25268", "remap25408", "remap25410",
+  "remap25411", "remap26126", "remap26276", "remap27573"
 ]
-reason = "the netlist change of the patched logic removes the first eleven, as counted before the ECO was built, and the legalizer moved the other nine a few sites along their rows to make room for resized neighbours"
+reason = "the netlist change of the patched logic removes them, as counted before the ECO was built"
 
 # the ECO's own targets, with the derivation of the bounds in runs/eco3.rst, written before the build
 [[goal]]
@@ -39,19 +43,19 @@ min = 0.005164
 
 [[goal]]
 figure = "cells_added"
-max = 188
+max = 580
 
 [[goal]]
 figure = "cells_removed"
-max = 11
+max = 59
 
 [[goal]]
 figure = "cells_moved"
-max = 33
+max = 102
 
 [[goal]]
 figure = "nets_rerouted"
-max = 832
+max = 2623
 
 [[macro]]
 name = "fakeram_256x64"
