@@ -1,5 +1,5 @@
 # Timing trim of release 1.3 after the ECO's repair: more rounds of repair on the layout's own
-# extraction, with no cell of the start moved; then a few cells on the slowest paths take a larger
+# extraction, with the clock tree's cells locked; then a few cells on the slowest paths take a larger
 # drive or a faster threshold, are legalized with every other cell locked, and only their nets are
 # routed again.
 
@@ -27,11 +27,31 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 puts "trim: before, setup [format %.2f [expr {[worst max] * 1e12}]] ps, hold [format %.2f [expr {[worst min] * 1e12}]] ps"
 
-# Further rounds of repair (the step that ECO3_REPAIR_STEP names). The finishing stage lays the
+# where every cell of the start stands, for the list of moved cells at the end
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} continue
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Further rounds of repair (the step that ECO3_REPAIR_STEP names). The cells that drive the clock
+# nets are locked, so the legalizer moves none of the frozen tree. The finishing stage lays the
 # fillers again.
 remove_fillers
+set clock_locked {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_locked $inst
+    }
+  }
+}
 if {![info exists ::env(ECO3_REPAIR_STEP)]} { error "ECO3_REPAIR_STEP names no repair step" }
 source $::env(ECO3_REPAIR_STEP)
+foreach inst $clock_locked { $inst setPlacementStatus PLACED }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco3_repair.spef
 time_on $build_dir/eco3_repair.spef
@@ -94,6 +114,81 @@ foreach name $candidates {
   }
 }
 
+# Area recovery: the change adds about 20 um2 of cells, which takes the utilization over the top of
+# the specification's band. Cells with ample setup slack at their output and few loads take the next
+# smaller drive of their family, the largest saving for each net that must be routed again first,
+# until the utilization is under the ceiling; a size stays only if the worst setup slack and hold
+# keep their values.
+proc prev_drive {master} {
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix flavour]} { return "" }
+  set best ""
+  set best_drive -1
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_${flavour}\$" $name -> other other_suffix]} continue
+    if {$other < $drive && $other > $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+proc cell_area {} {
+  upvar #0 block block
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set area [cell_area]
+puts "trim: utilization [format %.3f [expr {100 * $area / $core_area}]] %"
+set shrink {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(SDF|DFF|ICG|TIE|FILLER|DECAP|TAP)} [$master getName]] || [$master isBlock]} continue
+  if {[dict exists $swapped [$inst getName]]} continue
+  set out ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set out $iterm }
+  }
+  if {$out eq "" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] eq "CLOCK"} continue
+  if {[llength [[$out getNet] getITerms]] - 1 > $eco3_area_fanout} continue
+  set smaller [prev_drive [$master getName]]
+  if {$smaller eq ""} continue
+  set saving [expr {double([$master getWidth] - [[$db findMaster $smaller] getWidth]) * [$master getHeight]}]
+  if {$saving <= 0} continue
+  set pin [get_pins [$inst getName]/[[$out getMTerm] getName]]
+  if {[get_property $pin slack_max] < $eco3_area_slack} continue
+  set nets 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { incr nets }
+  }
+  lappend shrink [list [$inst getName] [$master getName] $smaller $saving [get_full_name $pin] \
+    [expr {$saving / max($nets, 1)}]]
+}
+set setup [worst max]
+set hold [worst min]
+set shrunk 0
+foreach row [lsort -real -decreasing -index 5 $shrink] {
+  if {$area <= $eco3_utilization_ceiling * $core_area} break
+  lassign $row name old new saving pin_name
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+  if {[worst max] >= $setup && [worst min] >= $hold && [get_property [get_pins $pin_name] slack_max] >= $eco3_area_slack / 2.0} {
+    dict set swapped $name $old
+    set area [expr {$area - $saving}]
+    incr shrunk
+  } else {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+  }
+}
+puts "trim: $shrunk cells take a smaller drive, utilization [format %.3f [expr {100 * $area / $core_area}]] %"
+if {$area > $eco3_utilization_ceiling * $core_area} { error "trim: the utilization stays over the ceiling" }
+
 # Fillers beside every changed cell make room for a wider one, and the changed cells are legalized
 # with every other cell locked.
 set room {}
@@ -116,8 +211,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set places [dict create]
-dict for {name old} $swapped { dict set places $name [[$block findInst $name] getLocation] }
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $swapped [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -156,9 +249,10 @@ puts "trim: after, setup [format %.2f [expr {[worst max] * 1e12}]] ps, hold [for
 global_connect
 write_db $build_dir/eco.odb
 
-# cells that the trim's legalizer moved, for the frozen table's exceptions
+# cells of the start that the trim's repair or legalizer moved, for the frozen table's exceptions
 set handle [open $build_dir/eco3_trim_moved.txt w]
-dict for {name place} $places {
-  if {[[$block findInst $name] getLocation] ne $place} { puts $handle $name }
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} { puts $handle $name }
 }
 close $handle
