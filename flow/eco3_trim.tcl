@@ -162,12 +162,18 @@ foreach inst [$block getInsts] {
   if {$smaller eq ""} continue
   set saving [expr {double([$master getWidth] - [[$db findMaster $smaller] getWidth]) * [$master getHeight]}]
   if {$saving <= 0} continue
+  # Every signal pin must have a timed functional path with ample slack: a pin that the functional
+  # mode leaves untimed, such as one on the scan enable tree, may be tight in shift or capture.
   set pin [get_pins [$inst getName]/[[$out getMTerm] getName]]
-  if {[get_property $pin slack_max] < $eco3_area_slack} continue
   set nets 0
+  set timed 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { incr nets }
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    incr nets
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6 || $slack < $eco3_area_slack} { set timed 0 }
   }
+  if {!$timed} continue
   lappend shrink [list [$inst getName] [$master getName] $smaller $saving [get_full_name $pin] \
     [expr {$saving / max($nets, 1)}]]
 }

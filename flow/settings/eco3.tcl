@@ -16,10 +16,11 @@ set eco3_trim_cells {
   _127814_ OR5x2_ASAP7_75t_L
 }
 # The change adds about 20 um2 of cells, 0.04 points of utilization, over release 1.2's 59.97%, and
-# the specification's band ends at 60%. The trim gives cells whose output has at least this much setup
-# slack (ps) and at most this many loads the next smaller drive until the utilization is under the
-# ceiling, 0.005 points (2.6 um2) under the band's top. Each such cell's nets are routed again, and a
-# lower ceiling would take more of them than the ECO's bound on rerouted nets leaves.
+# the specification's band ends at 60%. The trim gives cells whose pins all have at least this much
+# functional setup slack (ps), and none untimed, and at most this many loads the next smaller drive
+# until the utilization is under the ceiling, 0.005 points (2.6 um2) under the band's top. Each such
+# cell's nets are routed again, and a lower ceiling would take more of them than the ECO's bound on
+# rerouted nets leaves.
 set eco3_area_slack 200
 set eco3_area_fanout 6
 set eco3_utilization_ceiling 0.59995
