@@ -6,8 +6,8 @@ The plan of the fault stall queue was reviewed against the requirements before d
 reviewers who had no part in it. They worked concrete cases through the plan step by step and reported
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
 changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2, M1 to M3
-are the counterexamples of the drain scheduler model on the RTL of release 1.2, mended in release 1.3,
-and F1 and F2 are faults that the stress run found, which are still open. Each fix below
+are the counterexamples of the drain scheduler model on the RTL of release 1.2, and F1 and F2 are
+faults that the stress run found in every release up to 1.2; release 1.3 mends all five. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -188,9 +188,11 @@ Each run must fail on the unfixed behaviour.
        waits in I0 or I1 for a parking slot. The classifier refuses the final stop for that beat, the
        turn never reaches its limit, and the refill engine asks again every other cycle, so no drain
        frees a slot and ``in_ready`` stays low until a later ATS event on the stream.
-     - None yet. A candidate ends the turn as a non-final stop while another stream waits, and is
-       still under test (runs/eco3.rst, section Stress).
-     - fault_storm (long seeds of the soak); the bench check's seed does not reach it
+     - While a first beat of the draining stream waits for a parking slot and another stream waits,
+       the refill engine asks for a turn end instead of a final stop. The stream stays queued, and its
+       new group drains in a later turn, after another stream's drain has freed parking.
+     - park_groups (a drain with nothing left but a first beat waiting, three leads), fault_storm
+       (long seeds of the soak)
    * - F2
      - critical
      - A read of a draining stream's ring record fails for good, and its landing slot is freed at once.
@@ -198,9 +200,11 @@ Each run must fail on the unfixed behaviour.
        several records further on, so records drop out of the stream's ring list. The later discard
        follows a stale descriptor into other streams' lists and frees their slots, which spills reuse
        while they are still linked, and another stream's records leave egress.
-     - None yet. A candidate keeps the failed record's slot, with its tries used up, until its stream
-       leaves the window, so the pop finds it as the successor (runs/eco3.rst, section Stress).
-     - fault_storm (long seeds of the soak); no bench run reaches it
+     - The failed record keeps its landing slot, in the used state but skipped by the pop search,
+       until its stream leaves the window, so the pop of the record before it names it as the
+       successor and the ring list stays whole for the discard.
+     - axi_errors (a failure behind a part-sent record, with the discard's reads checked slot by
+       slot), fault_storm (long seeds of the soak)
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

@@ -731,27 +731,25 @@ Known limits
   never left egress. After a turn that ended with it leaving a full window, it was drained before its
   resume. Release 1.2 mends this. With an earlier release, a fault that meets the end of a drain turn
   can leave that stream's backlog stalled in the block.
-- Releases 1.0 to 1.2 have three more faults of the refill engine, found by the drain scheduler model
-  and the stress run of release 1.3, which mends them and is not yet signed off. A fault (or a
+- Releases 1.0 to 1.2 have five more faults of the refill engine, found by the drain scheduler model
+  and the stress run of release 1.3, which mends all five and is not yet signed off. A fault (or a
   persistent read failure) of a stream in the cycle in which the refill engine takes it into the
   drain window, 1 to 17 cycles after its resume, is lost: the faulted stream drains, and its next
   resume is refused while it holds the window entry. A ``DISCARD`` of a failed stream with more than
   eight ring records while another stream is queued stops the refill engine, and only a core reset
-  ends that. A descriptor read returning into a stream that left the window and came back is the third,
-  which the RTL's timing cannot build. With these releases, a ``DISCARD`` whose stream's ``FAILED``
-  bit stays set while egress has credit needs a core reset.
-- Every release so far, 1.3 included, can stall ingress when parking and the ring are full and the
-  draining stream has nothing left but a first beat that waits for a parking slot. The refill engine
-  asks for a final stop that the classifier refuses until a later ATS event on that stream breaks the
-  loop, and meanwhile ``in_ready`` stays low for every stream. The block's stress run meets it in
-  about one run in three of a million cycles with a small ring (runs/eco3.rst).
-- Every release so far can corrupt the host ring lists after a persistent read error on a draining
-  stream. The failed record's landing slot is freed at once, the record before it then names the wrong
-  successor when it leaves, records drop out of the stream's ring list, and the later discard frees
-  ring slots of other streams that spills then reuse, so another stream's records can reach egress. The
-  stress run meets it in about 3 runs in 100 of a million cycles with error injection (runs/eco3.rst).
-  Until it is mended, a persistent refill read error (``REFILL_FAILURES`` rising) should be followed by
-  a quiesce and a core reset rather than a ``DISCARD``.
+  ends that. A descriptor read returning into a stream that left the window and came back is the
+  third, which the RTL's timing cannot build. The fourth stalls ingress when parking and the ring
+  are full and the draining stream has nothing left but a first beat that waits for a parking slot:
+  the refill engine asks for a final stop that the classifier refuses until a later ATS event on that
+  stream breaks the loop, and meanwhile ``in_ready`` stays low for every stream (about one run in
+  three of a million cycles with a small ring in the block's stress run). The fifth corrupts the host
+  ring lists after a persistent read error on a draining stream: the failed record's landing slot is
+  freed at once, the record before it then names the wrong successor when it leaves, records drop out
+  of the stream's ring list, and the later discard frees ring slots of other streams that spills then
+  reuse, so another stream's records can reach egress (about 3 runs in 100 of a million cycles with
+  error injection). With these releases, a ``DISCARD`` whose stream's ``FAILED`` bit stays set while
+  egress has credit needs a core reset, and a persistent refill read error (``REFILL_FAILURES``
+  rising) should be followed by a quiesce and a core reset rather than a ``DISCARD``.
 - Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
   Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
   run on the block, so its test coverage is not known.

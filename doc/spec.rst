@@ -411,6 +411,14 @@ classifier parks a first beat of that stream in the acknowledge cycle. In that c
 and takes the new group. The classifier clears the stream's backlog flag in the cycle of a stop that
 returns it to live.
 
+From release 1.3, the refill engine asks for a turn end instead of a final stop while a first beat of
+the stream waits in I0 or I1 for a parking slot (the classifier's ``stall_wait`` and ``block_drain``)
+and another stream waits in the drain queue or the window, unless the drain is a discard. The stream
+stays queued, with its backlog flag, and its new group drains in a later turn. Releases 1.0 to 1.2 asked
+for the final stop again every other cycle. With parking and the ring full, only another stream's drain
+could free the slot that the first beat waited for, and none started, so ingress stalled until a later
+fault of the stream (design review F1).
+
 Quiesce
 -------
 
@@ -432,6 +440,15 @@ A read error on any beat of a record drops the record from its landing slot, and
 again, up to ``REFILL_TRIES`` (4) reads in all. Each landing slot keeps an error bit for this. A
 persistent error marks the stream as failed in ``FAILED0`` to ``FAILED7``, stops its drain before the
 bad record and moves on to the next stream. No beat of an errored read ever reaches egress.
+
+From release 1.3, the failed record keeps its landing slot, in the used state but never popped (its
+error bit is set and its tries are used up), until its stream leaves the window. The record before
+it is often consumed and popped after the failure, and its pop then names the failed record as its
+successor, so the stream's ring list stays whole for the discard. Releases 1.0 to 1.2 freed the slot
+at the failure. That pop then found no fetched successor and named the walk cursor, some records
+further on, so the records in between dropped out of the list while their ring slots stayed taken, and
+the discard followed a stale descriptor into other streams' lists and freed their ring slots (design
+review F2).
 
 A failed stream keeps its backlog. Its new groups park and may be spilled (rule 5). It is not drained
 again until software discards it through ``DISCARD``. A discard runs like a drain whose beats are
@@ -878,7 +895,9 @@ the next keeps its backlog flag at the discard end, as the classifier's checks o
 classifier passes a resume on if the stream has a backlog at that edge. A resume of a stream that is not
 faulted is left out, because it would put back on the queue a stream that the scheduler had lost. Two
 events never arrive at one edge. The model leaves out the landing slots and their drops, re-reads after
-an error that does not persist, quiesce and resets.
+an error that does not persist, quiesce and resets. The two faults that the stress run found later
+(design review F1 and F2) lie outside it: F1 needs a first beat that waits at ingress for a parking
+slot, while in the model a group parks in one step, and F2 needs the landing slots.
 
 With the end-of-turn rule of release 1.1 the model finds the fault that release 1.2 corrects, with a
 single stream: a group parks while a final stop waits, so the stop becomes a rotation, the stream faults
@@ -971,15 +990,17 @@ Verilator.
        stream in each cycle of a drain turn with a full window, and, from release 1.3, the same sweep
        on a turn after which its stream leaves the full window for a resumed stream waiting outside (S1)
    * - ``park_groups``
-     - one-beat groups back to back, an open group at a drain, ring and parking full, and a long gap
-       inside an open group while parking is full (R5, R10)
+     - one-beat groups back to back, an open group at a drain, ring and parking full, a long gap
+       inside an open group while parking is full, and, from release 1.3, a drain with nothing left
+       but a first beat that waits for a parking slot while another stream is queued (R5, R10, F1)
    * - ``seq_gap``
      - sequence gaps, a repeated beat, protocol errors, ATS corner cases, the register map and a core
        reset in mid-traffic (R6)
    * - ``axi_errors``
      - SLVERR and DECERR on B and on R, a failed stream and its discard, and, from release 1.3, the
        discard of a failed stream with more ring records than a drain turn takes while another
-       stream waits behind it (R9, M3)
+       stream waits behind it, and a persistent error on the record after one that the drain has
+       begun to send (R9, M3, F2)
    * - ``reset_core``
      - ``core_rst_n`` in mid-burst and during refill reads, after quiesce, and with ``reg_rst_n``
        (R7, R8)
@@ -1151,6 +1172,44 @@ On the release 1.2 RTL, and on the release 1.1 RTL, the discard reads 8 of the 3
 12 beats. Release 1.3 counts no groups in a discard's turn, so the discard keeps a whole turn's room for
 its fetches, and all 39 records are read.
 
+**Parking wait at a final stop.** From release 1.3, ``park_groups`` ends with a drain whose stream
+has nothing left but a first beat that waits at ingress for a parking slot. A ring of four slots and
+parking are filled, nearly all with one-beat groups of the faulted stream 70. Stream 71 has three
+parked groups, and stream 72 has three more and is resumed right after 71. Behind them at ingress
+wait three beats of 70, a group of 71 and a live group of stream 73. The beats of 70 take the three
+parking slots that the drain of 71 frees, so the first beat of 71 is held in I0 or I1 when its drain
+has nothing left, with parking and the ring full again. No ATS event follows. The turn of 71 must
+end, every beat of 72 and 73 must leave egress within 78 cycles of the last parked beat of 71, and
+by then ingress must have taken every beat offered. The bound is the merge's handshakes at the end
+of one turn and the start of the next (64 cycles, as in the stall bound of ``fault_storm``), the
+seven beats at one a cycle and the live latency limit. Stream 72 has no ring record, so no read is
+waited for. The case is run again with two and with four beats of 70 ahead of 71, so that a parking
+slot freed a little earlier or later still meets one of the three. In the bench check the beats
+leave within 25 to 29 cycles. The RTL without the correction of F1 (section Drain handshakes) fails
+the case with three beats ahead: it refuses every final stop of 71 while the first beat waits, and
+the refill engine asks again every other cycle, so 72 keeps its six beats and 73 its one until a
+later ATS event. With two beats ahead the drain takes the first beat of 71 as a new group, and with
+four the final stop comes before that beat reaches I0, so both pass there. The ports cannot show that
+the refused stop was reached in the passing cases; only the case's own preconditions (``in_ready``
+low, 128 parked groups, 4 of 4 ring slots used) are checked.
+
+**Failure behind a part-sent record.** From release 1.3, ``axi_errors`` also fails a stream on its
+second ring record while the drain is sending its first. Stream 109 spills 52 ring records in the
+bench check, more than there are landing slots, and every read of the record that holds its second
+group returns an error. Egress is held with two credits left, so the drain of 109 sends two beats of
+its four-beat first record and waits, while the refill engine fetches ahead and reads the second
+record four times. The credits return once ``FAILED`` shows 109. Exactly the four beats of the first
+record may then leave, and ``REFILL_FAILURES`` counts the failure. The discard of 109 must read each
+of its remaining ring records exactly once, the failed one included, and no other ring slot, and
+``PARKED_GROUPS``, ``RING_USED`` and the stream's ``FAILED`` bit must return to 0. Streams 110 and
+111 then fault, spill to the same ring and drain, and every beat must leave once and in order. The
+RTL without the correction of F2 (section Error handling) frees the failed record's landing slot at
+the failure, so the pop of the first record names the walk cursor as its successor and the records in
+between drop out of the ring list. Its discard leaves 19 of the 52 records unread and reads 19 ring
+slots of older records instead, and in the four-state simulator it also sends read addresses that are
+unknown. The case builds only a failure of the second record with the first part-sent. A failure
+further down the list, or one whose pop has no unfetched record left, is left to ``fault_storm``.
+
 **Descriptor return into a stream that entered again.** The second counterexample of the drain scheduler
 model has no case. In it a stream leaves the window while the descriptor read for its next record is
 outstanding, enters again, and the late descriptor overwrites the read position of the new entry. The
@@ -1253,23 +1312,29 @@ never ends, and from then on nothing drains (18 seeds). A third fault shows in l
 a stream with nothing left cannot end while a first beat of that stream waits at ingress for a parking
 slot, with parking and the ring full, so parking is never freed.
 
-The release 1.3 RTL mends the first two, and the bench check's seed 1 passes on it. The third is not
-mended in release 1.3: a drain with nothing left asks for a final stop, which the classifier refuses
-while a first beat of the stream waits in I1 or I0 to park, and with parking and the ring full the
-refill engine asks again every other cycle while the other queued streams wait. In the four-state
-simulator 5 of seeds 101 to 116 of 1,000,000 cycles fail on it, so the soak of ``make signoff`` fails
-until it is mended. Long seeds show one more fault of every release so far. When a read of a draining
-stream's ring record fails for good, its landing slot is freed at once, the record before it then names
-the walk cursor as its successor, records drop out of the ring list, and the discard that follows frees
-other streams' ring slots, so another stream's record can reach egress out of order (seed 120 of
-1,000,000 cycles). Both faults stand open in the design review (F1 and F2).
+Longer seeds show two more faults, in every release so far. The drain of a stream with nothing
+left asks for a final stop, which the classifier refuses while a first beat of the stream waits in I1
+or I0 to park, and with parking and the ring full the refill engine asks again every other cycle while
+the other queued streams wait (design review F1; 5 of seeds 101 to 116 of 1,000,000 cycles failed on it
+in the four-state simulator before it was mended). And when a read of a draining stream's ring record
+fails for good, its landing slot was freed at once, the record before it then named the walk cursor as
+its successor, records dropped out of the ring list, and the discard that followed freed other
+streams' ring slots, so another stream's record could reach egress out of order (design review F2;
+seeds 104 and 120 of 1,000,000 cycles).
+
+The release 1.3 RTL mends all four. The bench check's seed 1 passes on it, and so do the 48 seeds of
+1,000,000 cycles of the soak in ``make signoff``. The last cases of ``park_groups`` and ``axi_errors``
+build F1 and F2 on their own.
 
 Mutants
 -------
 
 The bench catches every mutant of the sign-off draw except the ones below. The draws of releases 1.1,
 1.2 and 1.3, on the patched copies, have the same survivors at their new line numbers (in release 1.3
-``zfsq_refill.sv`` lines 1299, 1276 and 1279 for lines 1273, 1250 and 1253 below). The one other
+``zfsq_refill.sv`` lines 1306, 1283 and 1286 for lines 1273, 1250 and 1253 below), except that release
+1.3 catches ``pop_find`` stuck at 1 (its line 641 for line 639 below) in ``axi_errors``: a record that
+fails for good now keeps its slot in the used state, which the pop search skips, and the mutant's pop
+does not wait for that search. The one other
 survivor of release 1.1, bit 1 of the match at window entry 7 stuck at 1 in ``victim_now``
 (``zfsq_refill.sv`` line 187), is caught in release 1.2 by the fault timing cases of ``landing_drop``. Each mutant below changes no
 output, or only the cycle of an internal step that the ports leave free, so no check at the ports
@@ -1292,7 +1357,7 @@ can catch it.
        reset of ``window_present`` of entry 2
      - A window entry's fields are read only while the entry is valid, and they are written whole
        when a stream is inserted, so their reset value is never used.
-   * - ``zfsq_refill.sv`` line 639, ``pop_find`` stuck at 1 in ``pop_issue``
+   * - ``zfsq_refill.sv`` line 639, ``pop_find`` stuck at 1 in ``pop_issue`` (releases 1.0 to 1.2)
      - A consumed record in landing slot 0 is popped one cycle earlier, because records are consumed
        and popped in ring order, so a used slot 0 always holds the next record to pop. Only the cycle
        of the pop and of the ring slot's release changes.
