@@ -138,19 +138,43 @@ ECO flow
 --------
 
 ``make eco3`` runs release 1.1's ECO stages again, from the final database of release 1.2, with the
-copy that carries the patches of all three releases, and then a timing trim of its own:
+copy that carries the patches of all three releases, and then a timing trim of its own. For the fourth
+build (the patch with all five fixes):
 
-1. The copy is synthesized with the 1.0 script (83,404 cells before scan, 14,458 flops).
+1. The copy is synthesized with the 1.0 script (83,126 cells before scan, 14,458 flops).
 2. The scan plan of the 1.2 layout and the target netlist are made as for releases 1.1 and 1.2.
-3. The layout takes on the target netlist (94 cells placed, 11 removed, 213 nets routed again with
-   no router violation). Setup at SS on the flow's extraction falls to -140.8 ps (-298.6 ps total),
-   all of it on the refill window's record counter paths that pass through the changed cells.
-4. The repair on extracted parasitics resizes 85 cells and adds three, to +26.9 ps setup and
-   +9.3 ps hold on the flow's extraction (release 1.2: +27.2 ps). Its legalizer moves 9 cells of the
-   start a few sites along their rows.
-5. The trim (``flow/eco3_trim.tcl``) gives ``_127814_``, an OR5 on the slowest shift path from the
-   register bridge, the LVT threshold in its footprint, and then tries the next drive of every cell
-   on the 20 slowest paths and keeps none, since none gains 0.2 ps.
+3. The layout takes on the target netlist (290 cells placed, 59 removed, 700 nets routed again with
+   no router violation). Setup at SS on the flow's extraction falls to -175.3 ps (-7,087 ps total),
+   on the landing-slot state paths from the read channel's ID register and on the window paths that
+   synthesis rebuilt.
+4. The repair on extracted parasitics resizes 262 cells and adds six hold buffers, to -8.8 ps setup
+   and +9.3 ps hold on the flow's extraction (release 1.2: +27.2 ps). Its legalizer moves 55 cells
+   of the start a few sites along their rows.
+5. The trim (``flow/eco3_trim.tcl``) repairs again on the layout's own extraction, with the cells
+   that drive the clock nets locked so that no legalizer moves the frozen tree: its first round
+   resizes or re-thresholds 68 cells, to -0.3 ps, and its second (108 buffers) gains too little and
+   is undone. It then gives ``_127814_``, an OR5 on the slowest shift path from the register bridge,
+   the LVT threshold in its footprint, and tries the next drive of every cell on the 20 slowest paths,
+   which keeps one (``_127558_``, AO22 x1 to x2, +0.2 ps).
+6. The change adds about 20 um2 of cells (296 added, 59 removed, 256 resized), which takes the
+   utilization from release 1.2's 59.97% to 60.011%, over the top of the specification's band of 54%
+   to 60%. The trim's area recovery gives 290 cells with at least 200 ps of setup slack at their
+   output and at most six loads the next smaller drive of their family, the largest saving for each
+   net first, down to 59.995%. Their 595 nets are routed again with no router violation, and setup
+   ends at +0.2 ps and hold at +9.4 ps on the flow's extraction.
+
+The legalizers of the repair and the trim moved 74 cells of the start in all, a few sites along their
+rows (listed in ``eco1_moved.txt`` and ``eco3_trim_moved.txt``). A first build of the trim, without
+the clock cells locked, reached +1.4 ps, but its legalizer moved 148 cells of the start, one clock
+buffer among them (``clkbuf_leaf_631_core_clk``, 0.054 um), which the frozen check fails. A second,
+with the clock cells locked and no area recovery, ended at 60.01% utilization, which the project's
+utilization check fails. A recovery down to 59.98% took 824 cells and routed 1,816 nets again, more
+than the ECO's bound on rerouted nets leaves, so the ceiling is 59.995% and the order favours cells
+with few nets.
+
+The third build, with the three model fixes alone, ran the same stages without the trim's repair: 94
+cells placed, -140.8 ps before the repair and +26.9 ps after it, with 85 cells resized, three added and
+9 moved, and the trim kept no drive change.
 
 ``make eco3-picture`` lists the netlist difference against release 1.2 and draws the layout with the
 changed cells marked (``runs/eco3.png``).
