@@ -233,3 +233,12 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (router)
      - n/a
+   * - eco3 fourth: five fixes (F1, F2 added); trim with clock-locked repair and area recovery (eco3_timing3, eco3_frozen3, partial sign-off)
+     - d3a4d36
+     - ECO to GDS, partial sign-off
+     - +5.27 (flow -0.09)
+     - 0
+     - +9.07 (capture: +5.2 from ``scan_en``)
+     - none
+     - 0 (router)
+     - n/a
