@@ -14,6 +14,28 @@ What is seen at the ports and registers is specified in the interface specificat
 does it in the specification. These notes cover what the chip needs on top of that.
 
 
+Release 1.3
+===========
+
+Release 1.3 is not signed off: its setup slack at SS is +5.3 ps against release 1.2's +33.9 ps, which
+its own configuration holds as a goal (the README, section Status). It is a functional ECO of release
+1.2's layout that mends five faults of the refill engine that every earlier release has (the
+specification's sections Drain handshakes, Error handling and Protocol models, and the known limits
+below). The ECO adds 296 cells, removes 59, resizes 547 and moves 74 a few sites, all in the core
+logic; at the ports only the faults' outcomes change.
+
+What stays the same as release 1.2:
+
+- the outline, every pin with its shape, layer and order, the abstract's size and the macros;
+- the power grid, the scan chains (lengths and order) and the clock tree's cells and places;
+- the registers, the register map, the constraints of all three modes and every port's function,
+  apart from the faults' outcomes.
+
+What the integrator must take again, once release 1.3 is signed off: the hand-off views, which ``make
+handoff-1.3`` writes to build/eco3/handoff/ (``make handoff`` still writes those of release 1.2), with
+the timing models of every mode and the netlists, and the scan chain description. With release 1.3 the
+workarounds of the known limits for the five faults are no longer needed.
+
 Release 1.2
 ===========
 

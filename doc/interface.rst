@@ -612,11 +612,14 @@ spilled. It is not queued for a drain while it is failed, and its backlog stays 
 it by writing its number to ``DISCARD``. The discard runs like a drain whose beats are dropped instead
 of sent: it reads each of the stream's ring records once and drops it whatever its response, then drops
 the parked groups, including any group of the stream that parks while it runs. A read error during a
-discard is neither retried nor counted. When the discard ends, the stream's failed bit clears and the
-stream is unsynchronised, so its next beat at egress sets its expected sequence number without a gap
-count. A discard of a stream that is not failed, or whose discard is already running, is ignored. A
-fault during a discard stops it at the next group or record boundary, as it stops a drain. The stream
-stays failed with what is left of its backlog, and software writes ``DISCARD`` again.
+discard is neither retried nor counted. In releases 1.0 to 1.2, a failure on the record after one that
+the drain had begun to send could drop records out of the stream's ring list, so that the discard read
+other streams' ring slots and freed them; release 1.3 keeps the list whole (the specification, section
+Error handling). When the discard ends, the stream's failed bit clears and the stream is
+unsynchronised, so its next beat at egress sets its expected sequence number without a gap count. A
+discard of a stream that is not failed, or whose discard is already running, is ignored. A fault
+during a discard stops it at the next group or record boundary, as it stops a drain. The stream stays
+failed with what is left of its backlog, and software writes ``DISCARD`` again.
 
 
 Register port
