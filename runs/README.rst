@@ -242,3 +242,12 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (router)
      - n/a
+   * - signoff_eco3 (whole sign-off of release 1.3, SIGNOFF OPEN on the setup goal)
+     - 87fe12e
+     - GDS and sign-off, zfsq_eco3
+     - +5.27
+     - 0
+     - +9.07 (capture: +5.2 from ``scan_en``)
+     - none
+     - 0
+     - 30,911 (13,732 cells, 17,179 macros)

@@ -1,36 +1,47 @@
-Release 1.3: three drain scheduler faults, a functional ECO on release 1.2
-==========================================================================
+Release 1.3: five refill engine faults, a functional ECO on release 1.2
+=======================================================================
 
 Release 1.3 model-checks the refill engine's drain scheduler and stress-tests it against fault,
 resume, read-failure and discard timing. The new Murphi model (``murphi/drain_scheduler.m``) found
-three faults in the release 1.2 RTL, and release 1.3 mends them by a functional ECO on the final
-layout of release 1.2.
+three faults in the release 1.2 RTL, the stress run ``fault_storm`` found two of them and two more,
+and release 1.3 mends all five by a functional ECO on the final layout of release 1.2.
 
 The faults
 ----------
 
-Each was first seen as a counterexample of the model with the rules of release 1.2. The
-specification's Protocol models section gives the traces.
+The first three were first seen as counterexamples of the model with the rules of release 1.2. The
+specification's Protocol models section gives the traces. The last two lie outside the model, and
+the section Stress below gives their traces.
 
-1. **A fault in the cycle of a window insert is lost.** The insert takes a stream from the pending
-   set by its registered flag. A fault (or a read failure) of that stream in the same cycle clears
-   its queued and pending flags, but it looks for the stream in the window as it was before the
+1. **A fault in the cycle of a window insert is lost (M1).** The insert takes a stream from the
+   pending set by its registered flag. A fault (or a read failure) of that stream in the same cycle
+   clears its queued and pending flags, but it looks for the stream in the window as it was before the
    insert, so the new entry gets no leave mark. The stream then drains while it is faulted, and its
    next resume is refused while the entry is there.
-2. **A descriptor read can return into a re-inserted entry.** The leave rule holds an entry while a
-   descriptor read is out for the entry number that issued it. That number goes stale when the window
+2. **A descriptor read can return into a re-inserted entry (M2).** The leave rule holds an entry while
+   a descriptor read is out for the entry number that issued it. That number goes stale when the window
    shifts, so an entry can leave with its read out. If its stream is inserted again before the read
    returns, the return finds the new entry by stream and overwrites the cursor that its ring-list read
    gave, and the stream's records leave out of order.
-3. **A discard of more than a turn of records hangs.** Once a discard at window entry 0 has sent
+3. **A discard of more than a turn of records hangs (M3).** Once a discard at window entry 0 has sent
    ``DRAIN_TURN_GROUPS`` records while another stream waits, the walker's turn room is used up, but a
    discard's turn never ends, so nothing is fetched again and the refill engine waits for ever.
+4. **A drain cannot end while its stream's first beat waits for parking (F1).** With parking and the
+   ring full, the classifier refuses every final stop while a first beat of the draining stream waits
+   to park, and only another stream's drain could free a slot, so ingress stalls.
+5. **A persistent read error breaks the ring list (F2).** The failed record's landing slot was freed
+   at once, so the pop of the record before it named the wrong successor, records dropped out of the
+   ring list, and the discard freed other streams' ring slots.
 
-``eco/eco3_rtl.patch`` changes four lines of the refill engine. An insert of a stream that faults or
-fails in the same cycle marks the new entry as leaving. A descriptor return updates only an entry that
-waits for a descriptor, which an entry inserted again does not. A discard at entry 0 is never held to
-a turn's room. The entry number of a descriptor read stays in the leave rule, where it can only delay
-another entry's leave by the read's few cycles, so its three registers and their scan flops stay.
+``eco/eco3_rtl.patch`` mends them in the refill engine and, for F1, adds one output to the classifier.
+An insert of a stream that faults or fails in the same cycle marks the new entry as leaving. A
+descriptor return updates only an entry that waits for a descriptor, which an entry inserted again
+does not. A discard at entry 0 is never held to a turn's room. The entry number of a descriptor read
+stays in the leave rule, where it can only delay another entry's leave by the read's few cycles, so its
+three registers and their scan flops stay. A drain whose stream has nothing left but a first beat
+waiting for a parking slot ends its turn with a stop that is not final while another stream waits. A
+record that fails for good keeps its landing slot as used, and the pop search skips it, until its
+stream leaves the window. No register is added.
 
 Netlist change and the ECO's bounds
 -----------------------------------
@@ -182,79 +193,106 @@ changed cells marked (``runs/eco3.png``).
 Netlist difference
 ------------------
 
-Counted by the sign-off frozen check against the release 1.2 final layout, on the trimmed layout (run
-``eco3_frozen2``).
+Counted by the sign-off frozen check against the release 1.2 final layout, on the fourth build (run
+``eco3_frozen3``), with the bounds derived before it:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - fourth build
      - bound
+     - third build (bound)
    * - cells added
-     - 97
-     - 188
+     - 296
+     - 580
+     - 97 (188)
    * - cells removed
-     - 11
-     - 11
+     - 59
+     - 59
+     - 11 (11)
    * - cells resized or threshold changed
-     - 66
+     - 547
      - no bound
+     - 66
    * - cells moved
-     - 9
-     - 33
+     - 74
+     - 102
+     - 9 (33)
    * - nets rerouted
-     - 459
-     - 832
+     - 2,532
+     - 2,623
+     - 459 (832)
+
+The 547 resized cells are the repair's 256 and the area recovery's 291, beyond the allowance of one
+resized cell for each cell of the change (290), but the frozen table bounds no resize, and the nets
+that they reroute stay within their bound.
 
 Timing at sign-off
 ------------------
 
-From ``signoff run signoff/zfsq_eco3.toml --only slack,corners,parasitics,electrical`` on the trimmed
-layout (run ``eco3_timing2``), against release 1.2's whole sign-off:
+From ``signoff run signoff/zfsq_eco3.toml --only slack,corners,parasitics,electrical`` on the fourth
+build (run ``eco3_timing3``), against release 1.2's whole sign-off and the third build (run
+``eco3_timing2``):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - release 1.2
-     - release 1.3
+     - third build
+     - fourth build
    * - functional setup at SS
      - +33.896 ps
      - +33.667 ps
+     - +5.266 ps
    * - functional hold at FF
      - +9.096 ps
      - +9.108 ps
+     - +9.072 ps
    * - scan shift setup at SS
      - +66.209 ps
      - +69.148 ps
+     - +67.285 ps
    * - scan capture setup at SS
      - +4.4599 ns
      - +4.459 ns
+     - +4.4599 ns
    * - scan capture hold at FF (``scan_en``)
      - +5.164 ps
      - +5.164 ps
+     - +5.181 ps
 
-Setup at SS gives 0.23 ps away, which the release 1.3 configuration fails as a goal (release 1.2's
-+33.896 ps). The slowest paths are those of release 1.2, from ``window_stream[1]`` to the record
-counters ``window_unfetched``, cell for cell and delay for delay. The difference is in the launching
-clock. Three nets of the frozen clock tree that lead to those flops (``clkbuf_3_7_0``,
-``clkbuf_5_38__f`` and ``clkbuf_leaf_669``) carry 0.058, 0.090 and 0.022 fF more, the coupling of
-signal wires that the ECO routed near them, and the launch comes 0.2 ps later:
+Setup at SS gives 28.6 ps away, which the release 1.3 configuration fails as a goal (release 1.2's
++33.896 ps), and functional hold at FF gives 0.024 ps away, on the same scan path as in release 1.2
+(``pending[66]`` to the scan input of ``pending[96]``), which no goal of the configuration holds,
+since its hold figure is the capture mode's +5.2 ps. The slowest setup path now runs from the read
+channel's ID register through the tag and landing-slot multiplexers to the state of landing slot 0,
+the cone of the F2 fix, and the window cursor and leave paths that synthesis rebuilt follow within a
+few picoseconds on the flow's extraction. The third build missed by 0.23 ps, from coupling on three
+clock nets of the frozen tree (``clkbuf_3_7_0``, ``clkbuf_5_38__f`` and ``clkbuf_leaf_669``), and
+three attempts on that build (the repair, a drive trim at the flow's timing, and every drive change
+on the slowest paths at the sign-off's own timing) did not win it back.
 
-::
+The attempts on the fourth build, each judged on the flow's extraction, where release 1.2 stood at
++27.2 ps:
 
-  release 1.2:  15  31.4128  0.0505  0.0649  0.2916 ^ clkbuf_5_38__f_core_clk/Y (BUFx12f_ASAP7_75t_R)
-  release 1.3:  15  31.5029  0.0506  0.0650  0.2917 ^ clkbuf_5_38__f_core_clk/Y (BUFx12f_ASAP7_75t_R)
+1. The form of the fixes. Ten forms of F1 and F2 were built through the ECO stage in scratch trees
+   (section Netlist change and the ECO's bounds); the kept one, -8.8 ps after the ECO's repair, was
+   the best by 24.5 ps. The results scatter widely between forms of the same logic (-33 to -152 ps
+   for six forms of one slot state), because synthesis rebuilds the whole cone around a small change
+   and the ECO keeps only the cells that still match.
+2. More repair. The trim's further rounds, with the clock tree locked, reach -0.3 ps, and a drive
+   search on the 20 slowest paths adds 0.2 ps. Unlocked, the rounds reached +1.4 ps but moved a clock
+   buffer.
+3. A wider repair at a higher effort, tried in scratch sessions on the repaired databases of three
+   forms. On a form with a new slot state (-33.3 ps) it reached -1.8 ps with 1,554 buffers when held
+   to the cells of the failing paths, and -2.2 ps with 4,565 buffers and hold at +5.5 ps when not; on
+   the kept form it inserted 987 buffers and undid the round for too little gain. Such a repair
+   exceeds the ECO's bound of 580 added cells several times over, or gives hold away, so it was not
+   taken.
 
-Three attempts did not win it back. The ECO's repair aims at 40 ps on the flow's extraction and ends
-at +26.9 ps there, as release 1.2's did. The trim's search for a larger drive on the 20 slowest paths
-on the flow's extraction keeps nothing. And every larger drive of the same threshold on the 124
-cells of the six slowest paths of each group, and every smaller drive of the 57 side loads on the
-nets of the five slowest, tried one at a time in a scratch session on the sign-off's own timing (its netlist, parasitics,
-constraints and derates), lost between 0.04 and 17.8 ps or gained at most 0.006 ps. The paths are at
-their best sizes and every cell on them is SLVT, so the loss can only be won in the clock tree's
-wires, which the frozen table keeps. The miss stays in ``signoff/pending``.
+The miss stays in ``signoff/pending``.
 
 Drain scheduler model
 ---------------------
@@ -314,32 +352,35 @@ insert and 18 on the discard, and on the release 1.1 RTL 11 of them fail first o
 of a turn, including its requeue half, which no earlier run reached. On the release 1.3 RTL the bench
 check's seed 1 passes.
 
-It also found a fault that release 1.3 does not mend. A drain with nothing left asks for a final stop,
-and the classifier refuses it while a first beat of the stream waits in I1 or I0 to park. With parking
-and the ring full, that beat waits for a slot that only another drain can free, the turn never reaches
-eight groups, and the refill engine asks again every other cycle until a later fault on the stream
-breaks the loop. A trace of soak seed 1014 shows it:
+It also found two faults that every release so far has, which release 1.3 mends as well (design
+review F1 and F2).
+
+**F1.** A drain with nothing left asks for a final stop, and the classifier refuses it while a first
+beat of the stream waits in I1 or I0 to park. With parking and the ring full, that beat waits for a
+slot that only another drain can free, the turn never reaches eight groups, and the refill engine asks
+again every other cycle until a later fault on the stream breaks the loop. A trace of soak seed 1014
+shows it:
 
 ::
 
   PEEK 28212 st=RUN->STOP w0=18 final_now=1 sfinal=1 ack=1 live=0 blk=1 i1s=18 park_rdy=0 used=128 ring=32/32 in_rdy=0 stalled=1 tc=0 oth=1
 
-On the 1.3 RTL, 1 of 24 seeds of 200,000 cycles (1001 to 1024, before the run's own wind-down fault
-below was mended) and 5 of 16 seeds of 1,000,000 cycles (101 to 116, after it) fail on it in the
-four-state simulator, and so did seed 2 of 150,000 cycles in Verilator. The soak of
-``make signoff`` (48 seeds of 1,000,000 cycles) therefore fails until it is mended. A candidate fix
-ends the turn as a non-final stop when the draining stream's first beat waits for a parking slot and
-another stream waits (the classifier's ``stall_wait & block_drain`` into the refill engine's
-``stop_final``). With it, 60 of 60 seeds of 200,000 cycles pass, and 1 of 16 seeds of 1,000,000 cycles
-(104) fails on the next fault.
+On the RTL with the three model fixes alone, 1 of 24 seeds of 200,000 cycles (1001 to 1024, before the
+run's own wind-down fault below was mended) and 5 of 16 seeds of 1,000,000 cycles (101 to 116, after
+it) fail on it in the four-state simulator, and so did seed 2 of 150,000 cycles in Verilator. The fix
+ends the turn with a stop that is not final when the draining stream's first beat waits for a parking
+slot and another stream waits (the classifier's ``stall_wait & block_drain``, a new output
+``drain_park_wait``, into the refill engine's ``stop_final``). The stream stays queued and its new
+group drains in a later turn. A second form, which ended the turn after any refused final stop and
+needed no new port, failed soak seed 109 on the refill progress check and cost 76 ps more in a trial
+ECO, so it was dropped.
 
-A second open fault shows under the candidate's course, and also without it (seed 120 of a million
-cycles on the 1.3 RTL). When a read of the draining stream's ring record fails for good, its landing
-slot is freed at once. The record before it is still popped, finds no fetched successor and names the
-walk cursor, several records on, so records drop out of the stream's ring list. The later discard
-follows a stale descriptor into other streams' lists and frees their ring slots, spills reuse them while
-they are still linked, and at seed 104 a record of stream 151 is drained as stream 206's and leaves out
-of order:
+**F2.** When a read of the draining stream's ring record failed for good, its landing slot was freed
+at once. The record before it was still popped, found no fetched successor and named the walk cursor,
+several records on, so records dropped out of the stream's ring list. The later discard followed a
+stale descriptor into other streams' lists and freed their ring slots, spills reused them while they
+were still linked, and at seed 104 (with the F1 fix) a record of stream 151 was drained as stream
+206's and left out of order:
 
 ::
 
@@ -347,47 +388,82 @@ of order:
   PEEKR 303499 hdr stream=151 seq=1943 ring=65 | lstream=206 ... MISMATCH
   ERROR cycle 303788: egress: stream 151 out of order, expected seq 1940 serial 39735, got stream 151 seq 1943
 
-A candidate fix keeps the failed record's slot in its re-read state with its tries used up, skipped by
-the re-read search, until the stream leaves the window, so the pop finds the failed record as the
-successor. With both candidates, 48 of 48 soak seeds of a million cycles (101 to 148) pass in the
-four-state simulator. Neither is in release 1.3's patch yet: they need a directed case each, the model
-(which leaves landing slots and read errors out), the bench check, mutants, and another ECO with its
-count, bounds and timing. Both touch timing-critical logic: the F1 candidate takes the classifier's
-``block_drain``, which reads the decision in I0, across to the refill engine, and the F2 candidate adds
-a term to the re-read search, which feeds ``walk_fetch`` and so the record counters whose cone the
-second ECO build above had rebuilt at a loss of 176 ps. A trial ECO of both candidates in a scratch
-tree, from the same release 1.2 database, counted 389 cells added and 140 removed and ended at
--92.1 ps of setup on the flow's extraction after two rounds of repair, at the read address register
-(``axi_araddr``) and the landing slot states, which the re-read search drives. The F2 fix needs a form
-that leaves that search alone. Seed 19 of 200,000 cycles on the 1.3 RTL also once showed a beat out of order
-after repeated discards, which neither candidate explains and which was not traced.
+Seed 120 fails the same way without the F1 fix. The fix keeps the failed record's slot in the used
+state until its stream leaves the window, and the pop search skips a used slot whose error bit is set
+and whose tries are used up, so the pop of the record before it finds the failed record as its
+successor and the list stays whole. Only such a slot is used with both marks: a record lands with its
+error bit set only in a discard, which reads each record once, so its tries stay at zero. The first
+candidate, which kept the
+slot in the re-read state and had the re-read search skip it, missed setup by 92 ps in a trial ECO
+(section Netlist change and the ECO's bounds).
+
+**Directed cases.** The last case of ``park_groups`` builds F1 with three beats of a faulted stream
+ahead of the draining stream's first beat (and with two and four, which pass without the fix), and
+the last case of ``axi_errors`` builds F2 with the first record part-sent and the second failing for
+good, and checks that the discard reads each remaining record once and no other ring slot
+(specification, section Testbench). On the RTL without each fix, ``park_groups`` fails with three
+beats ahead (72 and 73 keep their beats), and ``axi_errors`` fails (the discard leaves 19 of 52 records
+unread and reads 19 other slots; in the four-state simulator, 16 errors with unknown read addresses).
+With both fixes all twelve bench runs pass in both simulators.
+
+**Soak.** With all five fixes, the soak of ``make signoff`` (``make eco3-soak``: seeds 101 to 148 of
+1,000,000 cycles in the four-state simulator, four at a time) passes all 48 seeds, in about 4.5
+minutes with other runs beside it. Seed 120's log gives the flavour of what a seed reaches: 959 faults
+outside the window, 1,967 of draining streams and 1,117 at a turn end; 2,055 rotations, 424 requeues
+and 1,613 final stops; a full window with streams waiting 1,350 times; 53 failures and their discards;
+parking full in 337 register samples and ingress stalled in 305. Seed 19 of 200,000 cycles, which once
+showed a beat out of order after an F1 stall and repeated discards on the RTL without the F1 fix, was
+not traced and passes on the release 1.3 RTL.
 
 The run also had a fault of its own, mended: its wind-down read ``FAILED`` while the planned
 persistent failure's last erroring read was still out, took the stream as not failed and waited for
 beats that only a discard would drop. Planned errors are now injected only while the storm runs.
 
-Still open, with their reasons: the two faults above (design review F1 and F2) with their candidate
-fixes, and seed 19; the soak's failing seeds; the whole ``make signoff`` and the release run; and setup
-at SS, 0.23 ps short of release 1.2's.
-
 Mutants
 -------
 
-The draw of release 1.3 on its patched copy (run ``eco3_function``) catches 29 of 30 and 16 of 20, with
-the survivors of releases 1.0 to 1.2 at their new line numbers. The specification's Mutants table gives
-why no port can see them.
+The draw of release 1.3 on its patched copy (whole run of 87fe12e) catches 29 of 30 and 17 of 20. The
+survivors of releases 1.0 to 1.2 stand at their new line numbers, except ``pop_find`` stuck at 1 in
+``pop_issue``, which the failure case of ``axi_errors`` now catches: a record that fails for good keeps
+a used slot that the pop search skips, and the mutant's pop does not wait for that search. The
+specification's Mutants table gives why no port can see the others. The partial run ``eco3_function``
+on the testbench before its last declaration move gave the same counts.
 
 Gate simulation and faults
 --------------------------
 
-``signoff run signoff/zfsq_eco3.toml --only gatesim,faults`` (run ``eco3_gatesim``): every bench run,
-``fault_storm`` included, passes on the synthesized and final netlists from three random starts and from
-all ones (24 of 24), and the seven faults of the project's own checks are caught, the soak's among them
-(the clock report's fault is planted only at a release).
+In the whole run, every bench run, ``fault_storm`` included, passes on the synthesized and final
+netlists from three random starts and from all ones (24 of 24), and the seven faults of the project's
+own checks are caught, the soak's among them (the clock report's fault is planted only at a release).
 
 Function checks
 ---------------
 
-``make eco3-function`` (run ``eco3_function``, testbench of commit d709cbc): lock, design, bench (12
-runs, 34.7 s of simulation), coverage and mutants pass, with 281.63 Gb/s, 5 cycles, 3.999 GB/s and 0
-extra refetches.
+In the whole run: lock, design, bench (12 runs, 36.7 s of simulation), coverage and mutants pass, with
+281.63 Gb/s, 5 cycles, 3.999 GB/s and 0 extra refetches. The partial run ``eco3_function`` on a busier
+host took 41 s for the same twelve runs.
+
+Whole sign-off
+--------------
+
+``make signoff`` from a clean checkout of 87fe12e, run unaided (``build/`` a link to an empty folder),
+rebuilt releases 1.0 to 1.3 with their hand-off views and gave ``SIGNOFF OPEN`` for ``zfsq_eco3``: 29
+checks passed, ``antenna``, ``rebuilt``, ``levels`` and ``record`` had nothing to judge (17 figures
+written to ``runs/signoff.csv``), and the one open item is the setup goal, on the pending list. Its
+release 1.3 final DEF is the one that the partial runs ``eco3_timing3`` and ``eco3_frozen3`` read
+(SHA-256 9ea3f063...). Beside it, the function checks of releases 1.0 to 1.2, the three Murphi models
+(the older rules of the drain scheduler giving their counterexamples) and the soak of 48 seeds passed.
+The rebuilt layouts of releases 1.0 to 1.2 have their released DEFs, and the project's own checks pass
+on all four layouts: scan shift of 16 chains (1,551 edges) on each final netlist, four-state reset on
+each RTL, the clock reports, the cell checks and utilization (59.95%, 59.97%, 59.97% and 59.99%). make
+ended with 0 after 8,022 s (134 minutes). Excerpts are in ``runs/excerpts/eco3_whole.txt``.
+
+Still open
+----------
+
+- Setup at SS, +5.266 ps against release 1.2's +33.896 ps, the goal of the configuration, in
+  ``signoff/pending`` after the attempts of the section Timing at sign-off.
+- Functional hold at FF, +9.072 ps against release 1.2's +9.096 ps, which no goal holds; no attempt
+  was made.
+- The release run of ``signoff/zfsq_eco3.toml`` with ``--release``.
+

@@ -8,8 +8,8 @@ sequence order once the fault is resolved, while the other streams keep flowing.
 level, `zfsq`, with 22 SRAM macros on a restricted cell list. Release 1.1 is a functional ECO of
 release 1.0 that ends the refill engine's needless second reads of landing records. Release 1.2 is a
 second functional ECO, which mends a stream that faults at the end of its drain turn, and adds the scan
-capture mode to the sign-off and the hand-off. Release 1.3, in progress, model-checks and
-stress-tests the refill engine's drain scheduler and mends three faults that this found, in a third
+capture mode to the sign-off and the hand-off. Release 1.3, not signed off, model-checks and
+stress-tests the refill engine's drain scheduler and mends the five faults that this found, in a third
 functional ECO.
 
 ![Routed layout](runs/layout.png)
@@ -44,42 +44,52 @@ The capture row is release 1.2's, and the figures of releases 1.1 and 1.2 are in
 ## Status
 
 **Release 1.3, not signed off.** Release 1.3 adds a third Murphi model, of the refill engine's drain
-scheduler (`murphi/drain_scheduler.m`), a constrained-random stress run, `fault_storm`, directed cases
-for the half of the release 1.2 fix that no run reached and for each counterexample, and a reset phase
-that keeps clear of clock edges. The model and the stress run each found two faults of the release 1.2
-RTL, the same two: a fault in the cycle in which its stream enters the drain window is lost, so the
-faulted stream drains and its next resume is refused, and the discard of a failed stream with more
-than eight ring records stops the refill engine for good. The model found a third, a descriptor read
-returning into a stream that left the window and came back, which the RTL's timing cannot build. A
-functional ECO on release 1.2's layout mends all three (runs/eco3.rst). What stands open:
+scheduler (`murphi/drain_scheduler.m`), a constrained-random stress run, `fault_storm`, with a soak of
+48 seeds of a million cycles in `make signoff`, directed cases for the half of the release 1.2 fix that
+no run reached and for each fault found, and a reset phase that keeps clear of clock edges. It mends
+five faults of the refill engine that every earlier release has (design review M1 to M3, F1 and F2),
+by a functional ECO on release 1.2's layout (runs/eco3.rst, picture runs/eco3.png): a fault in the
+cycle in which its stream enters the drain window was lost, so the faulted stream drained and its next
+resume was refused; a descriptor read could return into a stream that had left the window and come
+back; a discard of more than eight ring records stopped the refill engine for good; a drain whose
+stream had nothing left but a first beat waiting for a parking slot could not end, with parking and
+the ring full, so ingress stalled; and a persistent read error on a draining stream freed the failed
+record's landing slot at once, so records dropped out of its ring list and the discard freed other
+streams' ring slots, and another stream's records could leave egress. What stands open:
 
-- The stress run found two more faults, in every release so far, which are not mended (design review
-  F1 and F2, runs/eco3.rst, section Stress). A drain with nothing left cannot end while a first beat of
-  its stream waits at ingress for a parking slot with parking and the ring full, so ingress stalls until
-  a later fault breaks it. And after a persistent read error on a draining stream, a record leaves
-  with the wrong successor, records drop out of its ring list, and the discard that follows frees
-  other streams' ring slots, so another stream's records can reach egress. Candidate fixes pass 48 of
-  48 soak seeds of a million cycles together, but have no directed case, model run or ECO yet. The soak
-  of `make signoff` fails until they are in.
-- Setup at SS is +33.67 ps against release 1.2's +33.90 ps. The ECO's wires add a little coupling to
-  three clock nets of the frozen tree, and three attempts did not win the 0.23 ps back. It stands in
-  `signoff/pending` as a goal of the release 1.3 configuration.
-- No whole `make signoff` and no release run of `signoff/zfsq_eco3.toml` has been made.
+- Setup at SS is +5.27 ps against release 1.2's +33.90 ps, the goal of the release 1.3 configuration
+  in `signoff/pending`. The fixes of the last two faults rebuild the refill engine's landing-slot and
+  window logic in synthesis, and on the frozen layout it can only be repaired; ten forms of the fixes,
+  more repair with the clock tree locked, a drive search and a wider repair did not win it back
+  (runs/eco3.rst, section Timing at sign-off). Hold at FF in the functional mode gives 0.024 ps away
+  (+9.072 ps against +9.096 ps), from coupling on the scan path that was release 1.2's slowest too,
+  which no goal of the configuration holds; no attempt was made on it.
+- One whole `make signoff` from a clean checkout of 87fe12e, unaided, gave `SIGNOFF OPEN` for
+  `zfsq_eco3`: 29 checks passed and the one open item is the setup goal above. The
+  releases 1.0 to 1.2 rebuilt with their released DEFs, the function checks of those releases, the
+  three models, the soak (48 of 48) and the project's own checks on all four layouts passed (scan
+  shift of 16 chains on each final netlist, four-state reset, clock reports, cell checks,
+  utilization 59.95%, 59.97%, 59.97% and 59.99%), and make ended with 0 after 134 minutes.
+- The release run of `signoff/zfsq_eco3.toml` (`--release`) has not been made.
 
-| figure | release 1.2 | release 1.3 (so far) | from |
+| figure | release 1.2 | release 1.3 | from |
 |---|---|---|---|
-| core_clk setup at SS | +33.896 ps | +33.667 ps | sign-off slack, run `eco3_timing2` |
-| hold at FF | +9.096 ps | +9.108 ps | sign-off slack, run `eco3_timing2` |
-| scan shift setup at SS | +66.209 ps | +69.148 ps | sign-off slack, run `eco3_timing2` |
-| scan capture setup at SS, hold at FF | +4.4599 ns, +5.164 ps | +4.459 ns, +5.164 ps | sign-off slack, run `eco3_timing2` |
-| cells added, removed, resized, moved; nets rerouted (goals: 188, 11, -, 33, 832) | 37, 0, 12, 5; 190 | 97, 11, 66, 9; 459 | sign-off frozen, run `eco3_frozen2` |
-| live throughput, latency, refill rate | 281.63 Gb/s, 5 cycles, 3.999 GB/s | 281.63 Gb/s, 5 cycles, 3.999 GB/s | testbench, run `eco3_function` |
-| mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | sign-off mutants, run `eco3_function` |
+| core_clk setup at SS | +33.896 ps | +5.266 ps (TT +145.2, FF +200.2) | sign-off slack |
+| hold at FF, functional | +9.096 ps | +9.072 ps (+19.4 at SS) | sign-off slack |
+| scan shift setup at SS | +66.209 ps | +67.285 ps | sign-off slack |
+| scan capture setup at SS, hold at FF | +4.4599 ns, +5.164 ps | +4.4599 ns, +5.181 ps | sign-off slack |
+| cells added, removed, resized, moved; nets rerouted (goals: 580, 59, -, 102, 2,623) | 37, 0, 12, 5; 190 | 296, 59, 547, 74; 2,532 | sign-off frozen |
+| static IR drop, power at TT | 1.83%, 182.8 mW | 1.83% (12.8 mV), 182.8 mW | sign-off ir, power |
+| utilization, final | 59.97% | 59.99% | utilization script |
+| live throughput, latency, refill rate; extra refetches | 281.63 Gb/s, 5 cycles, 3.999 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.999 GB/s; 0 | testbench |
+| mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
+| stress soak, 48 seeds of 1,000,000 cycles | not run | 48 of 48 pass | `make eco3-soak` in `make signoff` |
 
-The runs named above are partial sign-off runs (`--only`) in a working tree, of the layout that
-`make eco3` builds from commit f2146a7 (rebuilt with an equal final DEF at d6b194e) and, for
-`eco3_function`, of the testbench of commit d709cbc. runs/eco3.rst records them, with excerpts in
-[runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt).
+The figures of release 1.3 come from the whole run of 87fe12e, whose release 1.3 layout has the same
+final DEF as the working-tree build of d3a4d36 that the partial runs `eco3_timing3` and `eco3_frozen3`
+read (runs/eco3.rst, excerpts in [runs/excerpts/eco3_whole.txt](runs/excerpts/eco3_whole.txt) and
+[runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt)); the soak is the one that the whole
+run made beside its sign-off.
 
 **Release 1.2, signed off.** Release 1.2 is commit b39a666. One whole `make signoff` from a clean
 checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0, 1.1 and 1.2
@@ -195,8 +205,9 @@ Known weaknesses, none of them a sign-off miss:
   RTL). A stream that leaves a full window of eight still loses its fetched records, by the rule.
 - The count of extra refetches is a lower bound, and is meaningful only in a run without faults or a
   full window after its resumes (specification, section Testbench).
-- Mutant 93 (an early pop of landing slot 0) changes only pop timing, which the interface leaves free,
-  so no port check can catch it.
+- In releases 1.0 to 1.2, mutant 93 (an early pop of landing slot 0) changes only pop timing, which
+  the interface leaves free, so no port check can catch it. In release 1.3 a record that fails for good
+  keeps a used slot that the pop search skips, and the failure case of `axi_errors` catches the mutant.
 - Figures that rest on the typical-only SRAM models (macro timing, power, IR drop) are estimates, the
   kit has one set of extraction rules for every corner, and it has no antenna rules.
 - Releases 1.0 and 1.1 can stall a stream's backlog when a fault meets the end of its drain turn
@@ -219,9 +230,17 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take 34.7 s of Verilator time together in the sign-off's bench check (run
-  `eco3_function`), most of it in `landing_drop`, close to the 40 s that the bench check's guidance
-  sets.
+- All twelve bench runs take 36.7 s of Verilator time together in the sign-off's bench check
+  (whole run of 87fe12e), most of it in `landing_drop`, close to the 40 s that the bench check's
+  guidance sets for fast gate simulation and mutants; a partial run on a busier host took 41 s.
+- The directed case of F1 builds the refused final stop only with three beats of the faulted stream
+  ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
+  ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
+  allowance for the merge's handshakes that the stress run's stall bound uses. The F1 fix leaves a
+  discard out, and no run builds a discard whose stream has a first beat waiting for parking.
+- The directed case of F2 builds only a failure of a stream's second record while its first is
+  part-sent; failures further down the list, and a pop with no unfetched record left, are met only in
+  `fault_storm`.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
