@@ -465,5 +465,6 @@ Still open
   ``signoff/pending`` after the attempts of the section Timing at sign-off.
 - Functional hold at FF, +9.072 ps against release 1.2's +9.096 ps, which no goal holds; no attempt
   was made.
-- The release run of ``signoff/zfsq_eco3.toml`` with ``--release``.
+- The release run of ``signoff/zfsq_eco3.toml`` with ``--release``, whose bars allow nothing open,
+  so that it cannot pass while the setup goal is open; it was not made.
 

@@ -70,7 +70,9 @@ streams' ring slots, and another stream's records could leave egress. What stand
   three models, the soak (48 of 48) and the project's own checks on all four layouts passed (scan
   shift of 16 chains on each final netlist, four-state reset, clock reports, cell checks,
   utilization 59.95%, 59.97%, 59.97% and 59.99%), and make ended with 0 after 134 minutes.
-- The release run of `signoff/zfsq_eco3.toml` (`--release`) has not been made.
+- The release run of `signoff/zfsq_eco3.toml` (`--release`) has not been made: its bars allow nothing
+  open, so it cannot pass while the setup goal is open. Release 1.2 (b39a666) stays the signed-off
+  release, and `make handoff` still builds its hand-off.
 
 | figure | release 1.2 | release 1.3 | from |
 |---|---|---|---|
