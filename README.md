@@ -62,8 +62,9 @@ streams' ring slots, and another stream's records could leave egress. What stand
   window logic in synthesis, and on the frozen layout it can only be repaired; ten forms of the fixes,
   more repair with the clock tree locked, a drive search and a wider repair did not win it back
   (runs/eco3.rst, section Timing at sign-off). Hold at FF in the functional mode gives 0.024 ps away
-  (+9.072 ps against +9.096 ps), from coupling on the scan path that was release 1.2's slowest too,
-  which no goal of the configuration holds; no attempt was made on it.
+  (+9.072 ps against +9.096 ps), on the scan path that was release 1.2's tightest too (`pending[66]`
+  to the scan input of `pending[96]`), which no goal of the configuration holds; its cause was not
+  traced and no attempt was made on it.
 - One whole `make signoff` from a clean checkout of 87fe12e, unaided, gave `SIGNOFF OPEN` for
   `zfsq_eco3`: 29 checks passed and the one open item is the setup goal above. The
   releases 1.0 to 1.2 rebuilt with their released DEFs, the function checks of those releases, the
