@@ -68,21 +68,25 @@ foreach {name master} $eco3_trim_cells {
   puts "trim: $name [dict get $swapped $name] -> $master"
 }
 
-# next drive of the same function and threshold, for cells on the slowest setup paths
-proc next_drive {master} {
+# The neighbouring drive of the same function and threshold: the next larger one for a step of 1,
+# the next smaller one for -1, or none.
+proc neighbour_drive {master step} {
   if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix flavour]} { return "" }
   set best ""
-  set best_drive 1000
+  set best_drive 0
   foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
     set name [get_name $cell]
     if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_${flavour}\$" $name -> other other_suffix]} continue
-    if {$other > $drive && $other < $best_drive} {
+    if {($other - $drive) * $step <= 0} continue
+    if {$best eq "" || ($other - $best_drive) * $step < 0} {
       set best $name
       set best_drive $other
     }
   }
   return $best
 }
+
+# next drive of the same function and threshold, for cells on the slowest setup paths
 set candidates {}
 foreach path [find_timing_paths -path_delay max -group_path_count $eco3_trim_paths -sort_by_slack] {
   foreach point [get_property $path points] {
@@ -101,7 +105,7 @@ foreach name $candidates {
   if {$inst eq "NULL" || [dict exists $swapped $name]} continue
   set old [[$inst getMaster] getName]
   if {[regexp {^(SDF|DFF|ICG|BUFx\d+f_.*_R$)} $old]} continue
-  set new [next_drive $old]
+  set new [neighbour_drive $old 1]
   if {$new eq ""} continue
   replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
   set trial [worst max]
@@ -115,24 +119,10 @@ foreach name $candidates {
 }
 
 # Area recovery: the change adds about 20 um2 of cells, which takes the utilization over the top of
-# the specification's band. Cells with ample setup slack at their output and few loads take the next
+# the specification's band. Cells with ample setup slack at every pin and few loads take the next
 # smaller drive of their family, the largest saving for each net that must be routed again first,
 # until the utilization is under the ceiling; a size stays only if the worst setup slack and hold
 # keep their values.
-proc prev_drive {master} {
-  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix flavour]} { return "" }
-  set best ""
-  set best_drive -1
-  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
-    set name [get_name $cell]
-    if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_${flavour}\$" $name -> other other_suffix]} continue
-    if {$other < $drive && $other > $best_drive} {
-      set best $name
-      set best_drive $other
-    }
-  }
-  return $best
-}
 proc cell_area {} {
   upvar #0 block block
   set area 0.0
@@ -158,7 +148,7 @@ foreach inst [$block getInsts] {
   }
   if {$out eq "" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] eq "CLOCK"} continue
   if {[llength [[$out getNet] getITerms]] - 1 > $eco3_area_fanout} continue
-  set smaller [prev_drive [$master getName]]
+  set smaller [neighbour_drive [$master getName] -1]
   if {$smaller eq ""} continue
   set saving [expr {double([$master getWidth] - [[$db findMaster $smaller] getWidth]) * [$master getHeight]}]
   if {$saving <= 0} continue
@@ -195,28 +185,8 @@ foreach row [lsort -real -decreasing -index 5 $shrink] {
 puts "trim: $shrunk cells take a smaller drive, utilization [format %.3f [expr {100 * $area / $core_area}]] %"
 if {$area > $eco3_utilization_ceiling * $core_area} { error "trim: the utilization stays over the ceiling" }
 
-# Fillers beside every changed cell make room for a wider one, and the changed cells are legalized
-# with every other cell locked.
-set room {}
-set dbu [$block getDefUnits]
-dict for {name old} $swapped {
-  set box [[$block findInst $name] getBBox]
-  lappend room [list [expr {[$box xMin] - round($eco_room_x * $dbu)}] [$box yMin] \
-    [expr {[$box xMax] + round($eco_room_x * $dbu)}] [$box yMax]]
-}
-set cleared 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
-  set box [$inst getBBox]
-  foreach area $room {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr cleared
-      break
-    }
-  }
-}
+# The changed cells are legalized with every other cell locked. The repair above took the fillers
+# out, so there is room beside them; the finishing stage lays the fillers again.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $swapped [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -244,7 +214,7 @@ detailed_route -output_drc $drc_file -verbose 1
 set handle [open $drc_file]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
-puts "trim: [dict size $swapped] cells changed, $cleared filler cells cleared, [dict size $nets] nets routed again, $violations routing violations left"
+puts "trim: [dict size $swapped] cells changed, [dict size $nets] nets routed again, $violations routing violations left"
 if {$violations > 0} { error "$violations routing violations after the trim" }
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
