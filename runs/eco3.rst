@@ -451,7 +451,9 @@ rebuilt releases 1.0 to 1.3 with their hand-off views and gave ``SIGNOFF OPEN`` 
 checks passed, ``antenna``, ``rebuilt``, ``levels`` and ``record`` had nothing to judge (17 figures
 written to ``runs/signoff.csv``), and the one open item is the setup goal, on the pending list. Its
 release 1.3 final DEF is the one that the partial runs ``eco3_timing3`` and ``eco3_frozen3`` read
-(SHA-256 9ea3f063...). Beside it, the function checks of releases 1.0 to 1.2, the three Murphi models
+(SHA-256 9ea3f063...), and so is the one that ``make eco3`` builds at aafb907, where the trim script
+has one procedure for the neighbouring drive and no longer clears fillers that the repair had already
+taken out. Beside it, the function checks of releases 1.0 to 1.2, the three Murphi models
 (the older rules of the drain scheduler giving their counterexamples) and the soak of 48 seeds passed.
 The rebuilt layouts of releases 1.0 to 1.2 have their released DEFs, and the project's own checks pass
 on all four layouts: scan shift of 16 chains (1,551 edges) on each final netlist, four-state reset on

@@ -90,7 +90,7 @@ streams' ring slots, and another stream's records could leave egress. What stand
 
 The figures of release 1.3 come from the whole run of 87fe12e, whose release 1.3 layout has the same
 final DEF as the working-tree build of d3a4d36 that the partial runs `eco3_timing3` and `eco3_frozen3`
-read (runs/eco3.rst, excerpts in [runs/excerpts/eco3_whole.txt](runs/excerpts/eco3_whole.txt) and
+read, and as `make eco3` at aafb907, which tidies the trim script without changing what it does (runs/eco3.rst, excerpts in [runs/excerpts/eco3_whole.txt](runs/excerpts/eco3_whole.txt) and
 [runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt)); the soak is the one that the whole
 run made beside its sign-off.
 
