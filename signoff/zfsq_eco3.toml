@@ -55,6 +55,21 @@ min = 0.033896
 figure = "hold_slack_ns"
 min = 0.005164
 
+# and the other margins of release 1.2 that the ECO may not give away, each from the timing checks of
+# that release's layout: functional hold at FF (its scan path between the pending flags), scan shift
+# setup at SS and scan capture setup at SS (the scan enable tree)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.009096
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.066209
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 4.45993
+
 [[goal]]
 figure = "cells_added"
 max = 580
