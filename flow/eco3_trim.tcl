@@ -1,7 +1,7 @@
 # Timing trim of release 1.3 after the ECO's repair: more rounds of repair on the layout's own
 # extraction, with the clock tree's cells locked; then a few cells on the slowest paths take a larger
-# drive or a faster threshold, are legalized with every other cell locked, and only their nets are
-# routed again.
+# drive or a faster threshold, cells with ample slack a smaller drive, and listed pins a hold buffer;
+# these are legalized with every other cell locked, and only their nets are routed again.
 
 source flow/settings.tcl
 source flow/settings/route.tcl
@@ -184,6 +184,18 @@ foreach row [lsort -real -decreasing -index 5 $shrink] {
 }
 puts "trim: $shrunk cells take a smaller drive, utilization [format %.3f [expr {100 * $area / $core_area}]] %"
 if {$area > $eco3_utilization_ceiling * $core_area} { error "trim: the utilization stays over the ceiling" }
+
+# Hold pads: a buffer before each listed scan input, placed at its cell.
+set dbu [$block getDbUnitsPerMicron]
+foreach {name pin_name master} $eco3_hold_pads {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { error "trim: no pin $name/$pin_name" }
+  lassign [$inst getLocation] x y
+  set pad [insert_buffer -buffer_cell $master -load_pins [sta::find_pin $name/$pin_name] \
+    -buffer_name eco3_hold_pad -net_name eco3_hold_pad -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  dict set swapped [get_full_name $pad] ""
+  puts "trim: [get_full_name $pad] ($master) before $name/$pin_name"
+}
 
 # The changed cells are legalized with every other cell locked. The repair above took the fillers
 # out, so there is room beside them; the finishing stage lays the fillers again.
