@@ -17,12 +17,13 @@ does it in the specification. These notes cover what the chip needs on top of th
 Release 1.3
 ===========
 
-Release 1.3 is not signed off: its setup slack at SS is +5.3 ps against release 1.2's +33.9 ps, which
+Release 1.3 is not signed off: its setup slack at SS is +4.7 ps against release 1.2's +33.9 ps, which
 its own configuration holds as a goal (the README, section Status). It is a functional ECO of release
 1.2's layout that mends five faults of the refill engine that every earlier release has (the
 specification's sections Drain handshakes, Error handling and Protocol models, and the known limits
-below). The ECO adds 296 cells, removes 59, resizes 547 and moves 74 a few sites, all in the core
-logic; at the ports only the faults' outcomes change.
+below). The ECO adds 298 cells, removes 59, resizes 549 and moves 74 a few sites, all in the core
+logic; at the ports only the faults' outcomes change. Two of the added cells are hold buffers, one
+before a scan input and one before a scan enable pin; the scan chains' flops and order stay.
 
 What stays the same as release 1.2:
 

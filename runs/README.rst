@@ -251,3 +251,39 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - 30,911 (13,732 cells, 17,179 macros)
+   * - eco2_slack: release 1.2's layout timed again for the goals of release 1.3 (partial sign-off of zfsq_eco2)
+     - b39a666 (build of 87fe12e)
+     - partial sign-off (timing)
+     - +33.90
+     - 0
+     - +9.10 (capture: +5.16 from ``scan_en``)
+     - none
+     - n/a
+     - n/a
+   * - eco3 fourth, one hold buffer before the scan input of ``pending[96]`` (eco3_timing4, partial sign-off)
+     - working tree of 51362e6
+     - ECO to GDS, partial sign-off
+     - +5.23 (flow -0.42)
+     - 0
+     - +9.99 (capture: +5.12 from ``scan_en``)
+     - none
+     - 0 (router)
+     - n/a
+   * - eco3 fourth, final trim: two hold buffers and a scan enable drive (eco3_timing5, eco3_frozen4, partial sign-off)
+     - d4dffd3
+     - ECO to GDS, partial sign-off
+     - +4.73 (flow -0.52)
+     - 0
+     - +9.99 (capture: +9.99)
+     - none
+     - 0 (router)
+     - n/a
+   * - signoff_eco3 (whole sign-off of release 1.3 with the final trim, SIGNOFF OPEN on the setup goal)
+     - d4dffd3
+     - GDS and sign-off, zfsq_eco3
+     - +4.73
+     - 0
+     - +9.99 (capture: +9.99)
+     - none
+     - 0
+     - 30,911 (13,732 cells, 17,179 macros)

@@ -167,12 +167,21 @@ build (the patch with all five fixes):
    is undone. It then gives ``_127814_``, an OR5 on the slowest shift path from the register bridge,
    the LVT threshold in its footprint, and tries the next drive of every cell on the 20 slowest paths,
    which keeps one (``_127558_``, AO22 x1 to x2, +0.2 ps).
-6. The change adds about 20 um2 of cells (296 added, 59 removed, 256 resized), which takes the
+6. The trim also gives ``rebuffer22577``, the inverter on the scan enable of the fourteen slowest scan
+   capture endpoints in the spill engine, the next drive (x2 to x3; item 7).
+7. The change adds about 20 um2 of cells (296 added, 59 removed, 256 resized), which takes the
    utilization from release 1.2's 59.97% to 60.011%, over the top of the specification's band of 54%
-   to 60%. The trim's area recovery gives 290 cells with at least 200 ps of setup slack at their
-   output and at most six loads the next smaller drive of their family, the largest saving for each
-   net first, down to 59.995%. Their 595 nets are routed again with no router violation, and setup
-   ends at +0.2 ps and hold at +9.4 ps on the flow's extraction.
+   to 60%. The trim's area recovery gives 292 cells with at least 200 ps of setup slack at every pin,
+   none untimed, and at most six loads the next smaller drive of their family, the largest saving
+   for each net first, down to 59.995%.
+8. Two hold buffers (BUFx2, regular threshold) go before the scan input of ``pending[96]`` and the
+   scan enable of ``hold_addr[9]``, placed at their cells. The first path was release 1.2's tightest
+   functional hold path and gave 0.024 ps away in the build without the buffers; the second, the
+   tightest scan capture hold path, gave 0.06 ps away once the first buffer was in (section Timing
+   at sign-off).
+9. The 297 changed cells are legalized with every other cell locked, and their 605 nets are routed
+   again with no router violation. Setup ends at -0.5 ps and hold at +10.3 ps on the flow's
+   extraction (the build without items 6 and 8: -0.1 ps and +9.3 ps).
 
 The legalizers of the repair and the trim moved 74 cells of the start in all, a few sites along their
 rows (listed in ``eco1_moved.txt`` and ``eco3_trim_moved.txt``). A first build of the trim, without
@@ -193,47 +202,59 @@ changed cells marked (``runs/eco3.png``).
 Netlist difference
 ------------------
 
-Counted by the sign-off frozen check against the release 1.2 final layout, on the fourth build (run
-``eco3_frozen3``), with the bounds derived before it:
+Counted by the sign-off frozen check against the release 1.2 final layout, on the fourth build with
+the final trim (run ``eco3_frozen4``) and without the trim's hold buffers and scan enable drive (run
+``eco3_frozen3``), with the bounds derived before the fourth build:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - fourth build
+     - without buffers and drive
      - bound
      - third build (bound)
    * - cells added
+     - 298
      - 296
      - 580
      - 97 (188)
    * - cells removed
      - 59
      - 59
+     - 59
      - 11 (11)
    * - cells resized or threshold changed
+     - 549
      - 547
      - no bound
      - 66
    * - cells moved
      - 74
+     - 74
      - 102
      - 9 (33)
    * - nets rerouted
+     - 2,438
      - 2,532
      - 2,623
      - 459 (832)
 
-The 547 resized cells are the repair's 256 and the area recovery's 291, beyond the allowance of one
-resized cell for each cell of the change (290), but the frozen table bounds no resize, and the nets
-that they reroute stay within their bound.
+The 549 resized cells are the repair's 256, the area recovery's 292 and the scan enable inverter,
+beyond the allowance of one resized cell for each cell of the change (290), but the frozen table
+bounds no resize, and the nets that they reroute stay within their bound. The two hold buffers are
+repair cells within the allowance of 290 added. The router left fewer nets with new wiring in the
+final build than in the one before it, though it routed more nets again.
 
 Timing at sign-off
 ------------------
 
 From ``signoff run signoff/zfsq_eco3.toml --only slack,corners,parasitics,electrical`` on the fourth
-build (run ``eco3_timing3``), against release 1.2's whole sign-off and the third build (run
-``eco3_timing2``):
+build with the final trim (run ``eco3_timing5``), with the first hold buffer alone (run
+``eco3_timing4``) and without the buffers and the scan enable drive (run ``eco3_timing3``, the layout
+of the whole run of 87fe12e), against the third build (run ``eco3_timing2``) and release 1.2. The
+release 1.2 figures come from the same checks run with ``signoff/zfsq_eco2.toml`` on release 1.2's
+layout (run ``eco2_slack``); its setup and worst hold equal those of release 1.2's whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -241,35 +262,62 @@ build (run ``eco3_timing3``), against release 1.2's whole sign-off and the third
    * - check
      - release 1.2
      - third build
+     - fourth, no buffers
+     - fourth, one buffer
      - fourth build
    * - functional setup at SS
      - +33.896 ps
      - +33.667 ps
      - +5.266 ps
+     - +5.225 ps
+     - +4.730 ps
    * - functional hold at FF
      - +9.096 ps
      - +9.108 ps
      - +9.072 ps
+     - +9.990 ps
+     - +9.990 ps
    * - scan shift setup at SS
      - +66.209 ps
      - +69.148 ps
      - +67.285 ps
+     - +68.481 ps
+     - +67.300 ps
    * - scan capture setup at SS
-     - +4.4599 ns
+     - +4.459930 ns
      - +4.459 ns
-     - +4.4599 ns
-   * - scan capture hold at FF (``scan_en``)
+     - +4.459886 ns
+     - +4.459945 ns
+     - +4.467350 ns
+   * - scan capture hold at FF
      - +5.164 ps
      - +5.164 ps
      - +5.181 ps
+     - +5.123 ps
+     - +9.990 ps
 
-Setup at SS gives 28.6 ps away, which the release 1.3 configuration fails as a goal (release 1.2's
-+33.896 ps), and functional hold at FF gives 0.024 ps away, on the same scan path as in release 1.2
-(``pending[66]`` to the scan input of ``pending[96]``), which no goal of the configuration holds,
-since its hold figure is the capture mode's +5.2 ps. The slowest setup path now runs from the read
-channel's ID register through the tag and landing-slot multiplexers to the state of landing slot 0,
-the cone of the F2 fix, and the window cursor and leave paths that synthesis rebuilt follow within a
-few picoseconds on the flow's extraction. The third build missed by 0.23 ps, from coupling on three
+The configuration holds each of these margins of release 1.2 as a goal. Setup at SS gives 28.6 ps
+away in the fourth build without the trim's buffers, and 29.2 ps in the final one, which the goal
+fails. Without the buffers, functional hold at FF gave 0.024 ps away, on release 1.2's tightest hold
+path (``pending[66]`` to the scan input of ``pending[96]``), and capture setup at SS 0.044 ps, on the
+scan enable tree to the spill engine. Neither path has a changed cell: the ECO's rerouted nets add
+coupling to the frozen clock net ``clkbuf_3_5_0_core_clk`` (0.6 fF), which feeds both ends of the
+hold path and delays the capturing end more, and to the scan enable net of ``rebuffer935``. The hold
+buffer before the scan input of ``pending[96]`` gave that path +19 ps at FF, and the worst functional
+hold is now ``pending[41]`` to ``pending[40]`` at +9.990 ps. With it in, the router's new wiring
+took coupling off the reg_clk leaf ``clkbuf_leaf_6_reg_clk``, whose flop sets the input delay of
+``scan_en``, so the capture hold from ``scan_en`` to ``hold_addr[9]`` fell to +5.123 ps; the second
+buffer mends it, and the next drive on ``rebuffer22577`` gives capture setup 7.4 ps of room. The
+router's new wiring of the final trim also adds 0.24 fF to the clock net ``clkbuf_1_0__f_core_clk``,
+which launches the slowest setup path 0.5 ps later, so setup falls from +5.266 to +4.730 ps; the
+goal misses by 28.6 ps either way, and the other margins are met only with the buffers.
+
+The slowest setup path now runs from the read channel's ID register through the tag and landing-slot
+multiplexers to bit 2 of the state of landing slot 0, the bit that the F2 fix changes, and the window
+cursor and leave paths that synthesis rebuilt follow within a few picoseconds on the flow's
+extraction. At sign-off a path from the classifier's parking close register to the parking
+allocator, over +33.9 ps in release 1.2, follows at +9.0 ps; none of its cells is among those added,
+and its loss was not traced. The third build missed by 0.23 ps, from coupling on three
 clock nets of the frozen tree (``clkbuf_3_7_0``, ``clkbuf_5_38__f`` and ``clkbuf_leaf_669``), and
 three attempts on that build (the repair, a drive trim at the flow's timing, and every drive change
 on the slowest paths at the sign-off's own timing) did not win it back.
@@ -422,7 +470,8 @@ beats that only a discard would drop. Planned errors are now injected only while
 Mutants
 -------
 
-The draw of release 1.3 on its patched copy (whole run of 87fe12e) catches 29 of 30 and 17 of 20. The
+The draw of release 1.3 on its patched copy (whole runs of 87fe12e and d4dffd3) catches 29 of 30 and
+17 of 20. The
 survivors of releases 1.0 to 1.2 stand at their new line numbers, except ``pop_find`` stuck at 1 in
 ``pop_issue``, which the failure case of ``axi_errors`` now catches: a record that fails for good keeps
 a used slot that the pop search skips, and the mutant's pop does not wait for that search. The
@@ -432,41 +481,48 @@ on the testbench before its last declaration move gave the same counts.
 Gate simulation and faults
 --------------------------
 
-In the whole run, every bench run, ``fault_storm`` included, passes on the synthesized and final
-netlists from three random starts and from all ones (24 of 24), and the seven faults of the project's
+In the whole runs of 87fe12e and d4dffd3, every bench run, ``fault_storm`` included, passes on the
+synthesized and final netlists from three random starts and from all ones (24 of 24), and the seven faults of the project's
 own checks are caught, the soak's among them (the clock report's fault is planted only at a release).
 
 Function checks
 ---------------
 
-In the whole run: lock, design, bench (12 runs, 36.7 s of simulation), coverage and mutants pass, with
-281.63 Gb/s, 5 cycles, 3.999 GB/s and 0 extra refetches. The partial run ``eco3_function`` on a busier
-host took 41 s for the same twelve runs.
+In the whole run of d4dffd3: lock, design, bench (12 runs, 32.8 s of simulation; 36.7 s in the whole
+run of 87fe12e), coverage and mutants pass, with 281.63 Gb/s, 5 cycles, 3.999 GB/s and 0 extra
+refetches. The partial run ``eco3_function`` on a busier host took 41 s for the same twelve runs.
 
 Whole sign-off
 --------------
 
-``make signoff`` from a clean checkout of 87fe12e, run unaided (``build/`` a link to an empty folder),
+``make signoff`` from a clean checkout of d4dffd3, run unaided (``build/`` a link to an empty folder),
 rebuilt releases 1.0 to 1.3 with their hand-off views and gave ``SIGNOFF OPEN`` for ``zfsq_eco3``: 29
 checks passed, ``antenna``, ``rebuilt``, ``levels`` and ``record`` had nothing to judge (17 figures
-written to ``runs/signoff.csv``), and the one open item is the setup goal, on the pending list. Its
-release 1.3 final DEF is the one that the partial runs ``eco3_timing3`` and ``eco3_frozen3`` read
-(SHA-256 9ea3f063...), and so is the one that ``make eco3`` builds at aafb907, where the trim script
-has one procedure for the neighbouring drive and no longer clears fillers that the repair had already
-taken out. Beside it, the function checks of releases 1.0 to 1.2, the three Murphi models
-(the older rules of the drain scheduler giving their counterexamples) and the soak of 48 seeds passed.
-The rebuilt layouts of releases 1.0 to 1.2 have their released DEFs, and the project's own checks pass
-on all four layouts: scan shift of 16 chains (1,551 edges) on each final netlist, four-state reset on
-each RTL, the clock reports, the cell checks and utilization (59.95%, 59.97%, 59.97% and 59.99%). make
-ended with 0 after 8,022 s (134 minutes). Excerpts are in ``runs/excerpts/eco3_whole.txt``.
+written to ``runs/signoff.csv``), and the one open item is the setup goal, on the pending list; the
+13 other goals pass, those of the margins of release 1.2 among them. Its release 1.3 final DEF is the
+one that the partial runs ``eco3_timing5`` and ``eco3_frozen4`` read (SHA-256 20238d5d...), and every
+timing figure equals theirs. Beside it, the function checks of releases 1.0 to 1.2, the three Murphi
+models (the older rules of the drain scheduler giving their counterexamples) and the soak of 48 seeds
+passed. The rebuilt layouts of releases 1.0 to 1.2 have their released DEFs, and the project's own
+checks pass on all four layouts: scan shift of 16 chains (1,551 edges) on each final netlist,
+four-state reset on each RTL, the clock reports, the cell checks and utilization (59.95%, 59.97%,
+59.97% and 59.995%, which the script prints as 60.00%). make ended with 0 after 8,839 s (147
+minutes). Excerpts are in ``runs/excerpts/eco3_whole.txt``.
+
+The whole run of 87fe12e, on the layout without the trim's hold buffers and scan enable drive, gave
+the same verdict with setup at +5.266 ps, functional hold at FF at +9.072 ps and capture setup at
++4.459886 ns; its configuration had no goals for the last two yet.
 
 Still open
 ----------
 
-- Setup at SS, +5.266 ps against release 1.2's +33.896 ps, the goal of the configuration, in
-  ``signoff/pending`` after the attempts of the section Timing at sign-off.
-- Functional hold at FF, +9.072 ps against release 1.2's +9.096 ps, which no goal holds; no attempt
-  was made.
+- Setup at SS, +4.730 ps against release 1.2's +33.896 ps, the goal of the configuration, in
+  ``signoff/pending`` after the attempts of the section Timing at sign-off. The layout without the
+  trim's hold buffers reached +5.266 ps, but gave ground on two other margins of release 1.2.
 - The release run of ``signoff/zfsq_eco3.toml`` with ``--release``, whose bars allow nothing open,
   so that it cannot pass while the setup goal is open; it was not made.
-
+- The trim checks the utilization ceiling before it adds the two hold buffers, so their 0.15 um2 is
+  not held to it; the project's utilization check of the final layout counts them (59.995%).
+- The margins other than setup are held by buffers and a drive step chosen from the sign-off's path
+  reports of this layout, and they move by tenths of a picosecond with any new wiring beside the
+  frozen clock nets, so a further ECO must judge them again at sign-off.

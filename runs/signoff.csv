@@ -53,16 +53,16 @@ zfsq_eco3,bench_extra_refetches,0
 zfsq_eco3,bench_live_gbps,281.628
 zfsq_eco3,bench_live_latency_cycles,5
 zfsq_eco3,bench_refill_gbytes_per_s,3.999
-zfsq_eco3,cell_area_um2,13731.8
+zfsq_eco3,cell_area_um2,13731.9
 zfsq_eco3,core_area_um2,51915.8
 zfsq_eco3,die_area_um2,53943.7
 zfsq_eco3,excepted_endpoints,37360
 zfsq_eco3,exceptions,17
-zfsq_eco3,hold_slack_ns,0.005181
+zfsq_eco3,hold_slack_ns,0.00999
 zfsq_eco3,max_delays_ns,10.909
 zfsq_eco3,period_ns,0.909
 zfsq_eco3,power_mw,182.848
-zfsq_eco3,setup_slack_ns,0.005266
+zfsq_eco3,setup_slack_ns,0.00473
 zfsq_eco3,synth_cells,83104
 zfsq_eco3,timed_endpoints,110161
-zfsq_eco3,wire_length_um,1.01407e+06
+zfsq_eco3,wire_length_um,1.01415e+06

@@ -57,42 +57,45 @@ the ring full, so ingress stalled; and a persistent read error on a draining str
 record's landing slot at once, so records dropped out of its ring list and the discard freed other
 streams' ring slots, and another stream's records could leave egress. What stands open:
 
-- Setup at SS is +5.27 ps against release 1.2's +33.90 ps, the goal of the release 1.3 configuration
+- Setup at SS is +4.73 ps against release 1.2's +33.90 ps, the goal of the release 1.3 configuration
   in `signoff/pending`. The fixes of the last two faults rebuild the refill engine's landing-slot and
   window logic in synthesis, and on the frozen layout it can only be repaired; ten forms of the fixes,
   more repair with the clock tree locked, a drive search and a wider repair did not win it back
-  (runs/eco3.rst, section Timing at sign-off). Hold at FF in the functional mode gives 0.024 ps away
-  (+9.072 ps against +9.096 ps), on the scan path that was release 1.2's tightest too (`pending[66]`
-  to the scan input of `pending[96]`), which no goal of the configuration holds; its cause was not
-  traced and no attempt was made on it.
-- One whole `make signoff` from a clean checkout of 87fe12e, unaided, gave `SIGNOFF OPEN` for
-  `zfsq_eco3`: 29 checks passed and the one open item is the setup goal above. The
-  releases 1.0 to 1.2 rebuilt with their released DEFs, the function checks of those releases, the
-  three models, the soak (48 of 48) and the project's own checks on all four layouts passed (scan
-  shift of 16 chains on each final netlist, four-state reset, clock reports, cell checks,
-  utilization 59.95%, 59.97%, 59.97% and 59.99%), and make ended with 0 after 134 minutes.
+  (runs/eco3.rst, section Timing at sign-off). The configuration holds the other margins of release
+  1.2 as goals too (functional hold at FF, scan shift setup at SS, scan capture setup at SS and hold at
+  FF), and they are met: the layout before the trim's two hold buffers and one drive step on the scan
+  enable tree gave 0.024 ps of functional hold and 0.044 ps of capture setup away, through coupling of
+  the ECO's rerouted nets onto frozen clock and scan enable nets, and reached +5.27 ps of setup.
+- One whole `make signoff` from a clean checkout of d4dffd3, unaided, gave `SIGNOFF OPEN` for
+  `zfsq_eco3`: 29 checks passed, 13 of its 14 goals passed, and the one open item is the setup goal
+  above. The releases 1.0 to 1.2 rebuilt with their released DEFs, the function checks of those
+  releases, the three models, the soak (48 of 48) and the project's own checks on all four layouts
+  passed (scan shift of 16 chains on each final netlist, four-state reset, clock reports, cell checks,
+  utilization 59.95%, 59.97%, 59.97% and 59.995%), and make ended with 0 after 147 minutes.
 - The release run of `signoff/zfsq_eco3.toml` (`--release`) has not been made: its bars allow nothing
   open, so it cannot pass while the setup goal is open. Release 1.2 (b39a666) stays the signed-off
   release, and `make handoff` still builds its hand-off.
 
 | figure | release 1.2 | release 1.3 | from |
 |---|---|---|---|
-| core_clk setup at SS | +33.896 ps | +5.266 ps (TT +145.2, FF +200.2) | sign-off slack |
-| hold at FF, functional | +9.096 ps | +9.072 ps (+19.4 at SS) | sign-off slack |
-| scan shift setup at SS | +66.209 ps | +67.285 ps | sign-off slack |
-| scan capture setup at SS, hold at FF | +4.4599 ns, +5.164 ps | +4.4599 ns, +5.181 ps | sign-off slack |
-| cells added, removed, resized, moved; nets rerouted (goals: 580, 59, -, 102, 2,623) | 37, 0, 12, 5; 190 | 296, 59, 547, 74; 2,532 | sign-off frozen |
+| core_clk setup at SS | +33.896 ps | +4.730 ps (TT +145.4, FF +200.1) | sign-off slack |
+| hold at FF, functional | +9.096 ps | +9.990 ps (+26.9 at SS) | sign-off slack |
+| scan shift setup at SS | +66.209 ps | +67.300 ps | sign-off slack |
+| scan capture setup at SS, hold at FF | +4.45993 ns, +5.164 ps | +4.46735 ns, +9.990 ps | sign-off slack |
+| cells added, removed, resized, moved; nets rerouted (goals: 580, 59, -, 102, 2,623) | 37, 0, 12, 5; 190 | 298, 59, 549, 74; 2,438 | sign-off frozen |
 | static IR drop, power at TT | 1.83%, 182.8 mW | 1.83% (12.8 mV), 182.8 mW | sign-off ir, power |
-| utilization, final | 59.97% | 59.99% | utilization script |
+| utilization, final | 59.97% | 59.995% | utilization script |
 | live throughput, latency, refill rate; extra refetches | 281.63 Gb/s, 5 cycles, 3.999 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.999 GB/s; 0 | testbench |
 | mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
 | stress soak, 48 seeds of 1,000,000 cycles | not run | 48 of 48 pass | `make eco3-soak` in `make signoff` |
 
-The figures of release 1.3 come from the whole run of 87fe12e, whose release 1.3 layout has the same
-final DEF as the working-tree build of d3a4d36 that the partial runs `eco3_timing3` and `eco3_frozen3`
-read, and as `make eco3` at aafb907, which tidies the trim script without changing what it does (runs/eco3.rst, excerpts in [runs/excerpts/eco3_whole.txt](runs/excerpts/eco3_whole.txt) and
-[runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt)); the soak is the one that the whole
-run made beside its sign-off.
+The figures of release 1.3 come from the whole run of d4dffd3, whose release 1.3 layout has the same
+final DEF as the working-tree build that the partial runs `eco3_timing5` and `eco3_frozen4` read; the
+soak is the one that the whole run made beside its sign-off. The release 1.2 timing figures come from
+the same timing checks run on release 1.2's layout (run `eco2_slack`), whose setup and worst hold
+equal release 1.2's whole sign-off (runs/eco3.rst, excerpts in
+[runs/excerpts/eco3_whole.txt](runs/excerpts/eco3_whole.txt) and
+[runs/excerpts/eco3_partial.txt](runs/excerpts/eco3_partial.txt)).
 
 **Release 1.2, signed off.** Release 1.2 is commit b39a666. One whole `make signoff` from a clean
 checkout of 6134cff, run as committed with no step started by hand, rebuilt releases 1.0, 1.1 and 1.2
@@ -233,9 +236,10 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take 36.7 s of Verilator time together in the sign-off's bench check
-  (whole run of 87fe12e), most of it in `landing_drop`, close to the 40 s that the bench check's
-  guidance sets for fast gate simulation and mutants; a partial run on a busier host took 41 s.
+- All twelve bench runs take 32.8 s of Verilator time together in the sign-off's bench check
+  (whole run of d4dffd3; 36.7 s in that of 87fe12e), most of it in `landing_drop`, close to the 40 s
+  that the bench check's guidance sets for fast gate simulation and mutants; a partial run on a busier
+  host took 41 s.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
   ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
   ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
@@ -244,6 +248,14 @@ Known weaknesses, none of them a sign-off miss:
 - The directed case of F2 builds only a failure of a stream's second record while its first is
   part-sent; failures further down the list, and a pop with no unfetched record left, are met only in
   `fault_storm`.
+- Release 1.3's margins other than setup rest on two hold buffers and one drive step that the trim
+  takes from the sign-off's path reports of this layout. New wiring beside the frozen clock and scan
+  enable nets moves them by tenths of a picosecond, so a further ECO must judge them again; and the
+  trim checks its utilization ceiling before it adds the buffers (the final layout's 59.995% counts
+  them).
+- In release 1.3 a setup path from the classifier's parking close register to the parking allocator,
+  over +33.9 ps in release 1.2, stands at +9.0 ps; none of its cells was added, and the loss was not
+  traced.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
