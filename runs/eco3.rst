@@ -316,8 +316,12 @@ The slowest setup path now runs from the read channel's ID register through the 
 multiplexers to bit 2 of the state of landing slot 0, the bit that the F2 fix changes, and the window
 cursor and leave paths that synthesis rebuilt follow within a few picoseconds on the flow's
 extraction. At sign-off a path from the classifier's parking close register to the parking
-allocator, over +33.9 ps in release 1.2, follows at +9.0 ps; none of its cells is among those added,
-and its loss was not traced. The third build missed by 0.23 ps, from coupling on three
+allocator, +56.3 ps in release 1.2, follows at +9.0 ps. None of its cells changed: an OR4 that the
+netlist change added (``_124203__eco45413``) taps the output of the x1 OR3 ``remap18889`` on that path
+33 um away, so the OR3 drives 7.2 fF instead of 1.0 fF and the path loses 35 ps at it and 11 ps at
+the next gate (the flow's timing of both final databases with the sign-off's SS parasitics). The
+repair did not size it, and the trim's drive search takes only the 20 slowest paths on the flow's
+extraction. The third build missed by 0.23 ps, from coupling on three
 clock nets of the frozen tree (``clkbuf_3_7_0``, ``clkbuf_5_38__f`` and ``clkbuf_leaf_669``), and
 three attempts on that build (the repair, a drive trim at the flow's timing, and every drive change
 on the slowest paths at the sign-off's own timing) did not win it back.

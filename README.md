@@ -254,8 +254,9 @@ Known weaknesses, none of them a sign-off miss:
   trim checks its utilization ceiling before it adds the buffers (the final layout's 59.995% counts
   them).
 - In release 1.3 a setup path from the classifier's parking close register to the parking allocator,
-  over +33.9 ps in release 1.2, stands at +9.0 ps; none of its cells was added, and the loss was not
-  traced.
+  +56.3 ps in release 1.2, stands at +9.0 ps: a gate that the ECO added taps an x1 gate of that path
+  33 um away and multiplies its load by seven (runs/eco3.rst, section Timing at sign-off). The path
+  is not the slowest, but a setup repair of release 1.3 would have to mend it too.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
