@@ -348,12 +348,12 @@ A trial on the final layout of the whole run of d4dffd3 then asked how much the 
 could give, with no placement or wiring change, since the three thresholds share their footprints:
 in a scratch session on the sign-off's own SS and FF parasitics, every regular- and low-threshold
 gate on the paths under +36 ps (flops and clock cells left out) took the super-low threshold, in
-rounds, while hold stayed at its value. 424 swaps took setup, as that session times it, from +4.83 ps (the sign-off's +4.73 ps) to
-+5.67 ps and no further: the
-slowest path, from the read ID register to bit 2 of landing slot 0's state, is then super-low
-throughout, 42 gates and 790 ps of logic deep, and 17 endpoints stay under +36 ps. The miss is the
-depth of the logic that synthesis builds for the new slot state, which no sizing or threshold on the
-frozen layout removes; the trial was not taken into the layout.
+rounds, while hold stayed at its value. 424 swaps took setup, as that session times it, from +4.83
+ps (the sign-off's +4.73 ps) to +5.67 ps and no further: the slowest path, from the read ID register
+to bit 2 of landing slot 0's state, is then super-low throughout, 42 gates and 790 ps of logic deep,
+and 17 endpoints stay under +36 ps. The miss is the depth of the logic that synthesis builds for the
+new slot state, which no sizing or threshold on the frozen layout removes; the trial was not taken
+into the layout.
 
 The miss stays in ``signoff/pending``.
 
