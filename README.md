@@ -60,8 +60,9 @@ streams' ring slots, and another stream's records could leave egress. What stand
 - Setup at SS is +4.73 ps against release 1.2's +33.90 ps, the goal of the release 1.3 configuration
   in `signoff/pending`. The fixes of the last two faults rebuild the refill engine's landing-slot and
   window logic in synthesis, and on the frozen layout it can only be repaired; ten forms of the fixes,
-  more repair with the clock tree locked, a drive search and a wider repair did not win it back
-  (runs/eco3.rst, section Timing at sign-off). The configuration holds the other margins of release
+  more repair with the clock tree locked, a drive search and a wider repair did not win it back, and
+  with every gate of the slow paths at the super-low threshold the slowest path, 42 gates deep, still
+  has only +5.7 ps (runs/eco3.rst, section Timing at sign-off). The configuration holds the other margins of release
   1.2 as goals too (functional hold at FF, scan shift setup at SS, scan capture setup at SS and hold at
   FF), and they are met: the layout before the trim's two hold buffers and one drive step on the scan
   enable tree gave 0.024 ps of functional hold and 0.044 ps of capture setup away, through coupling of
