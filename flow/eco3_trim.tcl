@@ -185,7 +185,7 @@ foreach row [lsort -real -decreasing -index 5 $shrink] {
 puts "trim: $shrunk cells take a smaller drive, utilization [format %.3f [expr {100 * $area / $core_area}]] %"
 if {$area > $eco3_utilization_ceiling * $core_area} { error "trim: the utilization stays over the ceiling" }
 
-# Hold pads: a buffer before each listed scan input, placed at its cell.
+# Hold pads: a buffer before each listed scan pin (a scan input or scan enable), placed at its cell.
 set dbu [$block getDbUnitsPerMicron]
 foreach {name pin_name master} $eco3_hold_pads {
   set inst [$block findInst $name]
