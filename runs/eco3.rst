@@ -310,21 +310,21 @@ took coupling off the reg_clk leaf ``clkbuf_leaf_6_reg_clk``, whose flop sets th
 buffer mends it, and the next drive on ``rebuffer22577`` gives capture setup 7.4 ps of room. The
 router's new wiring of the final trim also adds 0.24 fF to the clock net ``clkbuf_1_0__f_core_clk``,
 which launches the slowest setup path 0.5 ps later, so setup falls from +5.266 to +4.730 ps; the
-goal misses by 28.6 ps either way, and the other margins are met only with the buffers.
+goal misses by 28.6 or 29.2 ps either way, and the other margins are met only with the buffers.
 
 The slowest setup path now runs from the read channel's ID register through the tag and landing-slot
-multiplexers to bit 2 of the state of landing slot 0, the bit that the F2 fix changes, and the window
-cursor and leave paths that synthesis rebuilt follow within a few picoseconds on the flow's
+multiplexers to bit 2 of the state of landing slot 0, the bit that the F2 fix changes, and the
+window cursor and leave paths that synthesis rebuilt follow within a few picoseconds on the flow's
 extraction. At sign-off a path from the classifier's parking close register to the parking
 allocator, +56.3 ps in release 1.2, follows at +9.0 ps. None of its cells changed: an OR4 that the
-netlist change added (``_124203__eco45413``) taps the output of the x1 OR3 ``remap18889`` on that path
-33 um away, so the OR3 drives 7.2 fF instead of 1.0 fF and the path loses 35 ps at it and 11 ps at
-the next gate (the flow's timing of both final databases with the sign-off's SS parasitics). The
+netlist change added (``_124203__eco45413``) taps the output of the x1 OR3 ``remap18889`` on that
+path 33 um away, so the OR3 drives 7.2 fF instead of 1.0 fF and the path loses 35 ps at it and 11 ps
+at the next gate (the flow's timing of both final databases with the sign-off's SS parasitics). The
 repair did not size it, and the trim's drive search takes only the 20 slowest paths on the flow's
-extraction. The third build missed by 0.23 ps, from coupling on three
-clock nets of the frozen tree (``clkbuf_3_7_0``, ``clkbuf_5_38__f`` and ``clkbuf_leaf_669``), and
-three attempts on that build (the repair, a drive trim at the flow's timing, and every drive change
-on the slowest paths at the sign-off's own timing) did not win it back.
+extraction. The third build missed by 0.23 ps, from coupling on three clock nets of the frozen tree
+(``clkbuf_3_7_0``, ``clkbuf_5_38__f`` and ``clkbuf_leaf_669``), and three attempts on that build
+(the repair, a drive trim at the flow's timing, and every drive change on the slowest paths at the
+sign-off's own timing) did not win it back.
 
 The attempts on the fourth build, each judged on the flow's extraction, where release 1.2 stood at
 +27.2 ps:
@@ -486,19 +486,19 @@ Mutants
 -------
 
 The draw of release 1.3 on its patched copy (whole runs of 87fe12e and d4dffd3) catches 29 of 30 and
-17 of 20. The
-survivors of releases 1.0 to 1.2 stand at their new line numbers, except ``pop_find`` stuck at 1 in
-``pop_issue``, which the failure case of ``axi_errors`` now catches: a record that fails for good keeps
-a used slot that the pop search skips, and the mutant's pop does not wait for that search. The
-specification's Mutants table gives why no port can see the others. The partial run ``eco3_function``
-on the testbench before its last declaration move gave the same counts.
+17 of 20. The survivors of releases 1.0 to 1.2 stand at their new line numbers, except ``pop_find``
+stuck at 1 in ``pop_issue``, which the failure case of ``axi_errors`` now catches: a record that
+fails for good keeps a used slot that the pop search skips, and the mutant's pop does not wait for
+that search. The specification's Mutants table gives why no port can see the others. The partial run
+``eco3_function`` on the testbench before its last declaration move gave the same counts.
 
 Gate simulation and faults
 --------------------------
 
 In the whole runs of 87fe12e and d4dffd3, every bench run, ``fault_storm`` included, passes on the
-synthesized and final netlists from three random starts and from all ones (24 of 24), and the seven faults of the project's
-own checks are caught, the soak's among them (the clock report's fault is planted only at a release).
+synthesized and final netlists from three random starts and from all ones (24 of 24), and the seven
+faults of the project's own checks are caught, the soak's among them (the clock report's fault is
+planted only at a release).
 
 Function checks
 ---------------

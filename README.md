@@ -62,11 +62,12 @@ streams' ring slots, and another stream's records could leave egress. What stand
   window logic in synthesis, and on the frozen layout it can only be repaired; ten forms of the fixes,
   more repair with the clock tree locked, a drive search and a wider repair did not win it back, and
   with every gate of the slow paths at the super-low threshold the slowest path, 42 gates deep, still
-  has only +5.7 ps (runs/eco3.rst, section Timing at sign-off). The configuration holds the other margins of release
-  1.2 as goals too (functional hold at FF, scan shift setup at SS, scan capture setup at SS and hold at
-  FF), and they are met: the layout before the trim's two hold buffers and one drive step on the scan
-  enable tree gave 0.024 ps of functional hold and 0.044 ps of capture setup away, through coupling of
-  the ECO's rerouted nets onto frozen clock and scan enable nets, and reached +5.27 ps of setup.
+  has only +5.7 ps (runs/eco3.rst, section Timing at sign-off). The configuration holds the other
+  margins of release 1.2 as goals too (functional hold at FF, scan shift setup at SS, scan capture
+  setup at SS and hold at FF), and they are met: the layout before the trim's two hold buffers and one
+  drive step on the scan enable tree gave 0.024 ps of functional hold and 0.044 ps of capture setup
+  away, through coupling of the ECO's rerouted nets onto frozen clock and scan enable nets, and
+  reached +5.27 ps of setup.
 - One whole `make signoff` from a clean checkout of d4dffd3, unaided, gave `SIGNOFF OPEN` for
   `zfsq_eco3`: 29 checks passed, 13 of its 14 goals passed, and the one open item is the setup goal
   above. The releases 1.0 to 1.2 rebuilt with their released DEFs, the function checks of those
@@ -90,7 +91,8 @@ streams' ring slots, and another stream's records could leave egress. What stand
 | mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
 | stress soak, 48 seeds of 1,000,000 cycles | not run | 48 of 48 pass | `make eco3-soak` in `make signoff` |
 
-The figures of release 1.3 come from the whole run of d4dffd3, whose release 1.3 layout has the same
+The figures of release 1.3 come from the whole run of d4dffd3 (later commits change records and
+comments only, and `make eco3` rebuilds the same final DEF), whose release 1.3 layout has the same
 final DEF as the working-tree build that the partial runs `eco3_timing5` and `eco3_frozen4` read; the
 soak is the one that the whole run made beside its sign-off. The release 1.2 timing figures come from
 the same timing checks run on release 1.2's layout (run `eco2_slack`), whose setup and worst hold
