@@ -352,7 +352,8 @@ source raises ``in_valid``, it keeps it high with the beat unchanged until that 
 
 Whether a group goes live or parks is decided once, at its first beat, and the later beats of the
 group follow that decision. A group parks if its stream is faulted or has a backlog (parked groups,
-ring records or landed records not yet sent), and otherwise goes live.
+ring records or landed records not yet taken by the merge), and otherwise goes live. Beats that the
+merge has already taken leave ahead of any later live group of the stream.
 
 
 Egress and credits
@@ -577,7 +578,9 @@ check the rest of beat 6 or beat 7.
 The spill engine takes only closed parked groups, and of each stream the oldest that is not yet in the
 ring. It takes groups of faulted streams, of streams queued for a drain that has not started, of a
 draining stream that still has ring or landed records (the group joins the end of the ring list, behind
-those records), and of failed streams. A group that a drain has started to send is never spilled.
+those records), and of failed streams. Once a draining stream has no ring or landed records left, the
+group at the head of its parked list, which the drain takes next, is not spilled. A group that a drain
+has started to send is never spilled.
 Which stream it picks, and how long before parking is full it starts, is left to the block.
 
 A spilled group stays parked until its B response. On success it joins the tail of its stream's ring
@@ -594,14 +597,15 @@ AXI errors and failed streams
 written at most ``SPILL_TRIES`` (4) times. Each write after the first adds one to ``SPILL_RETRIES``. If
 the fourth write fails too, the ring slot is returned, the group stays parked, ``SPILL_FAILURES`` rises
 by one, and the group is not chosen for a spill again. It leaves by the stream's next drain. After an
-error on one group, successful responses for the same stream's later groups that were already in
-flight are ignored, their ring slots are released, and those groups are spilled again after the failed
-group has been written. If the failed group stays parked for good, the later groups stay parked behind
-it. These repeated writes are not counted as retries.
+error on one group, responses, OKAY or error, of the same stream's later groups (later in its parked
+list) that were already in flight are ignored, their ring slots are released, and those groups are
+spilled again after the failed group has been written. If the failed group stays parked for good, the
+later groups stay parked behind it. These repeated writes are not counted as retries.
 
 **Read errors.** A record is in error if any of its eight R beats carries an error response. Such a
 record is dropped from the landing buffer and read again. A record is read at most ``REFILL_TRIES`` (4)
-times, and each read after the first adds one to ``REFILL_RETRIES``. If the fourth read fails too, the
+times. Each read repeated after an error response adds one to ``REFILL_RETRIES``. A record dropped and
+fetched again for another reason starts its ``REFILL_TRIES`` again. If the fourth read fails too, the
 stream is marked failed (its bit in ``FAILED0`` to ``FAILED7`` is set and ``REFILL_FAILURES`` rises by
 one). Its drain stops before that record, or the stream leaves the drain queue if it was only queued.
 Its landed records are dropped and the merge goes on to the next queued stream. No beat of an errored
@@ -610,16 +614,17 @@ read ever reaches egress.
 A failed stream keeps its backlog. Its new groups park, and its oldest closed parked groups may be
 spilled. It is not queued for a drain while it is failed, and its backlog stays until software discards
 it by writing its number to ``DISCARD``. The discard runs like a drain whose beats are dropped instead
-of sent: it reads each of the stream's ring records once and drops it whatever its response, then drops
-the parked groups, including any group of the stream that parks while it runs. A read error during a
-discard is neither retried nor counted. In releases 1.0 to 1.2, a failure on the record after one that
-the drain had begun to send could drop records out of the stream's ring list, so that the discard read
-other streams' ring slots and freed them; release 1.3 keeps the list whole (the specification, section
-Error handling). When the discard ends, the stream's failed bit clears and the stream is
-unsynchronised, so its next beat at egress sets its expected sequence number without a gap count. A
-discard of a stream that is not failed, or whose discard is already running, is ignored. A fault
-during a discard stops it at the next group or record boundary, as it stops a drain. The stream stays
-failed with what is left of its backlog, and software writes ``DISCARD`` again.
+of sent. It reads each of the stream's ring records once and drops it whatever its response. It also
+drops the parked groups, including any group of the stream that parks while it runs, and may drop them
+while the ring reads are still in flight. A discard runs whether or not the stream is faulted. A read
+error during a discard is neither retried nor counted. In releases 1.0 to 1.2, a failure on the record
+after one that the drain had begun to send could drop records out of the stream's ring list, so that the
+discard read other streams' ring slots and freed them; release 1.3 keeps the list whole (the
+specification, section Error handling). When the discard ends, the stream's failed bit clears and the
+stream is unsynchronised, so its next beat at egress sets its expected sequence number without a gap
+count. A discard of a stream that is not failed, or whose discard is already running, is ignored. A
+fault during a discard stops it at the next group or record boundary, as it stops a drain. The stream
+stays failed with what is left of its backlog, and software writes ``DISCARD`` again.
 
 
 Register port
@@ -690,7 +695,8 @@ write. Counters are 32 bits wide and stop at 0xFFFFFFFF.
      - ``RING_SLOTS``
      - RW
      - 0
-     - [9:0] slots in the ring, 0 to 512. A written value above 512 reads back as 512
+     - [9:0] slots in the ring, 0 to 512. A written word above 512, bits above [9:0] included,
+       reads back as 512
    * - 0x006
      - ``STALL_CYCLES``
      - RC
@@ -725,7 +731,8 @@ write. Counters are 32 bits wide and stop at 0xFFFFFFFF.
      - ``REFILL_RETRIES``
      - RC
      - 0
-     - record reads repeated after an error response
+     - record reads repeated after an error response. A record dropped and fetched again for another
+       reason starts its ``REFILL_TRIES`` again
    * - 0x00D
      - ``REFILL_FAILURES``
      - RC
@@ -760,8 +767,8 @@ counted.
 ``RING_BASE_LO``, ``RING_BASE_HI`` and ``RING_SLOTS`` can be written only while ``CTRL.spill_enable``
 is 0 and ``STATUS.ring_empty`` is 1. A write at any other time is ignored and the register keeps its
 value. Spilling happens only while ``spill_enable`` is 1, ``quiesce`` is 0 and ``RING_SLOTS`` is above
-0. Clearing ``spill_enable`` stops new spills. Writes already started complete, and their records stay
-in the ring until drained.
+0. Clearing ``spill_enable`` stops new spills. Writes already started complete, their retries included,
+and their records stay in the ring until drained.
 
 While ``quiesce`` is 1, no new spill or record fetch starts. A spill or fetch that started earlier runs
 to its end, including its retries after error responses and the repeated writes that follow a write
@@ -803,21 +810,23 @@ edges in reset. For ``reg_rst_n`` they also cover the handshake: the core side s
 and drops its acknowledge within about five ``core_clk`` cycles, far inside 40 ns, so the bridge leaves
 reset with both sides idle.
 
-**After core_rst_n.** All registers return to their reset values. ``in_ready``, ``ats_ready``,
-``axi_bready`` and ``axi_rready`` rise once the sweep has ended, within 136 ``core_clk`` cycles of the
-rising edge of ``core_rst_n``, and the core side completes no register access before then.
-``eg_valid`` and the AXI valid outputs stay low until there is something to send. All streams are
-unsynchronised. ``core_rst_n`` is the reset of the whole ``core_clk`` domain at the chip level: the AXI
-interconnect port, the ingress source and the egress receiver are reset with it, because an AXI burst
-or a credit in flight cannot be finished or recounted by a block in reset.
+**After core_rst_n.** All registers return to their reset values. ``in_ready``, ``ats_ready`` and
+``axi_rready`` rise once the sweep has ended, within 136 ``core_clk`` cycles of the rising edge of
+``core_rst_n``, and the core side completes no register access before then. ``eg_valid`` and the AXI
+valid outputs stay low until there is something to send, and ``axi_bready`` until a spill write is
+outstanding. All streams are unsynchronised. ``core_rst_n`` is the reset of the whole ``core_clk``
+domain at the chip level: the AXI interconnect port, the ingress source and the egress receiver are
+reset with it, because an AXI burst or a credit in flight cannot be finished or recounted by a block in
+reset.
 
 **core_rst_n alone.** The register port keeps its state. A request that has not been acknowledged is
-performed after the sweep, on the reset values. If the core had already performed it and its
-acknowledge was on its way to ``reg_clk``, the access may instead complete at once. A read then returns
-either the value read before the reset or 0, since the core's read-data register is cleared by the
-reset, and a write may take effect before the reset (and be cleared by it) or after the sweep. A
-testbench accepts either outcome, and software programs the registers again after a core reset. An
-acknowledge already seen on ``csr_ack`` stays high until after the host drops ``csr_req``.
+performed after the sweep, on the reset values. If the core had already performed it and its acknowledge
+was on its way to ``reg_clk``, the access may instead complete at once. A read then returns either the
+value read before the reset, since the core's read-data register has no reset, or the register's value
+after the sweep, when the core performs the read again. A write may take effect before the reset (and be
+cleared by it) or after the sweep. A testbench accepts either outcome, and software programs the
+registers again after a core reset. An acknowledge already seen on ``csr_ack`` stays high until after
+the host drops ``csr_req``.
 
 **reg_rst_n alone.** ``csr_ack`` falls and the bridge returns to idle. A request in flight is
 performed in the core if its level had crossed before the reset, and is lost otherwise. A write that was
@@ -907,4 +916,4 @@ outcome is "order free", a testbench accepts every order the table allows.
      - Spills and fetches already started run to their end, retries included. No new spill or fetch
        starts. ``STATUS.idle`` rises when nothing is outstanding and all credits are back.
    * - ``spill_enable`` cleared with spill writes in flight
-     - They complete, and their groups join the ring on success.
+     - They complete, their retries included, and their groups join the ring on success.

@@ -161,11 +161,11 @@ Source select and egress
 ------------------------
 
 The merge arbitrates per group. Once a source's group has started at egress, the merge holds the grant
-until that group's closing beat, so no beat of another group can come between. When a live group and a
-drain group are both ready, the merge alternates between the live and the drain source, so a drain gets
-at least half of the egress groups under full live load. Within a drain, landed beats go first while the
-stream has ring or landed records not yet sent, then parked beats. The live latency bound applies
-without contention only.
+until that group's closing beat, so no beat of another group can come between. Whenever the live and the
+drain head are both ready at a group boundary, the merge alternates between the two sources, so under
+full live load a drain gets close to half of the egress groups. Within a drain, landed beats go first
+while the stream has ring or landed records not yet sent, then parked beats. The live latency bound
+applies without contention only.
 
 ``eg_valid`` is raised only with a credit in hand. The egress credit counter starts at ``EG_CREDITS``
 (32), and each ``eg_credit`` pulse returns one. When credits run out, E0 holds its beat and the hold
@@ -348,10 +348,10 @@ A second review of the plan worked more cases through it and added six rules. Th
    group's closing beat. Fault and return-to-live decisions apply at a group's first beat only, and only
    closed groups are drained.
 3. **Spill order after an error.** A group moves to the ring list only in parked-list order. After a spill
-   error, OKAY responses of the same stream's later groups still in flight are ignored, their ring slots
-   are released, and those groups are spilled again after the failed one, or stay parked behind it if it
-   finally fails. Otherwise a later group could reach the ring while an earlier one stays parked, and the
-   drain, which sends ring records first, would reverse them.
+   error, responses, OKAY or error, of the same stream's later groups still in flight are ignored, their
+   ring slots are released, and those groups are spilled again after the failed one, or stay parked
+   behind it if it finally fails. Otherwise a later group could reach the ring while an earlier one
+   stays parked, and the drain, which sends ring records first, would reverse them.
 4. **Drain turns are bounded.** A drain turn ends after ``DRAIN_TURN_GROUPS`` (8) groups or records when
    another stream is queued, and the stream rejoins the tail of the queue. A stream whose source keeps
    parking new groups then cannot hold the merge for ever. A drain whose only backlog left is a parked
@@ -474,10 +474,21 @@ would be lost. So each ready and valid output is ANDed with its domain's synchro
 assertion is asynchronous, and no port offers or accepts a transfer from the moment its reset is
 asserted.
 
-In the ``core_clk`` domain only those port gates see the synchronizer's output directly. Each unit takes
-its reset from a register stage after the synchronizer, so the asserting edge drives a few gates and six
-flops within the cycle, instead of the reset logic of some 14,000 flops. The units' flops enter reset one
-edge later and leave it one edge later, which the four-cycle minimum below covers.
+In the ``core_clk`` domain the synchronizer's output drives only those port gates and a register stage
+of six flops, from which each unit takes its synchronous reset. So the asserting edge drives a few gates
+and six flops within the cycle, instead of the reset logic of some 14,000 flops. The units' flops enter
+reset one edge later and leave it one edge later, which the four-cycle minimum below covers.
+
+In ``func`` the pin clears the synchronizer's output flop at once, so a few flops see the assertion
+asynchronously. They are the six stage flops, the AXI registers of the spill and refill engines whose
+next state reads a gated ready or valid output (the W buffer, the outstanding and retry queues, the ring
+slot pool, the B results and the AR and R registers), and on the ``reg_clk`` side the bridge's port
+registers and acknowledge synchronizer, which take the synchronized reset directly as their synchronous
+reset. Each of them may capture a wrong value at the first edge after the pin falls. This is harmless
+because a reset lasts at least four cycles. The stage holds 0 from the second edge, the AXI registers
+are cleared by the third edge or are not read before they are written again, and what they pass on
+meanwhile is cleared with the rest of the domain. The bridge's registers are cleared at the second
+``reg_clk`` edge, while ``csr_ack`` is held low by its gate. The release is synchronous in both domains.
 
 After ``core_rst_n`` the order and queue maps are swept for 128 cycles, and ``in_ready``, ``ats_ready``,
 ``axi_bready``, ``axi_rready`` and the register acknowledge stay low until the sweep ends.
@@ -805,17 +816,22 @@ The workload run of the testbench measures it.
 
 **Spill rate.** A record takes eight W beats for at most four beats of data, so the AXI write channel can
 absorb a faulted stream at half the line rate with four-beat groups, and at an eighth with one-beat
-groups. A group also keeps its parking slot until its B response, so with a 1 us write round trip the 128
-slots cap spilling at 128 groups per microsecond, about 16 GB/s of data. Parking (512 beats, 16 KB)
-covers the difference only for a short burst: a single faulted stream at line rate in four-beat groups
-fills it in about 1,000 cycles, after which ``in_ready`` follows the spill rate.
+groups. The spill engine itself writes one record at a time, about one every 17 cycles with the write
+channel always ready, so once parking is full it takes a stream of four-beat groups at about a quarter
+beat per cycle. It keeps at most eight writes outstanding, and a group keeps its parking slot until its
+B response, so a write round trip above about 140 cycles lowers the rate to eight records per round
+trip (about 1 GB/s of data at 1 us). Parking (512 beats, 16 KB) covers the difference only for a short
+burst: a single faulted stream at line rate in four-beat groups fills it in about 500 cycles, after
+which ``in_ready`` follows the spill rate.
 
 **Refill rate.** A refill moves ``REFILL_TAGS`` × 256 bytes per host round trip. At the chosen 16 tags
 and a 1 us round trip that is 4.1 GB/s, of which half (2.0 GB/s) is write data. At 32 tags it would be
 8.2 GB/s and 4.1 GB/s. A drain is therefore many times slower than live traffic (35.2 GB/s), which is
 why the merge alternates drain and live groups rather than letting a drain wait behind live traffic. Each
 tag owns a landing slot from its AR on, so the 32 landing slots cover the largest tag count, and at 16
-tags the other 16 hold landed records that wait for their drain.
+tags the other 16 hold landed records that wait for their drain. Over the refill window of the workload
+(section Testbench) the block must reach 95% of the ideal rate, at least 3.9 GB/s at 16 tags and
+7.8 GB/s at 32 tags.
 
 **Credits.** ``EG_CREDITS`` is 32. A beat sent in cycle ``t`` needs its credit back by cycle ``t + 32``
 for the egress to run at one beat per cycle. If the fabric returns a credit within 24 cycles of the beat,

@@ -273,10 +273,9 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronizers are bypassed by scan_mode and the tester holds both resets inactive"
 
-# The synchronized resets assert asynchronously by design. The units' reset stage and
-# the ready and valid gates at the ports take the synchronizer's output, and the
-# check traces that back to the pin through the scan bypass, which case analysis
-# holds off in func. Only these destinations are listed, so a new use of the pins fails.
+# The synchronized resets assert asynchronously by design. In func each pin clears its
+# synchronizer's stable flop at once, and the flops below take that output within the
+# cycle. Only these destinations are listed, so a new use of the pins fails.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
@@ -294,7 +293,7 @@ to = [
   "u_spill.w_data", "u_spill.w_last"
 ]
 modes = ["func"]
-reason = "the units' reset stage flops, and the AXI port registers whose next state reads a ready or valid gate that ANDs in the synchronized core reset; they follow the pin only through the synchronizer's scan bypass, held off by scan_mode in func"
+reason = "in func the pin clears u_core_reset_sync.stable asynchronously; the units' reset stage flops take its output as data, and registers of the spill and refill engines whose next state reads the ready and valid gates that AND it in; one may capture a wrong value at the first edge after the pin falls, but a reset lasts at least four cycles, so the stage holds 0 from the second edge and these registers are cleared by the third, or are not read before they are written again"
 
 [[crossing]]
 scheme = "other"
@@ -304,7 +303,7 @@ to = [
   "u_regs.u_ack_sync.meta", "u_regs.u_ack_sync.stable"
 ]
 modes = ["func"]
-reason = "the register bridge's port registers and acknowledge synchronizer, whose next state reads the csr_ack gate that ANDs in the synchronized register reset; they follow the pin only through the synchronizer's scan bypass, held off by scan_mode in func"
+reason = "in func the pin clears u_reg_reset_sync.stable asynchronously, and the register bridge's port registers and acknowledge synchronizer take its output as their synchronous reset; one may capture a wrong value at the first reg_clk edge after the pin falls, but a reset lasts at least four cycles, so they are cleared at the second edge, while the csr_ack gate holds the port low"
 
 
 # Faults in the project's own checks, on the ECO's final netlist, layout and patched RTL. The
