@@ -421,10 +421,11 @@ that is queued for draining but not yet draining removes it from the drain queue
 fetched for it are dropped and fetched again later.
 
 **Resume.** The stream stops being faulted at the edge that accepts the event. If it has a backlog and
-is neither queued nor draining, it joins the tail of the drain queue. A resume of a stream that is not
-faulted is accepted in the same way: it queues the stream if the stream has a backlog and is not
-queued, and otherwise changes nothing. A resume of a failed stream clears only its faulted flag, since
-a failed stream is not drained until it is discarded (section AXI errors and failed streams).
+is neither queued nor draining, it joins the tail of the drain queue, or, if its fault has not yet taken
+it out of the drain window, it joins when it leaves the window. A resume of a stream that is not faulted
+is accepted in the same way: it queues the stream if the stream has a backlog and is not queued, and
+otherwise changes nothing. A resume of a failed stream clears only its faulted flag, since a failed
+stream is not drained until it is discarded (section AXI errors and failed streams).
 
 Because events are accepted one at a time, a fault and a resume of one stream take effect in the order
 of their arrival. For a resume at edge ``e`` followed by a fault at edge ``e+1``, the stream ends up
@@ -438,19 +439,30 @@ Drains
 ======
 
 A drain sends a resumed stream's backlog to egress: first its ring records (fetched into the landing
-buffer), oldest first, then its parked groups, oldest first. The merge drains one stream at a time,
-in the order in which the streams joined the drain queue. The refill engine fetches records ahead for
-the streams queued behind the draining one while read tags and landing slots are free.
+buffer), oldest first, then its parked groups, oldest first. The merge drains one stream at a time, in
+the order in which the streams joined the drain queue. A stream joins it when it is resumed with a
+backlog, when its discard is accepted, or when it leaves a full drain window of eight streams at the end
+of its turn, and a stream resumed while its window entry still leaves joins when the entry has gone.
+This order is exact while at most eight streams wait outside the window. A stream that joins while eight
+already wait, and every stream that joins after it until none waits, drains after all that joined before
+it, and among themselves in round-robin order over groups of sixteen stream numbers. The refill engine
+fetches records ahead for the streams queued behind the draining one while read tags and landing slots
+are free.
 
 A drain starts only after the last live beat of its stream has left the merge's sequence stages, so no
 drained beat ever leaves ahead of a live beat of the same stream that arrived before it. A drain takes
-only closed groups. Its turn ends after 8 groups or records (``DRAIN_TURN_GROUPS``) if another stream
-is queued, and the stream then rejoins the tail of the queue. When all that is left of the backlog is
-a parked group that is still open, the drain waits for that group to close.
+only closed groups. Its turn ends after 8 groups or records (``DRAIN_TURN_GROUPS``) if another stream is
+queued, and the stream then rejoins the tail of the queue, unless that turn took its last backlog group,
+in which case it returns to live. When all that is left of the backlog is a parked group that is still
+open, the drain waits for that group to close.
 
 A stream returns to live when its backlog is empty. If a first beat of the stream parks in the same
-cycle in which its drain would end, the drain goes on and takes that group too. Its later groups go
-live only once the drain has ended.
+cycle in which its drain would end, the drain goes on and takes that group too. Its later groups go live
+only once the drain has ended. The stream is live again 5 cycles after the merge has taken the last beat
+of its last parked group, or 8 cycles after the last beat of a landed record, when the queue manager
+takes the pop of that group or record at once. Each cycle in which the queue manager holds the pop back
+behind other requests adds one, which gives at most 103 cycles by the queue manager's order of service.
+A first beat decided after that goes live.
 
 
 AXI4 manager
@@ -593,11 +605,12 @@ record, and is not written again before that.
 AXI errors and failed streams
 -----------------------------
 
-**Write errors.** A record whose B response is an error is written again to the same slot. A group is
-written at most ``SPILL_TRIES`` (4) times. Each write after the first adds one to ``SPILL_RETRIES``. If
-the fourth write fails too, the ring slot is returned, the group stays parked, ``SPILL_FAILURES`` rises
-by one, and the group is not chosen for a spill again. It leaves by the stream's next drain. After an
-error on one group, responses, OKAY or error, of the same stream's later groups (later in its parked
+**Write errors.** A record whose B response is an error is written again to the same slot, unless the
+response is ignored as described below. A group is written at most ``SPILL_TRIES`` (4) times, not
+counting writes whose responses were ignored. Each write after the first adds one to ``SPILL_RETRIES``.
+If the fourth write fails too, the ring slot is returned, the group stays parked, ``SPILL_FAILURES``
+rises by one, and the group is not chosen for a spill again. It leaves by the stream's next drain. After
+an error on one group, responses, OKAY or error, of the same stream's later groups (later in its parked
 list) that were already in flight are ignored, their ring slots are released, and those groups are
 spilled again after the failed group has been written. If the failed group stays parked for good, the
 later groups stay parked behind it. These repeated writes are not counted as retries.
@@ -883,8 +896,9 @@ outcome is "order free", a testbench accepts every order the table allows.
      - The drain goes on and takes the new group. The stream returns to live only when its backlog is
        empty.
    * - drains of two streams
-     - One at a time, in the order in which the streams were queued, each turn bounded at 8 groups or
-       records while another stream waits.
+     - One at a time, in the order in which the streams were queued while at most eight wait outside
+       the drain window (section Drains), each turn bounded at 8 groups or records while another stream
+       waits.
    * - a write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SLOTS`` while spilling is enabled or the
        ring is not empty
      - Ignored, and the register keeps its value.

@@ -317,10 +317,17 @@ landed records) also parks its new groups when it is not faulted, so that no bea
 A resume clears the faulted flag and queues the stream for draining.
 
 The merge drains one stream at a time, in drain-queue order: first its landed records, then its parked
-groups. The refill engine walks the ring lists of the queued streams in the same order, oldest record
-first, and goes on into the next streams while tags and landing slots are free, so the tags stay busy
-when streams have only a few records each. Landing slots carry their stream. Eight streams resumed
-together with four records each would otherwise keep at most four tags busy and refill at about 1 GB/s.
+groups. Up to eight queued streams wait in the drain window, which the refill engine drains from its
+first entry, and the rest wait in the drain queue in front of it. The first eight streams waiting in the
+queue are kept in their order of arrival in a short queue whose head enters the window as soon as it has
+room. A stream that joins while eight already wait goes to an overflow set instead, and so does every
+stream that joins after it until no stream waits. The overflow is served after the short queue, in
+round-robin order over groups of sixteen stream numbers, since the exact order of up to 248 waiting
+streams would take some 2,000 flops, which the fixed outline cannot hold. The refill engine walks the
+ring lists of the queued streams in the same order, oldest record first, and goes on into the next
+streams while tags and landing slots are free, so the tags stay busy when streams have only a few
+records each. Landing slots carry their stream. Eight streams resumed together with four records each
+would otherwise keep at most four tags busy and refill at about 1 GB/s.
 
 The spill engine evicts only closed parked groups, and of each stream the oldest one not yet spilled, so
 a stream's ring records are always older than its parked groups. It evicts groups of faulted streams and
@@ -411,13 +418,18 @@ classifier parks a first beat of that stream in the acknowledge cycle. In that c
 and takes the new group. The classifier clears the stream's backlog flag in the cycle of a stop that
 returns it to live.
 
-From release 1.3, the refill engine asks for a turn end instead of a final stop while a first beat of
-the stream waits in I0 or I1 for a parking slot (the classifier's ``stall_wait`` and ``block_drain``)
-and another stream waits in the drain queue or the window, unless the drain is a discard. The stream
-stays queued, with its backlog flag, and its new group drains in a later turn. Releases 1.0 to 1.2 asked
-for the final stop again every other cycle. With parking and the ring full, only another stream's drain
-could free the slot that the first beat waited for, and none started, so ingress stalled until a later
-fault of the stream (design review F1).
+A turn that reaches the turn limit while the stream has no record and no parked group left to present
+waits for the pops of the groups it took, so that the turn that takes the stream's last backlog group
+ends with a final stop and the stream returns to live. The merge cannot start a ninth group meanwhile,
+because the parking buffer raises ``phead_more`` before it presents another group.
+
+The refill engine asks for a turn end instead of a final stop while a first beat of the stream waits in
+I0 or I1 for a parking slot (the classifier's ``stall_wait`` and ``block_drain``) and another stream
+waits in the drain queue or the window, for drains and discards alike. With parking and the ring full,
+only another stream's drain can free the slot that the first beat waits for. The stream stays queued,
+with its backlog flag, and its new group drains in a later turn. A discard keeps its stream failed, and
+its next turn drops the group that parked meanwhile. With no other stream queued, the first beat waits
+until software resumes a faulted stream or discards one, as any ingress stall on full parking does.
 
 Quiesce
 -------
@@ -432,9 +444,11 @@ Error handling
 ==============
 
 An AXI write error (SLVERR or DECERR on B) is retried to the same slot, up to ``SPILL_TRIES`` (4) writes
-in all. After the last failure the ring slot is returned, the group stays parked and is not chosen
-again, and ``SPILL_FAILURES`` counts it. The group leaves by the stream's next drain, and the stream's
-later groups stay parked behind it (rule 3).
+in all, unless it answers a later group of a stream whose earlier group is being written again, in which
+case it is ignored like an OKAY there (rule 3). Only a successful response moves a group to the ring
+list. After the last failure the ring slot is returned, the group stays parked and is not chosen again,
+and ``SPILL_FAILURES`` counts it. The group leaves by the stream's next drain, and the stream's later
+groups stay parked behind it (rule 3).
 
 A read error on any beat of a record drops the record from its landing slot, and the record is read
 again, up to ``REFILL_TRIES`` (4) reads in all. Each landing slot keeps an error bit for this. A
@@ -880,14 +894,16 @@ modelled by their valid bits. Every counterexample that a model finds becomes a 
 murphi/drain_scheduler.m models the drain scheduler of the refill engine with one rule firing per
 ``core_clk`` edge, for three streams, a drain window of two entries, turns of one group and at most two
 records a stream. The constant ``RELEASE`` selects the rules of release 1.1, 1.2 or 1.3, and the source
-holds those of release 1.3. The model holds the queued, pending and failed sets, the registered search of
-the pending set, the window entries with their leave and discard marks, ring-list read state, cursor,
+holds those of release 1.3. Release 1.4's drain queue, its wait for the pops at the turn limit and a
+discard's turn end for a waiting first beat are not in the model; the testbench's directed cases and
+``fault_storm`` cover them. The model holds the queued, pending and failed sets, the registered search
+of the pending set, the window entries with their leave and discard marks, ring-list read state, cursor,
 descriptor wait and record counts, the turn states from idle to settle with their end actions, the pops
 that a settle waits for, the descriptor read, the registered failure and discard end, and the
-classifier's faulted and backlog flags. In the whole run the environment may park three groups, send four
-faults, make one read fail for good and write one discard, and it resumes only a faulted stream. Each
-edge may take one such event (or a spill of a parked group) together with one step of the merge, the
-queue manager or the descriptor read. The model checks that no stream is queued while it is neither
+classifier's faulted and backlog flags. In the whole run the environment may park three groups, send
+four faults, make one read fail for good and write one discard, and it resumes only a faulted stream.
+Each edge may take one such event (or a spill of a parked group) together with one step of the merge,
+the queue manager or the descriptor read. The model checks that no stream is queued while it is neither
 pending nor in the window, that a faulted or failed stream holds no window entry without a leave mark (a
 discard apart), that a resume of a faulted stream that is not failed is taken, that every read address
 names the next record of its stream in ring-list order, that the backlog flag covers every parked group
@@ -904,14 +920,14 @@ cursor, is not checked. Read addresses, read tags and landing slots are always f
 fetched as soon as the walker picks it and no record is dropped for the draining stream (the message
 model covers that). A held record may fail for good whether it has landed or not, and a spill joins the
 ring list in one step with its note. The search may find any pending stream, or none for a cycle, which
-covers the RTL's stream order and its walk over sixteen groups of streams. The merge may acknowledge at
-any edge of a start or a stop, and may send any number of records while a stop waits. A group that parks
-in the acknowledge cycle of a final stop keeps the drain going, and one that parks in the settle cycle or
-the next keeps its backlog flag at the discard end, as the classifier's checks of I0 and I1 do. The
-classifier passes a resume on if the stream has a backlog at that edge. A resume of a stream that is not
-faulted is left out, because it would put back on the queue a stream that the scheduler had lost. Two
-events never arrive at one edge. The model leaves out the landing slots and their drops, re-reads after
-an error that does not persist, quiesce and resets. The two faults that the stress run found later
+covers release 1.3's search of the pending set over sixteen groups of streams. The merge may acknowledge
+at any edge of a start or a stop, and may send any number of records while a stop waits. A group that
+parks in the acknowledge cycle of a final stop keeps the drain going, and one that parks in the settle
+cycle or the next keeps its backlog flag at the discard end, as the classifier's checks of I0 and I1 do.
+The classifier passes a resume on if the stream has a backlog at that edge. A resume of a stream that is
+not faulted is left out, because it would put back on the queue a stream that the scheduler had lost.
+Two events never arrive at one edge. The model leaves out the landing slots and their drops, re-reads
+after an error that does not persist, quiesce and resets. The two faults that the stress run found later
 (design review F1 and F2) lie outside it: F1 needs a first beat that waits at ingress for a parking
 slot, while in the model a group parks in one step, and F2 needs the landing slots.
 
@@ -947,10 +963,10 @@ again, its counterexample comes back.
   sees this fault only through the order of the read addresses. Without that check, the rules of release
   1.3 with this correction taken out pass every other check.
 - A discard that has sent ``DRAIN_TURN_GROUPS`` records while another stream is queued fetches no more,
-  because the walker leaves the draining stream no room in its turn, but a discard's turn never ends. The
-  refill engine then waits for ever. Release 1.3 leaves the walker's room (``first_room``) as it was and
-  stops ``turn_count`` while the drain is a discard, so a discard keeps a whole turn's room for as long as
-  it runs.
+  because the walker leaves the draining stream no room in its turn, but a discard's turn never ends at
+  the turn limit. The refill engine then waits for ever. Release 1.3 leaves the walker's room
+  (``first_room``) as it was and stops ``turn_count`` while the drain is a discard, so a discard keeps a
+  whole turn's room for as long as it runs.
 
 ``make model`` runs the model with the rules of release 1.3, which must pass. It then runs the rules of
 release 1.2 up to their first error, which must be the fault at the insert edge, seen as a faulted or
@@ -1156,11 +1172,10 @@ keeps window entry 0. Stream 33 has ring records and about 120 parked groups. It
 window behind 32 and reads ahead, and its fault is sent the given number of cycles after the resume.
 Since 33 never reaches the head of the window before its fault, no beat of it may leave egress before
 its next resume, at any offset. That resume must be accepted, and every beat must leave in order within
-3,000 cycles of it. A resumed stream enters the window at most 17 cycles after its resume, because the
-refill engine searches the queued streams sixteen at a time, so the sweep takes in the cycle of the
-insert whatever the phase of that search. The cases in which 33 reads a record before its fault show
-that it was in the window by then, and the run fails unless the first offset has no such read and the
-last one has. In the bench check the reads begin at offset 18.
+3,000 cycles of it. A resumed stream that finds room in the window enters it within three cycles of its
+resume, so the sweep takes in the cycle of the insert. The cases in which 33 reads a record before its
+fault show that it was in the window by then, and the run fails unless the first offset has no such read
+and the last one has. In the bench check the reads begin at offset 7.
 
 The first counterexample of the drain scheduler model (section Protocol models) is a fault in the very
 cycle of the insert, which was lost. The stream entered the window without a leave mark, was drained
@@ -1168,25 +1183,24 @@ while faulted, and had its next resume refused while it held the entry. On the r
 the release 1.1 RTL, the case with the fault 13 cycles after the resume fails, with 7 beats of 33 at
 egress before its next resume. Release 1.3 inserts such a stream as leaving, and all 24 offsets pass.
 
-A read failure in the cycle of the insert has no case. The refill engine fails a stream only while the
-stream holds a window entry, so the failure can meet the insert only when the stream's leaving entry is
-removed in the cycle in which the last beat of its fourth failed read arrives, with its resume already
-taken. As far as the RTL shows, the stream would then read its failed record again before a discard, and
-no beat would leave egress.
+A read failure cannot meet the insert, so it has no case. The refill engine fails a stream only while
+the stream holds a window entry, a stream resumed while its window entry leaves joins the drain queue
+only when the entry has gone, and a failure in the next cycle cancels that join, so the stream stays out
+until it is discarded.
 
 **Discard of a long ring list.** From release 1.3, ``axi_errors`` ends with the discard of a failed
 stream that has more ring records than a drain turn takes. Stream 106 spills part of its backlog to the
 ring and fails on its first record, and it holds 39 ring records at the discard in the bench check.
 Stream 107, with parked groups and ring records, starts to drain while egress is held, and the discard
 of 106 is written meanwhile, so the turn of 107 ends with the discard of 106 ahead of it in the window.
-A discard's turn never ends. Every ring record of 106 must be read once, ``PARKED_GROUPS``,
-``RING_USED`` and the stream's ``FAILED`` bit must return to 0, no beat of 106 may leave egress, and 107
-must drain within 20,000 cycles. The third counterexample of the drain scheduler model is this case. The
-refill engine held a discard at the head of the window to the room of a drain turn, so after eight
-records it fetched no more while another stream waited, and neither the turn nor the discard could end.
-On the release 1.2 RTL, and on the release 1.1 RTL, the discard reads 8 of the 39 records and 107 keeps
-12 beats. Release 1.3 counts no groups in a discard's turn, so the discard keeps a whole turn's room for
-its fetches, and all 39 records are read.
+A discard's turn never ends at the turn limit. Every ring record of 106 must be read once,
+``PARKED_GROUPS``, ``RING_USED`` and the stream's ``FAILED`` bit must return to 0, no beat of 106 may
+leave egress, and 107 must drain within 20,000 cycles. The third counterexample of the drain scheduler
+model is this case. The refill engine held a discard at the head of the window to the room of a drain
+turn, so after eight records it fetched no more while another stream waited, and neither the turn nor
+the discard could end. On the release 1.2 RTL, and on the release 1.1 RTL, the discard reads 8 of the 39
+records and 107 keeps 12 beats. Release 1.3 counts no groups in a discard's turn, so the discard keeps a
+whole turn's room for its fetches, and all 39 records are read.
 
 **Parking wait at a final stop.** From release 1.3, ``park_groups`` ends with a drain whose stream
 has nothing left but a first beat that waits at ingress for a parking slot. A ring of four slots and
