@@ -7,24 +7,22 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/zfsq.toml
 
-.PHONY: FORCE all ci lock bench function early handoff handoff-1.0 handoff-1.1 handoff-1.3 handoff-views handoff-files signoff own-checks model clean
+.PHONY: FORCE all ci lock bench function early handoff handoff-views handoff-files signoff own-checks model clean
 .DEFAULT_GOAL := all
 FORCE:
 
-all: place
+all: release14
 
 include tools/tools.mk
 include murphi/model.mk
-include eco/eco1.mk
-include eco/eco2.mk
-include eco/eco3.mk
+include release14/release14.mk
 
 # sign-off groups that need only the sources
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 lock:
-	signoff run $(ECO3_CONFIG) --only lock --out $(BUILD)/signoff/lock
+	signoff run $(R14_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
@@ -42,7 +40,7 @@ HANDOFF_COPIES = zfsq.odb=$(FLOW_DIR)/final.odb zfsq.def=$(FLOW_DIR)/final.def z
   zfsq_physical.v=$(FLOW_DIR)/views/zfsq_physical.v \
   $(foreach corner,$(VIEW_CORNERS),zfsq_$(corner).lib=$(FLOW_DIR)/views/zfsq_$(corner).lib)
 # From release 1.2 the hand-off holds the scan capture mode's constraints and timing models too
-# (eco/eco1.mk sets HANDOFF_CAPTURE); release 1.0 was signed off in func and shift only.
+# (release14/release14.mk sets HANDOFF_CAPTURE); release 1.0 was signed off in func and shift only.
 HANDOFF_CAPTURE ?= 0
 ifeq ($(HANDOFF_CAPTURE),1)
 HANDOFF_COPIES += $(foreach corner,$(VIEW_CORNERS),zfsq_capture_$(corner).lib=$(FLOW_DIR)/views/zfsq_capture_$(corner).lib)
@@ -61,17 +59,8 @@ HANDOFF_GIVEN = $(FLOW_DIR)/eco.odb $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/fi
 # after a read-back: its verdict lines, or the end of its log, and its status
 handoff_verdict = status=$$?; grep -E '^(ok|FAIL|[A-Z -]+ (PASS|FAIL))' $(1) || tail -20 $(1); [ $$status = 0 ]
 
-# make handoff writes the views of the current release, 1.2 (eco/eco2.mk), and handoff-1.3 those of
-# release 1.3, which is not signed off yet; handoff-1.1 and handoff-1.0 write those of the earlier
-# releases
-handoff: eco2-handoff
-
-handoff-1.3: eco3-handoff
-
-handoff-1.1: eco-handoff
-
-handoff-1.0: backend
-	@$(MAKE) --no-print-directory handoff-files
+# make handoff writes the views of release 1.4 (release14/release14.mk)
+handoff: release14-handoff
 
 handoff-views:
 	@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_GIVEN)) handoff-files
@@ -164,71 +153,34 @@ own-checks: backend
 	$(MAKE) four-state
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
-# every level from a clean checkout to GDS, for the four releases, then the sign-off of release
-# 1.3 with --record (its figures go to runs/signoff.csv) and the project's own checks on every
-# layout. Release 1.3 is timed in three modes, and seven cores let its three constraint audits, the
-# longest part of its run, go side by side. A second sign-off beside it ran the machine out of
-# memory, so the earlier releases are shown unchanged by their rebuilt layouts, whose DEF must be
-# that of their releases, and by the function checks of their configurations, which run on four
-# other cores beside the sign-off with the protocol models and the stress soak. make signoff-1.0,
-# signoff-1.1 and signoff-1.2 run their whole configurations. The layouts are built by then, so the
-# check does not run the back ends and their clock reports again.
-SIGNOFF_THREADS ?= 4
+# Release 1.4 from a clean checkout: synthesis, the layout to GDS and the hand-off, then its
+# sign-off with --record (its figures go to runs/signoff.csv) and the project's own checks. The
+# protocol models and the stress soak run on four other cores beside the sign-off, which takes
+# seven, so that its three constraint audits go side by side.
 SIGNOFF_RELEASE_THREADS ?= 7
 SIGNOFF_SIDE_THREADS ?= 4
-RELEASE_1_0_DEF := afd498f5a952c99146d349a2e7a2ac07708a01b49cd2381cbaae8b96093cd639
-RELEASE_1_1_DEF := 7596092476db607228e08dd6ac70856a9894a65f8efe8b54ee7f6c3acd34d1df
-RELEASE_1_2_DEF := 63c4f22105a652416691c9712e10cf5099f3ed23c3caf4759339d516d6c740d3
 
-.PHONY: released-layouts superseded-function signoff-side signoff-1.0 signoff-1.1 signoff-1.2
-
-released-layouts: backend eco eco2
-	@echo "$(RELEASE_1_0_DEF)  $(FLOW_DIR)/final.def" | sha256sum -c - && \
-	  echo "$(RELEASE_1_1_DEF)  $(ECO1_FLOW)/final.def" | sha256sum -c - && \
-	  echo "$(RELEASE_1_2_DEF)  $(ECO2_FLOW)/final.def" | sha256sum -c - && \
-	  echo "ok   the layouts of releases 1.0, 1.1 and 1.2 are rebuilt as released"
-
-# the function checks of the releases that 1.3 supersedes, whose sources are locked
-superseded-function:
-	status=0; \
-	$(MAKE) --no-print-directory function || status=1; \
-	$(MAKE) --no-print-directory eco-function || status=1; \
-	$(MAKE) --no-print-directory eco2-function || status=1; \
-	exit $$status
+.PHONY: signoff-side
 
 # what runs beside the sign-off, one step at a time
 signoff-side:
 	status=0; \
-	$(MAKE) --no-print-directory superseded-function || status=1; \
 	$(MAKE) --no-print-directory model || status=1; \
-	$(MAKE) --no-print-directory eco3-soak || status=1; \
+	$(MAKE) --no-print-directory release14-soak || status=1; \
 	echo "signoff-side: exit $$status"; \
 	exit $$status
 
-signoff: handoff-1.0 handoff-1.1 handoff handoff-1.3
+signoff: handoff
 	status=0; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_SIDE_THREADS) signoff-side > $(BUILD)/signoff_side.log 2>&1 & \
 	side=$$!; \
-	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_eco3.log 2>&1 \
+	signoff run $(R14_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_14.log 2>&1 \
 	  || status=1; \
-	tail -40 $(BUILD)/signoff_zfsq_eco3.log; \
+	tail -40 $(BUILD)/signoff_zfsq_14.log; \
 	wait $$side || status=1; \
 	grep -E '^(SIGNOFF |SOAK |model |  [0-9]+ s, exit|signoff-side)' $(BUILD)/signoff_side.log; \
-	$(MAKE) -o backend -o eco -o eco2 released-layouts || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco2-own-checks || status=1; \
-	$(MAKE) eco3-own-checks || status=1; \
+	$(MAKE) release14-own-checks || status=1; \
 	exit $$status
-
-signoff-1.0: handoff-1.0
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record
-
-signoff-1.1: handoff-1.1
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) --record
-
-signoff-1.2: handoff
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record
 
 # what CI runs on every landing
 ci:

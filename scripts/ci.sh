@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Every landing: the lock, the function checks of the current release, the flow through global
-# placement, equivalence of the placed netlist, early constraint checks and the floorplan targets.
-# The function checks of the superseded releases run in make signoff.
+# Every landing: the lock, the flow of release 1.4 through global placement, equivalence of the
+# placed netlist, early constraint checks, the floorplan targets and the function checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -25,15 +24,14 @@ step() {
 }
 
 step lock make lock
-step place make place THREADS="$threads"
-step cells make cells-check NETLIST=build/flow/place.v
-step equiv make equiv NETLIST=build/flow/place.v EQUIV_SCAN=1 THREADS="$threads"
-step early make early THREADS="$threads"
-step floorplan make check-floorplan
-step scan make scan-sim NETLIST=build/flow/place.v
-step four-state make four-state
-step eco3-four-state make eco3-four-state
-step eco3-function make eco3-function THREADS="$threads"
+step place make release14-place THREADS="$threads"
+step cells make cells-check NETLIST=build/release14/flow/place.v
+step equiv make release14-equiv NETLIST=build/release14/flow/place.v EQUIV_SCAN=1 THREADS="$threads"
+step early make release14-early THREADS="$threads"
+step floorplan make release14-check-floorplan
+step scan make scan-sim NETLIST=build/release14/flow/place.v
+step four-state make release14-four-state
+step function make release14-function THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
