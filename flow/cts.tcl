@@ -16,6 +16,31 @@ set dbu [expr {double([$block getDefUnits])}]
 # Placement leaves hundreds of ports wired straight into logic, so each switching
 # port gets a buffer of its own ahead of the tree and the timing repairs.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Inputs under case analysis, such as scan_en, get theirs here. The port buffers and
+# port nets are then kept out of later repairs, which would otherwise take buffers out
+# or wire logic straight to a port.
+proc first_master {net} {
+  [[[lindex [$net getITerms] 0] getInst] getMaster] getName
+}
+proc port_buffered {net} {
+  expr {[llength [$net getITerms]] == 1 && [regexp {^BUF} [first_master $net]]}
+}
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk reg_clk}} continue
+  if {[$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0} continue
+  if {[regexp {^TIE} [first_master [$bterm getNet]]]} continue
+  if {[$bterm getIoType] eq "INPUT" && ![port_buffered [$bterm getNet]]} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name portbuf -net_name portbuf
+  }
+  set net [$bterm getNet]
+  if {![port_buffered $net]} { error "port [$bterm getName] has no buffer of its own" }
+  set_dont_touch [list [[[lindex [$net getITerms] 0] getInst] getName] [$net getName]]
+  incr kept
+}
+puts "port buffers: $kept kept out of repair"
 detailed_placement
 
 # scan enable tree

@@ -2,6 +2,7 @@
 # extracted wires, with the cells that stand kept in place
 
 source flow/settings.tcl
+source flow/settings/cts.tcl
 source flow/settings/route.tcl
 
 read_db $build_dir/route.odb
@@ -70,6 +71,7 @@ set candidates {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
   if {![string match *_ASAP7_75t_SL $master] || [regexp {^(SDF|DFF|ICG)} $master]} continue
+  if {[[$block findInst [get_full_name $inst]] isDoNotTouch]} continue
   set slack [cell_setup_slack $inst]
   if {$slack >= $eco_recover_slack && $slack < 1e9} { lappend candidates [list $slack $inst $master] }
 }
@@ -91,8 +93,110 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
   if {!$kept} { replace_cell $inst [lindex [get_lib_cells */$master] 0] }
 }
 puts "ECO: [llength $candidates] SLVT cells with the recovery slack, $recovered(R) back to RVT, $recovered(L) to LVT"
+
+# Buffer area recovery. The outline has no area to spare, so hold and repair buffers
+# and inverters wider than the smallest drive, with up to eight loads, go down to
+# BUFx2 or INVx1 of their threshold where the worst path through them keeps the
+# downsizing slack. A second limit repair takes back any swap that breaks a slew
+# limit, and the legalization below makes room for the changed cells.
+set tried 0
+set downsized 0
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {[regexp {^BUFx(3|4|4f|6f)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
+    set small BUFx2
+  } elseif {[regexp {^INVx(2|3|4)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
+    set small INVx1
+  } else {
+    continue
+  }
+  set odb_inst [$block findInst [get_full_name $inst]]
+  if {[$odb_inst isDoNotTouch]} continue
+  set net [[$odb_inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 9} continue
+  set slack [cell_setup_slack $inst]
+  if {$slack < $eco_downsize_slack || $slack >= 1e9} continue
+  incr tried
+  replace_cell $inst [lindex [get_lib_cells */${small}_ASAP7_75t_$flavour] 0]
+  if {[cell_setup_slack $inst] >= $eco_downsize_slack} {
+    incr downsized
+  } else {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  }
+}
+puts "ECO: $tried buffers and inverters with the downsizing slack, $downsized down to the smallest drive"
+
+# The port buffers take the same recovery: each goes down to BUFx2 where the port's
+# path keeps the downsizing slack, and stays out of repair as before.
+set port_downsized 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set odb_inst [$iterm getInst]
+    set master [[$odb_inst getMaster] getName]
+    if {![$odb_inst isDoNotTouch] || ![regexp {^BUFx4_ASAP7_75t_(R|L|SL)$} $master -> flavour]} continue
+    set inst [get_cells [$odb_inst getName]]
+    if {[cell_setup_slack $inst] < $eco_downsize_slack} continue
+    $odb_inst setDoNotTouch 0
+    replace_cell $inst [lindex [get_lib_cells */BUFx2_ASAP7_75t_$flavour] 0]
+    if {[cell_setup_slack $inst] >= $eco_downsize_slack} {
+      incr port_downsized
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+    $odb_inst setDoNotTouch 1
+  }
+}
+puts "ECO: $port_downsized port buffers down to BUFx2"
+unset_case_analysis [get_ports scan_en]
+repair_design
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# port buffers again
+# The clock tree stage keeps each port's buffer out of repair. Should an input still
+# reach logic straight from its port, it gets a buffer again, and setup is repaired
+# once more around it.
+set port_fixes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {core_clk reg_clk}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set direct [expr {[llength $loads] > 1}]
+  foreach iterm $loads {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name portbuf \
+    -net_name portbuf]
+  set_dont_touch [list [get_full_name $buffer] [$net getName]]
+  incr port_fixes
+}
+puts "ECO: $port_fixes input ports buffered again"
+if {$port_fixes} { repair_timing -setup -setup_margin $eco_setup_margin }
+
+# scan capture hold
+# In scan capture scan_en is an input of both clocks, set by the tester, which the
+# functional constraints hold at 0. Its hold paths to the scan enables are repaired
+# here with the capture mode's delays, and only those paths are timed for hold meanwhile.
+set other_starts [all_registers]
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "scan_en"} { lappend other_starts $port }
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 -add_delay [get_ports scan_en]
+set_false_path -hold -from $other_starts
+repair_timing -hold -hold_margin $eco_capture_hold_margin
+report_worst_slack -min -digits 1
+unset_path_exceptions -hold -from $other_starts
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Cells that stand, or only changed threshold, are locked while the new and resized
@@ -127,9 +231,8 @@ global_route -end_incremental
 
 set drc_file $build_dir/eco_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
-set handle [open $drc_file]
-set violations [regexp -all -line {^violation type} [read $handle]]
-close $handle
+source flow/reroute.tcl
+set violations [route_again $drc_file ECO]
 puts "ECO: $violations routing violations left"
 
 write_db $build_dir/eco.odb

@@ -67,9 +67,8 @@ if {$overflow > 0 || $setup_wns < $detail_gate_wns} {
 if {[check_antennas] > 0} { repair_antennas }
 set drc_file $build_dir/route_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
-set handle [open $drc_file]
-set violations [regexp -all -line {^violation type} [read $handle]]
-close $handle
+source flow/reroute.tcl
+set violations [route_again $drc_file "Detailed route"]
 puts "Detailed route: $violations violations left"
 check_antennas -report_file $build_dir/route_antennas.rpt
 

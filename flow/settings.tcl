@@ -28,3 +28,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # Signals stay on M2 to M7: M1 carries the rails and the cells' own pins, and M8 and
 # M9 are the supply's alone.
 set signal_layers M2-M7
+
+# The crossings between core_clk and reg_clk are repaired against a bound this much
+# tighter than the constraints' (ps), so that the register bridge's read path keeps
+# the scan shift margin of the earlier layouts, about 66 ps.
+set crossing_margin 40

@@ -9,7 +9,8 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 
-# buffer at each switching port, the drive the constraints assume outside
+# buffer at each switching port, the drive the constraints assume outside; the ECO
+# round takes those with setup slack to spare down to BUFx2
 set port_buffer BUFx4_ASAP7_75t_R
 
 # Macro clock pins hang on the register tree this far ahead of the mean register

@@ -26,7 +26,15 @@ set eco_setup_margin 40
 # floorplan band, so the ECO round repairs hold to 5 ps only.
 set eco_hold_margin 5
 
+# Scan capture hold from scan_en to the scan enables, repaired with scan_en free (ps)
+set eco_capture_hold_margin 12
+
 # An SLVT cell goes back to a higher threshold only where its worst path keeps this
 # much setup slack (ps), which leaves room for the change in its driver's load.
 set eco_recover_slack 50
+
+# A buffer or inverter goes down to the smallest drive where its worst path keeps this
+# much setup slack (ps), a little above the round's aim, since the outline has no area
+# to spare.
+set eco_downsize_slack 42
 
