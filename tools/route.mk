@@ -5,7 +5,7 @@ ROUTE_THREADS ?= 8
 # 1 goes on to detailed routing past the global-route gate (overflow or setup)
 ROUTE_FORCE ?= 0
 ROUTE_ENV = $(FLOW_ENV) THREADS=$(ROUTE_THREADS) ROUTE_FORCE=$(ROUTE_FORCE)
-ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/reroute.tcl
 VIEW_CORNERS := slow typical fast
 PYTHON_EXE ?= python3
 GDS_CELLS := $(foreach suffix,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(suffix)_220121a.gds)
