@@ -234,13 +234,15 @@ to = [
   "core_classifier_rst_n", "core_merge_rst_n", "core_park_rst_n", "core_refill_rst_n", "core_regs_rst_n",
   "core_spill_rst_n", "u_refill.ar_busy", "u_refill.r_valid_q", "u_spill.axi_awvalid_q",
   "u_spill.ev_spill_fail", "u_spill.ev_spill_retry", "u_spill.give_up_hold", "u_spill.give_up_stream",
-  "u_spill.job_aw_done", "u_spill.job_w_done", "u_spill.outstanding_beats", "u_spill.outstanding_count",
+  "u_spill.job_aw_done", "u_spill.job_behind", "u_spill.job_w_done", "u_spill.outstanding_beats",
+  "u_spill.outstanding_behind", "u_spill.outstanding_count",
   "u_spill.outstanding_read", "u_spill.outstanding_ring", "u_spill.outstanding_slot",
   "u_spill.outstanding_stream", "u_spill.outstanding_tries", "u_spill.outstanding_write",
   "u_spill.retry_beats", "u_spill.retry_count", "u_spill.retry_ring", "u_spill.retry_slot",
   "u_spill.retry_stream", "u_spill.retry_tries", "u_spill.retry_write", "u_spill.ring_busy",
   "u_spill.ring_used", "u_spill.spill_abort_slot", "u_spill.spill_abort_valid", "u_spill.spill_done_ring",
-  "u_spill.spill_done_slot", "u_spill.spill_done_stream", "u_spill.spill_done_valid", "u_spill.w_count",
+  "u_spill.spill_done_error", "u_spill.spill_done_ignored", "u_spill.spill_done_slot",
+  "u_spill.spill_done_stream", "u_spill.spill_done_valid", "u_spill.w_count",
   "u_spill.w_data", "u_spill.w_last"
 ]
 modes = ["func"]
