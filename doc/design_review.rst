@@ -7,7 +7,8 @@ reviewers who had no part in it. They worked concrete cases through the plan ste
 only faults they could show with a failing case. R1 to R12 come from that review. A second review of the
 changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2, M1 to M3
 are the counterexamples of the drain scheduler model on the RTL of release 1.2, and F1 and F2 are
-faults that the stress run found in every release up to 1.2; release 1.3 mends all five. Each fix below
+faults that the stress run found in every release up to 1.2; release 1.3 mends all five. F3 to F6 are
+faults of release 1.3 seen at the ports with legal input, which release 1.4 mends. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -205,6 +206,43 @@ Each run must fail on the unfixed behaviour.
        successor and the ring list stays whole for the discard.
      - axi_errors (a failure behind a part-sent record, with the discard's reads checked slot by
        slot), fault_storm (long seeds of the soak)
+   * - F3
+     - critical
+     - A spill write gets an error, and its repeated write gets one too, in the cycle after its last W
+       beat, while that write is still the active job, or while a younger group's repeated write is
+       outstanding. The error is taken as one behind an earlier error and handled as an OKAY, so the
+       group joins the ring list unwritten and the failed write's contents leave egress. A younger
+       group can also be spilled while its predecessor goes back to parking.
+     - A response is ignored only when it answers a later group than one being written again, by a
+       registered flag per outstanding write. An error never moves a group to the ring list, and the
+       victim choice sees a predecessor that returns to parking in the same cycle.
+     - axi_errors (spill error order at B latencies 1 to 120, the cases of one and of two groups in
+       error)
+   * - F4
+     - critical
+     - A discard whose stream has nothing left but a first beat waiting for a parking slot, with
+       parking and the ring full and other streams queued. F1's turn end left discards out, so the
+       discard asks for a final stop that the classifier refuses, and the block stops.
+     - A discard ends its turn as a drain does, keeps its stream failed, and drops the group that
+       parked meanwhile in its next turn.
+     - axi_errors (discard with a first beat waiting, two fixed rounds)
+   * - F5
+     - major
+     - Two streams resumed a few cycles apart on an idle block, or a stream that leaves a full window
+       at a turn end: the window is filled from a scan of sixteen streams a cycle, which takes the
+       lowest-numbered pending stream of its group, so drains leave the order of the drain queue and a
+       waiting stream can wait 64 turns.
+     - A short queue keeps the first eight waiting streams in their order of arrival, and its head
+       enters the window as soon as it has room. Beyond eight, joins wait in the pending set until
+       none waits (interface, section Drains).
+     - drain_collide (queue order on an idle block and under turn rotation)
+   * - F6
+     - minor
+     - A turn takes its stream's last backlog group at the turn limit. The stop is asked at once and is
+       not final, since the parking pop is still pending, so the stream stays queued with nothing left
+       and its next group parks and waits for another turn.
+     - At the turn limit with nothing left to present the turn waits for its pops and ends final.
+     - drain_collide (turn end for 6 to 17 parked groups)
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

@@ -14,10 +14,33 @@ What is seen at the ports and registers is specified in the interface specificat
 does it in the specification. These notes cover what the chip needs on top of that.
 
 
+Release 1.4
+===========
+
+Release 1.4 mends four faults of release 1.3 that show at the ports with legal input (the design
+review's F3 to F6): a spill write that failed twice could join the ring list, so its contents left
+egress; a discard whose stream had a first beat waiting for a parking slot could stop the block;
+drains left the order of the drain queue; and a stream whose backlog emptied exactly at the turn limit
+stayed queued, so its next group parked. The RTL is release 1.3's with a fourth patch, and the layout is
+a new run of the layout flow from synthesis, not an ECO, so every cell, wire, scan chain and the clock
+tree are new.
+
+What stays the same as release 1.2, the last signed-off release:
+
+- the outline and the abstract's size, the macros and their places, the pin sides and the power grid;
+- the registers, the register map, the constraints of all three modes and every port's function, apart
+  from the faults' outcomes.
+
+What the integrator must take again: every hand-off view, which ``make handoff`` writes to
+build/release14/handoff/ (abstract, timing models of every mode, netlists, SPEF, GDS and constraints),
+and the scan chain description, since the chains are stitched again. The drain order that software
+sees is the interface's (section Drains): exact while at most eight streams wait outside the drain
+window.
+
 Release 1.3
 ===========
 
-Release 1.3 is not signed off: its setup slack at SS is +4.7 ps against release 1.2's +33.9 ps, which
+Release 1.3 is superseded by release 1.4 and was not signed off: its setup slack at SS is +4.7 ps against release 1.2's +33.9 ps, which
 its own configuration holds as a goal (the README, section Status). It is a functional ECO of release
 1.2's layout that mends five faults of the refill engine that every earlier release has (the
 specification's sections Drain handshakes, Error handling and Protocol models, and the known limits
@@ -32,10 +55,8 @@ What stays the same as release 1.2:
 - the registers, the register map, the constraints of all three modes and every port's function,
   apart from the faults' outcomes.
 
-What the integrator must take again, once release 1.3 is signed off: the hand-off views, which ``make
-handoff-1.3`` writes to build/eco3/handoff/ (``make handoff`` still writes those of release 1.2), with
-the timing models of every mode and the netlists, and the scan chain description. With release 1.3 the
-workarounds of the known limits for the five faults are no longer needed.
+Release 1.3 has four faults of its own, which release 1.4 mends. With release 1.4 the workarounds of
+the known limits for the faults of releases 1.0 to 1.3 are no longer needed.
 
 Release 1.2
 ===========
@@ -54,8 +75,7 @@ What stays the same as release 1.1:
 
 What the integrator must take again:
 
-- the hand-off views, which ``make handoff`` now writes to build/eco2/handoff/ (``make handoff-1.1``
-  writes those of release 1.1 to build/eco1/handoff/);
+- the hand-off views, written by ``make handoff`` at commit 93e6bc7 to build/eco2/handoff/;
 - the functional timing models and the netlists, since cells were added and resized;
 - the new files: the capture constraints (``constraints/capture.sdc``), the capture-mode timing models
   at the three corners and the scan chain description (section Scan test). Pattern generation must
@@ -79,25 +99,26 @@ What stays the same as release 1.0:
 
 What the integrator must take again:
 
-- the hand-off views, which ``make handoff-1.1`` writes to build/eco1/handoff/ from the ECO's
-  database, each read back as for release 1.0: database, DEF, GDS, abstract, timing models, netlists,
-  SPEF and constraints;
+- the hand-off views, written by ``make handoff-1.1`` at commit 93e6bc7 to build/eco1/handoff/ from
+  the ECO's database, each read back as for release 1.0: database, DEF, GDS, abstract, timing models,
+  netlists, SPEF and constraints;
 - the timing models, written from the new layout. Against the 1.0 models each interface's worst
   setup and clock-to-output figure moved by 0.3 ps at most, and the hold slack of the AXI outputs at
   SS fell from 143.1 to 134.7 ps (hand-off timing-model reports of both releases, every interface
   passing). A chip that has timed against the 1.0 models must time again;
 - the netlists for gate-level simulation and equivalence, since 106 cells were added and 159 resized.
 
-``make handoff-1.0`` still builds the views of release 1.0 into build/handoff/.
+The ECO builds of releases 1.1 to 1.3 and the hand-offs of releases 1.0 to 1.3 run at commit 93e6bc7
+(``make handoff-1.0``, ``handoff-1.1``, ``handoff``, ``handoff-1.3``), where each release's layout
+rebuilds with its released DEF. From release 1.4 the clock tree and ECO stages of the flow differ, so
+the current tree no longer rebuilds them.
 
 
 Hand-off views
 ==============
 
-``make handoff-1.0`` brings the release 1.0 layout up to date and writes its hand-off folder,
-build/handoff/, ``make handoff-1.1`` does the same for release 1.1 into build/eco1/handoff/, and
-``make handoff`` for release 1.2 into build/eco2/handoff/, with the capture files added.
-``make handoff-views`` writes the 1.0 folder from the layout as it stands. All views come from the one final
+``make handoff`` brings the release 1.4 layout up to date and writes its hand-off folder,
+build/release14/handoff/, with the capture files. All views come from the one final
 database. The make rule reads each file back once with the tool that would consume it, and stops at the
 first read-back that fails. Nothing in the folder is committed.
 
@@ -755,7 +776,7 @@ Known limits
   resume. Release 1.2 mends this. With an earlier release, a fault that meets the end of a drain turn
   can leave that stream's backlog stalled in the block.
 - Releases 1.0 to 1.2 have five more faults of the refill engine, found by the drain scheduler model
-  and the stress run of release 1.3, which mends all five and is not yet signed off. A fault (or a
+  and the stress run of release 1.3, which mends all five. A fault (or a
   persistent read failure) of a stream in the cycle in which the refill engine takes it into the
   drain window, 1 to 17 cycles after its resume, is lost: the faulted stream drains, and its next
   resume is refused while it holds the window entry. A ``DISCARD`` of a failed stream with more than
@@ -773,6 +794,17 @@ Known limits
   error injection). With these releases, a ``DISCARD`` whose stream's ``FAILED`` bit stays set while
   egress has credit needs a core reset, and a persistent refill read error (``REFILL_FAILURES``
   rising) should be followed by a quiesce and a core reset rather than a ``DISCARD``.
+- Release 1.3 has four faults that release 1.4 mends (the design review's F3 to F6). A spill write whose
+  repeated write also fails, with its B response in the cycle after the last W beat or while a younger
+  group's repeated write is outstanding, joins the ring list unwritten, so the failed write's contents
+  leave egress as that group; with release 1.3, spill write errors (``SPILL_RETRIES`` rising) call for
+  ``spill_enable`` to be cleared. A ``DISCARD`` whose stream has a first beat waiting for parking, with
+  parking and the ring full and other streams queued, stops the block until a core reset. Drains leave
+  the order of the drain queue, so a waiting stream can wait many turns. A stream whose backlog empties
+  exactly at the turn limit stays queued and its next group parks.
+- From release 1.4 the drain order is exact while at most eight streams wait outside the drain
+  window; beyond that, the later streams drain in round-robin order over groups of sixteen stream
+  numbers (interface, section Drains).
 - Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
   Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
   run on the block, so its test coverage is not known.

@@ -287,3 +287,48 @@ and macros). A record of each run stands beside this table.
      - none
      - 0
      - 30,911 (13,732 cells, 17,179 macros)
+   * - trial13: a new run of the release 1.3 RTL with the flow of 93e6bc7 (partial sign-off)
+     - working tree of 93e6bc7
+     - GDS, partial sign-off
+     - +39.06
+     - 0
+     - +10.6 (capture: -26.7 from ``scan_en``)
+     - none
+     - n/a
+     - n/a (59.98%)
+   * - trial13d: port buffers kept out of repair, scan capture hold repaired (partial sign-off)
+     - working tree of 93e6bc7
+     - GDS, partial sign-off
+     - +42.80
+     - 0
+     - +10.9
+     - none
+     - 3 end-of-line keep-outs on M5 (sign-off routing)
+     - n/a (59.98%)
+   * - r14a: the release 1.4 RTL, flow with the crossing bound and routing pass (partial sign-off)
+     - working tree of a362c48
+     - GDS, partial sign-off
+     - +42.00
+     - 0
+     - +10.42 (shift setup +106.6)
+     - none
+     - 0 (router)
+     - n/a (60.28%)
+   * - r14e (v3): r14a with buffers and inverters downsized in the ECO round (partial sign-off)
+     - working tree of 627d522
+     - GDS, partial sign-off
+     - +42.79
+     - 0
+     - +10.69
+     - none
+     - 0 (router)
+     - n/a (60.09%)
+   * - r14e (v6): port buffers downsized too, 42 ps threshold (partial sign-off)
+     - working tree of d24c6d8, as committed in 01a35c1
+     - GDS, partial sign-off
+     - +35.5
+     - 0
+     - +9.5 (shift setup +99.8, capture setup +4.73 ns)
+     - none
+     - 0 (router)
+     - n/a (60.00%)

@@ -1,0 +1,142 @@
+Release 1.4: four mends of release 1.3 in a new layout run
+==========================================================
+
+Release 1.3 had four faults that show at the ports with legal input (design review F3 to F6): a spill
+write that failed twice could join the ring list unwritten, a discard whose stream had a first beat
+waiting for parking could stop the block, drains left the order of the drain queue, and a stream whose
+backlog emptied at the turn limit stayed queued. Release 1.3 was itself an ECO on release 1.2's frozen
+layout whose setup stayed 29 ps short of release 1.2's margin (runs/eco3.rst). A further ECO on that
+layout would have started from the same miss, so release 1.4 is a new run of the layout flow, from
+synthesis, on the release 1.3 RTL with a fourth patch (``release14/rtl.patch``, ``release14/tb.patch``).
+Its configuration, ``signoff/zfsq_14.toml``, keeps the locked limits and holds release 1.2's margins as
+goals.
+
+RTL and testbench
+-----------------
+
+Each fault has a directed case in the testbench, and each case fails on the release 1.3 RTL (the
+release 1.4 testbench built with release 1.3's RTL, Verilator, seed 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - fault
+     - run
+     - first failure lines on the release 1.3 RTL
+   * - F3
+     - axi_errors (43 errors)
+     - ``spill case A: group 0 (seq 0) got SLVERR on write 1 to slot 0, after 2 of its writes, and was
+       not written again``, ``spill case A: ring slot 0 read as group 0 (seq 0), whose write 1 there got
+       SLVERR``, ``spill case B: write 10 carries group 9 (seq 15) to slot 4 while the older group 4
+       (seq 6) is parked``
+   * - F4
+     - axi_errors
+     - ``discard wait: ring of 22 slots, resumes 12 cycles apart, discard 328 cycles later, AXI latency
+       60: after 10000 cycles FAILED bit 1, 50 and 82 beats of streams 113 and 114 still to leave``
+   * - F5
+     - drain_collide (5 errors)
+     - ``drain order: streams resumed four cycles apart in the order 50 40 drained in the order 40 50``,
+       ``drain rotation: 512 groups of streams 0 to 7 left egress before the group of stream 15, at most
+       120 by the queue order``
+   * - F6
+     - drain_collide
+     - ``turn end: the group sent 70 cycles after the last drained group did not go live within 7
+       cycles for 2 of 12 backlogs, with these parked groups: 8 16``
+
+On the release 1.4 RTL all twelve runs pass. The first form of the spill cases counted retries across
+cases, since they took ``SPILL_RETRIES`` and ``SPILL_FAILURES`` to clear on a read; the interface clears
+them on a write, and the cases now write them to 0 before they start. Two mutants of the spill engine
+(ignored errors counted as retries, each failure counted twice) fail the corrected cases.
+
+The drain queue needed the most thought. A queue of all 256 streams in their order of arrival takes
+about 2,000 flops in any form (the order of 248 waiting streams is some 1,700 bits), and a 256-entry
+collapsing queue cost about 15,000 cells, 3.8 points of utilization in an outline that had 0.02 points
+left. Release 1.4 keeps the first eight waiting streams in order in a short queue (+534 cells in
+synthesis) and sends later joins to release 1.3's pending set until none waits, which the interface's
+Drains section states.
+
+Layout
+------
+
+A first new run of the release 1.3 RTL with the flow as it stood (run ``trial13``) met setup at
++39.1 ps, but failed two checks that the earlier ECO layouts had passed by their history:
+
+- ``hold/capture/SS: -0.026732 ns, scan_en to u_regs.hold_addr[8]$_DFFE_PP_/SE``: the flop's scan enable
+  sat on the port net of ``scan_en``, which ``buffer_ports`` skips under case analysis, and the flow
+  never timed ``scan_en`` as the capture mode does;
+- ``port_buffers: 2 ports meet logic with no buffer or pad between: in_valid, scan_en``: repair had
+  taken the port buffer of ``in_valid`` out.
+
+The flow now gives every port its own buffer and keeps port buffers and port nets out of repair, and
+its ECO round repairs hold from ``scan_en`` with the capture mode's delays. Two further changes came
+from later trials: the routing stages route the nets of any violation left again (six violations at
+macro pins and two end-of-line keep-outs went to 0), and crossings are repaired against a bound 40 ps
+tighter than the constraints', because the register bridge's read path came out at +58 ps of shift
+setup against the +66.2 ps goal. Release 1.4's own logic then took the final utilization over the 60%
+edge of the outline's band, so the ECO round also takes buffers, inverters and port buffers down to
+the smallest drive where their paths keep 42 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 12 12 12
+
+   * - run
+     - RTL and flow
+     - setup SS
+     - hold FF
+     - shift SS
+     - utilization
+   * - trial13
+     - 1.3, flow as before
+     - +39.1
+     - -26.7 (capture)
+     - +66.8
+     - 59.98%
+   * - trial13d
+     - 1.3, port buffers kept, capture hold
+     - +42.8
+     - +10.9
+     - +58.0
+     - 59.98%
+   * - r14a
+     - 1.4, with the crossing bound
+     - +42.0
+     - +10.4
+     - +106.6
+     - 60.28%
+   * - r14e (v3)
+     - 1.4, buffers downsized
+     - +42.8
+     - +10.7
+     -
+     - 60.09%
+   * - r14e (v6)
+     - 1.4, port buffers too, 42 ps threshold
+     - see below
+     -
+     -
+     - 60.00%
+
+Setup and hold are the sign-off's slack check (partial runs, ps). Trial runs that moved the wrong way
+were stopped at the stage that showed it, and their settings were not kept: a hold margin of 10 ps at
+the clock tree with a crossing margin of 25 ps (setup -8.5 ps in the flow, 60.1%), hold repair with
+BUFx2 alone (6,429 hold buffers, setup negative after routing), the crossing margin of 25 ps on release
+1.4 (87 routing violations at the ingress pins, twice), the resizer's slack spending (setup -23.6 ps
+after routing) and its power recovery (no area gained). The flow is deterministic at a fixed thread
+count, so each trial differs from the one before by its stated change alone, but a change at the clock
+tree moves every later placement, and the flow's setup at the ECO round ranged from -8.5 to +38 ps over
+these runs.
+
+Whole sign-off
+--------------
+
+Not yet run.
+
+Still open
+----------
+
+- The drain order is exact only while at most eight streams wait outside the window.
+- The final utilization is at the upper edge of the band (60.00%).
+- The drain scheduler model holds release 1.3's rules; release 1.4's short queue, the wait for pops at
+  the turn limit and the discard's turn end are covered by the testbench only.
