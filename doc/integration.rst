@@ -750,7 +750,9 @@ Known limits
 - Release 1.0 was signed off by the whole sign-off of commit 595cee1 (section Layout sign-off
   figures), release 1.1 by that of 1de808e, and release 1.2 by that of 6134cff; the release runs
   were made at commits 6f1919b, fcd6566 and b39a666 (the README, section Status). The setup and hold
-  margins are smaller than those of the first full pass, for reasons the README gives.
+  margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 is
+  not released: its stress soak found the stall below, and its whole sign-off had not ended when these
+  notes were written.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model
@@ -802,6 +804,11 @@ Known limits
   parking and the ring full and other streams queued, stops the block until a core reset. Drains leave
   the order of the drain queue, so a waiting stream can wait many turns. A stream whose backlog empties
   exactly at the turn limit stays queued and its next group parks.
+- Release 1.4 can stop draining for good when a stream faults while its drain is starting and is
+  resumed in the next cycle: the stream is queued twice, one copy waits in the drain window for a
+  ring-list answer that went to the other, and parking then fills and ``in_ready`` stays low (one of
+  48 stress seeds of a million cycles). A core reset ends it. The mend is known and tested in
+  simulation, and comes with the next layout run.
 - From release 1.4 the drain order is exact while at most eight streams wait outside the drain
   window; beyond that, the later streams drain in round-robin order over groups of sixteen stream
   numbers (interface, section Drains).

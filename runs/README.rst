@@ -332,3 +332,12 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (router)
      - n/a (60.00%)
+   * - whole (whole sign-off of release 1.4, not finished when recorded; soak 47 of 48)
+     - 3d9ffd6
+     - GDS, hand-off and sign-off of zfsq_14 (21 checks passed, constraint audits running)
+     - +35.50
+     - 0
+     - +9.46 (capture +9.46, shift setup +99.78)
+     - none
+     - 0 (sign-off drc, lvs)
+     - 31,147 (13,968 cells, 17,179 macros; 60.00%)

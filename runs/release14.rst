@@ -131,12 +131,50 @@ these runs.
 Whole sign-off
 --------------
 
-Not yet run.
+``make signoff`` from a clean checkout of 3d9ffd6, unaided (``whole``), built release 1.4 from
+synthesis. Its final DEF is bit for bit that of the partial run r14e (v6). When this record was written its sign-off run had passed
+21 checks (size, structure, design, crossings, equiv, bench, coverage, placement, lvs, grid, rtl, power,
+parasitics, electrical, slack, corners, macros, ir, gatesim, drc, mutants), with lock, rebuilt, frozen
+and antenna not applicable, and was still in its three constraint audits at SS; routing, clocks, sdc,
+constrained, exceptions, goals, faults, record and levels had not reported. Its path reports give the
+partial run's worst slacks to the tenth of a picosecond: setup +35.495 ps at SS, functional hold +9.458 ps at FF, shift setup +99.775 ps, capture
+setup +4.73181 ns. The excerpt is in ``runs/excerpts/release14_whole.txt``.
+
+The stress soak beside it, 48 seeds of ``fault_storm`` of a million cycles in the four-state simulator,
+failed seed 147 (``SOAK FAIL: 1 of 48 seeds failed (147)``)::
+
+  ERROR cycle 880459: storm: no parked group started at egress and no record of a discarded stream
+  was read in 1776 cycles with a credit, while streams waited: 169 (39 beats since cycle 876403) ...
+  ERROR cycle 958903: storm: the discard of stream 91 has not ended 80000 cycles after it was written
+  ERROR cycle 1102742: ingress: 9 beats still waiting after 100000 cycles (in_ready 0)
+
+Release 1.3 passed all 48 seeds. A trace of the seed in the four-state simulator (Verilator's run of
+the same seed draws other stimulus and passes) shows the drain queue holding one stream twice. At cycle
+875613 stream 123 is window entry 0 in the drain start state when its fault marks the entry leaving,
+and in the next cycle its resume is taken together with the merge's start acknowledge. The resume sets
+the stream's queued flag for the rejoin, but the acknowledge's clear of that flag comes later in the
+same block and wins, so a second resume at cycle 875738 pushes the stream again. Both copies reach the
+window, the second one's ring-list read is answered into the first, and that copy waits in
+``READ_WAIT`` for good. When a fault marks it leaving it can never be removed, and once it is entry 0
+the drain scheduler stays idle: no drain starts, parking fills and ingress stops. Reverting each of the
+four mends in turn, the seed passes only without the drain queue, which relies on the queued flag
+where release 1.3's scan checked the window.
+
+Keeping the clear off a leaving entry (``&& !window_leave[0]`` on the acknowledge's clear of
+``queued``) passes seed 147 and all 48 seeds, with no stream queued twice, and all twelve bench runs.
+It is not in release 1.4's patch: it changes the RTL after the whole sign-off, so it needs a new layout
+run and sign-off, and a directed case for a resume in the acknowledge cycle of a leaving entry.
 
 Still open
 ----------
 
+- The drain queue can hold a stream twice after a resume in the cycle of its leaving entry's start
+  acknowledge, which stops the drain scheduler (soak seed 147). The mend above is tested in simulation
+  only.
 - The drain order is exact only while at most eight streams wait outside the window.
-- The final utilization is at the upper edge of the band (60.00%).
+- The final utilization is at the upper edge of the band (60.00%), and setup (+35.5 ps against
+  +33.9 ps) and functional hold at FF (+9.46 ps against +9.10 ps) meet release 1.2's margins narrowly.
+- The mutants' survivors 15 and 20 of this draw have no catching test.
 - The drain scheduler model holds release 1.3's rules; release 1.4's short queue, the wait for pops at
-  the turn limit and the discard's turn end are covered by the testbench only.
+  the turn limit and the discard's turn end are covered by the testbench and the soak only.
+- The twelve bench runs take 66 s in all in the sign-off's bench check, over its 40 s guidance.

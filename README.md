@@ -8,9 +8,10 @@ sequence order once the fault is resolved, while the other streams keep flowing.
 level, `zfsq`, with 22 SRAM macros on a restricted cell list. Release 1.1 is a functional ECO of
 release 1.0 that ends the refill engine's needless second reads of landing records. Release 1.2 is a
 second functional ECO, which mends a stream that faults at the end of its drain turn, and adds the scan
-capture mode to the sign-off and the hand-off. Release 1.3, not signed off, model-checks and
-stress-tests the refill engine's drain scheduler and mends the five faults that this found, in a third
-functional ECO.
+capture mode to the sign-off and the hand-off. Release 1.3, not signed off, model-checked and
+stress-tested the refill engine's drain scheduler and mended the five faults that this found, in a
+third functional ECO. Release 1.4 mends four faults of release 1.3 in its spill engine, parking buffer
+and drain scheduler, in a new run of the layout flow.
 
 ![Routed layout](runs/layout.png)
 
@@ -19,7 +20,7 @@ functional ECO.
 The table gives release 1.0. Every figure comes from the whole sign-off of commit 595cee1 (`make signoff`
 from a clean checkout, record in [runs/signoff_closure.rst](runs/signoff_closure.rst), figures in
 `runs/signoff.csv`) unless another source is named, and the whole sign-off of 1de808e gave the same.
-The capture row is release 1.2's, and the figures of releases 1.1 and 1.2 are in the section Status.
+The capture row is release 1.2's, and the figures of releases 1.1 to 1.4 are in the section Status.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -43,40 +44,62 @@ The capture row is release 1.2's, and the figures of releases 1.1 and 1.2 are in
 
 ## Status
 
-**Release 1.3, not signed off.** Release 1.3 adds a third Murphi model, of the refill engine's drain
-scheduler (`murphi/drain_scheduler.m`), a constrained-random stress run, `fault_storm`, with a soak of
-48 seeds of a million cycles in `make signoff`, directed cases for the half of the release 1.2 fix that
-no run reached and for each fault found, and a reset phase that keeps clear of clock edges. It mends
-five faults of the refill engine that every earlier release has (design review M1 to M3, F1 and F2),
-by a functional ECO on release 1.2's layout (runs/eco3.rst, picture runs/eco3.png): a fault in the
-cycle in which its stream enters the drain window was lost, so the faulted stream drained and its next
-resume was refused; a descriptor read could return into a stream that had left the window and come
-back; a discard of more than eight ring records stopped the refill engine for good; a drain whose
-stream had nothing left but a first beat waiting for a parking slot could not end, with parking and
-the ring full, so ingress stalled; and a persistent read error on a draining stream freed the failed
-record's landing slot at once, so records dropped out of its ring list and the discard freed other
-streams' ring slots, and another stream's records could leave egress. What stands open:
+**Release 1.4.** Release 1.4 mends four faults of release 1.3 that show at the ports with legal input
+(design review F3 to F6): a spill write whose repeated write also failed could join the ring list
+unwritten, so its contents left egress; a discard whose stream had a first beat waiting for parking
+could stop the block; drains left the order of the drain queue; and a stream whose backlog emptied at
+the turn limit stayed queued. The RTL and testbench changes are `release14/rtl.patch` and
+`release14/tb.patch`, applied after the patches of releases 1.1 to 1.3, and each fault has a directed
+case that fails on the release 1.3 RTL. The layout is a new run of the layout flow from synthesis,
+since an ECO on release 1.3's frozen layout would have started 29 ps short of release 1.2's setup
+margin. The flow gained port buffers kept out of repair, a scan capture hold repair, a second routing
+pass over any violation left, a tighter bound for the clock crossings and downsizing of buffers with
+slack to spare, each for a miss that the first new run showed (runs/release14.rst). Its configuration,
+`signoff/zfsq_14.toml`, keeps the locked limits and holds release 1.2's margins as goals.
 
-- Setup at SS is +4.73 ps against release 1.2's +33.90 ps, the goal of the release 1.3 configuration
-  in `signoff/pending`. The fixes of the last two faults rebuild the refill engine's landing-slot and
-  window logic in synthesis, and on the frozen layout it can only be repaired; ten forms of the fixes,
-  more repair with the clock tree locked, a drive search and a wider repair did not win it back, and
-  with every gate of the slow paths at the super-low threshold the slowest path, 42 gates deep, still
-  has only +5.7 ps (runs/eco3.rst, section Timing at sign-off). The configuration holds the other
-  margins of release 1.2 as goals too (functional hold at FF, scan shift setup at SS, scan capture
-  setup at SS and hold at FF), and they are met: the layout before the trim's two hold buffers and one
-  drive step on the scan enable tree gave 0.024 ps of functional hold and 0.044 ps of capture setup
-  away, through coupling of the ECO's rerouted nets onto frozen clock and scan enable nets, and
-  reached +5.27 ps of setup.
-- One whole `make signoff` from a clean checkout of d4dffd3, unaided, gave `SIGNOFF OPEN` for
-  `zfsq_eco3`: 29 checks passed, 13 of its 14 goals passed, and the one open item is the setup goal
-  above. The releases 1.0 to 1.2 rebuilt with their released DEFs, the function checks of those
-  releases, the three models, the soak (48 of 48) and the project's own checks on all four layouts
-  passed (scan shift of 16 chains on each final netlist, four-state reset, clock reports, cell checks,
-  utilization 59.95%, 59.97%, 59.97% and 59.995%), and make ended with 0 after 147 minutes.
-- The release run of `signoff/zfsq_eco3.toml` (`--release`) has not been made: its bars allow nothing
-  open, so it cannot pass while the setup goal is open. Release 1.2 (b39a666) stays the signed-off
-  release, and `make handoff` still builds its hand-off.
+One whole `make signoff` from a clean checkout of 3d9ffd6, unaided, built release 1.4 from synthesis
+with its hand-off. Its sign-off run (`zfsq_14`) had passed 21 checks, with lock, rebuilt, frozen and
+antenna not applicable, when this status was written, setup and hold slack, electrical, DRC, LVS,
+equivalence, the RTL check, gate simulation, coverage, mutants, power and IR among them; its three
+constraint audits were still running, and the checks routing, clocks, sdc, constrained, exceptions,
+goals, faults, record and levels had not reported, so no verdict is recorded for it. The slack figures
+below meet release 1.2's margins, narrowly for setup and functional hold at FF, and the final
+utilization sits at the band's upper edge. The stress soak beside it failed one of its 48 seeds (seed
+147): from about cycle 876,000 no parked group started at egress, three discards never ended and ingress
+stalled, which release 1.3 passed. A trace shows the new drain queue holding one stream twice after a
+resume in the cycle of its leaving entry's start acknowledge. A one-condition mend passes all 48 seeds
+in simulation but needs a new layout run and sign-off, so the stall stays open (runs/release14.rst,
+section Whole sign-off), the release run of `signoff/zfsq_14.toml` has not been made, and release 1.2
+(b39a666) stays the released block.
+
+| figure | release 1.2 (its margins are goals of release 1.4) | release 1.4 | from |
+|---|---|---|---|
+| core_clk setup at SS | +33.896 ps | +35.495 ps (TT +148.4, FF +204.2) | sign-off slack |
+| hold at FF, functional | +9.096 ps | +9.458 ps (+25.2 at SS) | sign-off slack |
+| scan shift setup at SS | +66.209 ps | +99.775 ps | sign-off slack |
+| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.73181 ns, +9.458 ps | sign-off slack |
+| static IR drop, power at TT | 1.83%, 182.8 mW | 1.83% (12.8 mV); power passed, its figure not yet read | sign-off ir, power |
+| utilization, final | 59.97% | 60.00% | utilization script on the whole run's final DEF |
+| cells, synthesized | 83,104 (release 1.3) | 83,169 | synthesis log of the whole run |
+| live throughput, latency, refill rate; extra refetches | 281.63 Gb/s, 5 cycles, 3.999 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | testbench |
+| mutants caught (all, control) | 29 of 30, 16 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| stress soak, 48 seeds of 1,000,000 cycles | 48 of 48 (release 1.3) | 47 of 48, seed 147 fails | `make release14-soak` in `make signoff` |
+
+The release 1.4 figures come from the whole run of 3d9ffd6 (later commits change records, documents
+and the tools' notes only), whose final DEF is bit for bit that of the working-tree build that the
+partial run r14e (v6) read ([runs/excerpts/release14_whole.txt](runs/excerpts/release14_whole.txt)).
+The mutants' survivors 15 (the parking buffer's abort-slot compare) and 20 (a bit of the discard's
+stream number in the pending set) are new with release 1.4's draw and have no test that catches them
+yet; 10, 104 and 109 are of the kinds that earlier releases left too.
+
+**Release 1.3, superseded and not signed off.** Release 1.3 added a third Murphi model, of the refill
+engine's drain scheduler (`murphi/drain_scheduler.m`), the constrained-random stress run
+`fault_storm` with its soak of 48 seeds of a million cycles, and mended five faults of the refill
+engine that every earlier release has (design review M1 to M3, F1 and F2), by a functional ECO on
+release 1.2's layout (runs/eco3.rst). One whole `make signoff` from a clean checkout of d4dffd3 gave
+`SIGNOFF OPEN` for `zfsq_eco3`, with 29 checks passed and the setup goal open: +4.73 ps at SS against
+release 1.2's +33.90 ps, since on the frozen layout the rebuilt landing-slot and window logic could only
+be repaired (its row in `signoff/pending`). Its release run was not made.
 
 | figure | release 1.2 | release 1.3 | from |
 |---|---|---|---|
@@ -91,10 +114,8 @@ streams' ring slots, and another stream's records could leave egress. What stand
 | mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
 | stress soak, 48 seeds of 1,000,000 cycles | not run | 48 of 48 pass | `make eco3-soak` in `make signoff` |
 
-The figures of release 1.3 come from the whole run of d4dffd3 (later commits change records and
-comments only, and `make eco3` rebuilds the same final DEF), whose release 1.3 layout has the same
-final DEF as the working-tree build that the partial runs `eco3_timing5` and `eco3_frozen4` read; the
-soak is the one that the whole run made beside its sign-off. The release 1.2 timing figures come from
+The figures of release 1.3 come from the whole run of d4dffd3 (`make eco3` at 93e6bc7 rebuilds the
+same final DEF); the soak is the one that the whole run made beside its sign-off. The release 1.2 timing figures come from
 the same timing checks run on release 1.2's layout (run `eco2_slack`), whose setup and worst hold
 equal release 1.2's whole sign-off (runs/eco3.rst, excerpts in
 [runs/excerpts/eco3_whole.txt](runs/excerpts/eco3_whole.txt) and
@@ -182,8 +203,8 @@ and the utilization script. `signoff/pending` is empty.
 **Release 1.0** is commit 6f1919b. From the clean checkout of the whole run above, brought to 6f1919b
 (which adds only the run's figures in `runs/signoff.csv`), `signoff run signoff/zfsq.toml --release`
 gave `SIGNOFF PASS` with the release bars, the clock report's fault included (record in
-[runs/release.rst](runs/release.rst)). The hand-off views of 1.0 are built by `make handoff-1.0` into
-`build/handoff/`, and [doc/integration.rst](doc/integration.rst) describes them. The whole sign-off of
+[runs/release.rst](runs/release.rst)). The hand-off views of 1.0 are built by `make handoff-1.0` at 93e6bc7
+into `build/handoff/`, and [doc/integration.rst](doc/integration.rst) describes them. The whole sign-off of
 1de808e built the 1.0 layout again bit for bit and gave the same figures.
 
 What changed since the first pass (records in [runs/closure.rst](runs/closure.rst)):
@@ -239,27 +260,39 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take 32.8 s of Verilator time together in the sign-off's bench check
-  (whole run of d4dffd3; 36.7 s in that of 87fe12e), most of it in `landing_drop`, close to the 40 s
-  that the bench check's guidance sets for fast gate simulation and mutants; a partial run on a busier
-  host took 41 s.
+- All twelve bench runs take 66 s of Verilator time together in the sign-off's bench check (whole run of
+  3d9ffd6), most of it in `landing_drop`, over the 40 s that the bench check's guidance sets for fast
+  gate simulation and mutants.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
   ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
   ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
-  allowance for the merge's handshakes that the stress run's stall bound uses. The F1 fix leaves a
-  discard out, and no run builds a discard whose stream has a first beat waiting for parking.
+  allowance for the merge's handshakes that the stress run's stall bound uses.
 - The directed case of F2 builds only a failure of a stream's second record while its first is
   part-sent; failures further down the list, and a pop with no unfetched record left, are met only in
   `fault_storm`.
-- Release 1.3's margins other than setup rest on two hold buffers and one drive step that the trim
-  takes from the sign-off's path reports of this layout. New wiring beside the frozen clock and scan
-  enable nets moves them by tenths of a picosecond, so a further ECO must judge them again; and the
-  trim checks its utilization ceiling before it adds the buffers (the final layout's 59.995% counts
-  them).
-- In release 1.3 a setup path from the classifier's parking close register to the parking allocator,
-  +56.3 ps in release 1.2, stands at +9.0 ps: a gate that the ECO added taps an x1 gate of that path
-  33 um away and multiplies its load by seven (runs/eco3.rst, section Timing at sign-off). The path
-  is not the slowest, but a setup repair of release 1.3 would have to mend it too.
+- Release 1.4 can queue a stream twice when its resume comes in the cycle after a fault that met the
+  start of its drain, and the drain scheduler then stops for good (soak seed 147, runs/release14.rst).
+  The mend, one condition on the clear of the queued flag, passes all 48 soak seeds and the bench in
+  simulation, but needs a new layout run and sign-off, so it is not in this release's patch.
+- The drain order is exact only while at most eight streams wait outside the drain window, as the
+  interface states; beyond that the later streams drain in round-robin order over groups of sixteen
+  stream numbers. The overflow's flag is conservative: if every overflow stream faults away while the
+  short queue holds streams, later joins still go to the overflow until none waits, and a fault's gap
+  in the short queue holds an entry for one cycle, so a join in that cycle can overflow with seven
+  waiting. No directed case has more than eight streams waiting; scratch runs with forty did, and lost
+  or repeated no beat.
+- The bound within which a stream is live again after its last backlog beat (interface, section
+  Drains) is derived for its worst case of 103 cycles from the queue manager's order of service; the
+  directed cases measure 5 cycles and the stress run saw 5 to 25.
+- The spill engine's mend keeps a stream out of the victim choice for two cycles after an ignored
+  response and reads its give-up three cycles on, counts that follow the queue manager's and the
+  victim search's pipeline depths; a change of either must check them again.
+- A drain turn can still take a ninth group when the next parked head is ready in the cycle after the
+  eighth ends, as in earlier releases.
+- The drain scheduler model holds release 1.3's rules, so release 1.4's short queue, its wait for the
+  pops at the turn limit and the discard's turn end are checked by the testbench and the soak only.
+- Release 1.4's outline has no area left: the final utilization is 60.00% against the band's upper
+  edge of 60%, after the ECO round took buffers and port buffers down to the smallest drive.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
@@ -268,31 +301,30 @@ good, and release 1.1 changes them only through the patches in `eco/`.
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's lock
-check, synthesis and the layout through global placement, the cell compliance check, equivalence of
-the placed netlist with the RTL, the early constraint checks, the floorplan and scan check, the scan
-shift simulation, the four-state reset simulations of release 1.0's RTL and of release 1.3's patched
-copy, and the function checks of release 1.3 (design, testbench, coverage and mutants). The function
-checks of releases 1.0, 1.1 and 1.2, whose sources are locked, run in `make signoff`. It prints one
-line `ci: N passed, M failed`.
+check, synthesis of release 1.4's patched copy and its layout through global placement, the cell
+compliance check, equivalence of the placed netlist with the RTL, the early constraint checks, the
+floorplan and scan check, the scan shift simulation, the four-state reset simulation and the function
+checks of release 1.4 (design, testbench, coverage and mutants). It prints one line
+`ci: N passed, M failed`.
 
 | target | what it builds or checks |
 |---|---|
 | `make kit` | the restricted Liberty and LEF set, derived from the installed kit by removing cells |
-| `make synth` | the synthesized netlist and its cell count |
-| `make place` | floorplan, scan flops, global and detailed placement |
-| `make backend` | clock tree, routing, ECO, fill, GDS, abstract, timing models, netlists, clock report and cell check |
-| `make handoff` | every hand-off view of the current release, 1.2, in `build/eco2/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
-| `make handoff-1.3`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.3 (not signed off), 1.1 and 1.0 in `build/eco3/handoff/`, `build/eco1/handoff/` and `build/handoff/` |
-| `make signoff` | every stage of the four releases from a clean checkout, the sign-off of release 1.3 (`zfsq_eco3`) with `--record`, beside it the function checks of releases 1.0 to 1.2, the protocol models and the stress soak, the check that releases 1.0, 1.1 and 1.2 rebuild to their released layouts, and the project's own checks on each layout |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | the sign-off of release 1.0 (`zfsq`), 1.1 (`zfsq_eco1`) or 1.2 (`zfsq_eco2`) alone |
-| `make final-picture` | the routed layout picture |
-| `make eco` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, the ECO stage on the 1.0 database, finishing, views and checks in `build/eco1/` |
-| `make eco-picture` | the netlist difference against release 1.0 and the ECO layout picture with the changed cells marked |
-| `make eco-function` | the function checks of the ECO configuration on the patched copy |
-| `make eco2`, `make eco2-picture`, `make eco2-function` | release 1.2: the ECO on the 1.1 database in `build/eco2/`, its picture, and its function checks |
-| `make eco3-netlist-change`, `make eco3`, `make eco3-picture`, `make eco3-function` | release 1.3: the netlist change counted before the ECO, the ECO on the 1.2 database with its timing trim in `build/eco3/`, its picture, and its function checks (also in CI) |
-| `make eco3-soak` | `fault_storm` on release 1.3's copy over 48 seeds of a million cycles (in `make signoff`) |
+| `make release14-src` | release 1.4's sources: a copy of `rtl/` and `tb/` in `build/release14/src` with the patches of releases 1.1 to 1.4 applied |
+| `make release14` (the default) | every stage of release 1.4 in `build/release14/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
+| `make release14-TARGET` | any flow target in release 1.4's folder, for example `release14-place`, `release14-check-floorplan` or `release14-final-picture` |
+| `make handoff` | every hand-off view of release 1.4 in `build/release14/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
+| `make signoff` | release 1.4 from a clean checkout with its hand-off, its sign-off (`zfsq_14`) with `--record`, beside it the protocol models and the stress soak, then the project's own checks on its layout |
+| `make release14-function` | the function checks of release 1.4's configuration (also in CI) |
+| `make release14-soak` | `fault_storm` on release 1.4's copy over 48 seeds of a million cycles (in `make signoff`) |
 | `make model` | the three Murphi protocol models (outside CI) |
+| `make synth`, `make place`, `make backend`, `make function` | the same flow on the release 1.0 sources in `build/`, and release 1.0's function checks |
+
+The ECO builds of releases 1.1 to 1.3 (`eco/`, `tools/eco*.mk`, `flow/eco1*.tcl`, `flow/eco3_trim.tcl`,
+`flow/eco_count.tcl`, `tools/hooks/`) stay in the tree outside the build. They run at commit 93e6bc7,
+where `make eco`, `make eco2`, `make eco3`, `make handoff-1.0`, `make handoff-1.1`, `make handoff` (release
+1.2) and `make signoff` rebuild releases 1.0 to 1.3 with their released layouts. From release 1.4 the
+flow's clock tree and ECO stages differ, so this tree no longer rebuilds those layouts.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools named in
 [tools/README.rst](tools/README.rst); everything that names a particular synthesis, layout, simulation
