@@ -138,7 +138,8 @@ parasitics, electrical, slack, corners, macros, ir, gatesim, drc, mutants), with
 and antenna not applicable, and was still in its three constraint audits at SS; routing, clocks, sdc,
 constrained, exceptions, goals, faults, record and levels had not reported. Its path reports give the
 partial run's worst slacks to the tenth of a picosecond: setup +35.495 ps at SS, functional hold +9.458 ps at FF, shift setup +99.775 ps, capture
-setup +4.73181 ns. The excerpt is in ``runs/excerpts/release14_whole.txt``.
+setup +4.73181 ns. The excerpt is in ``runs/excerpts/release14_whole.txt``, and
+``runs/release14.png`` is the routed layout of that run, drawn by ``make release14-final-picture``.
 
 The stress soak beside it, 48 seeds of ``fault_storm`` of a million cycles in the four-state simulator,
 failed seed 147 (``SOAK FAIL: 1 of 48 seeds failed (147)``)::

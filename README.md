@@ -13,7 +13,7 @@ stress-tested the refill engine's drain scheduler and mended the five faults tha
 third functional ECO. Release 1.4 mends four faults of release 1.3 in its spill engine, parking buffer
 and drain scheduler, in a new run of the layout flow.
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 1.4](runs/release14.png)
 
 ## Targets and results
 
