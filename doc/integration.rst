@@ -750,9 +750,8 @@ Known limits
 - Release 1.0 was signed off by the whole sign-off of commit 595cee1 (section Layout sign-off
   figures), release 1.1 by that of 1de808e, and release 1.2 by that of 6134cff; the release runs
   were made at commits 6f1919b, fcd6566 and b39a666 (the README, section Status). The setup and hold
-  margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 is
-  not released: its stress soak found the stall below, and its whole sign-off had not ended when these
-  notes were written.
+  margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 passed
+  its whole sign-off at commit 3d9ffd6 but is not released: its stress soak found the stall below.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model

@@ -332,9 +332,9 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (router)
      - n/a (60.00%)
-   * - whole (whole sign-off of release 1.4, not finished when recorded; soak 47 of 48)
+   * - whole (whole sign-off of release 1.4, SIGNOFF PASS; soak 47 of 48)
      - 3d9ffd6
-     - GDS, hand-off and sign-off of zfsq_14 (21 checks passed, constraint audits running)
+     - GDS, hand-off and sign-off of zfsq_14 (28 checks passed)
      - +35.50
      - 0
      - +9.46 (capture +9.46, shift setup +99.78)

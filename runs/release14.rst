@@ -132,14 +132,12 @@ Whole sign-off
 --------------
 
 ``make signoff`` from a clean checkout of 3d9ffd6, unaided (``whole``), built release 1.4 from
-synthesis. Its final DEF is bit for bit that of the partial run r14e (v6). When this record was written its sign-off run had passed
-21 checks (size, structure, design, crossings, equiv, bench, coverage, placement, lvs, grid, rtl, power,
-parasitics, electrical, slack, corners, macros, ir, gatesim, drc, mutants), with lock, rebuilt, frozen
-and antenna not applicable, and was still in its three constraint audits at SS; routing, clocks, sdc,
-constrained, exceptions, goals, faults, record and levels had not reported. Its path reports give the
-partial run's worst slacks to the tenth of a picosecond: setup +35.495 ps at SS, functional hold +9.458 ps at FF, shift setup +99.775 ps, capture
-setup +4.73181 ns. The excerpt is in ``runs/excerpts/release14_whole.txt``, and
-``runs/release14.png`` is the routed layout of that run, drawn by ``make release14-final-picture``.
+synthesis. Its final DEF is bit for bit that of the partial run r14e (v6). Its sign-off gave ``SIGNOFF
+PASS zfsq_14: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record``, with the 10
+goals and the 8 faults passed, in 7,500 s. Its figures equal the partial run's: setup +35.495 ps at SS,
+functional hold +9.458 ps at FF, shift setup +99.775 ps, capture setup +4.73181 ns. The excerpt is in
+``runs/excerpts/release14_whole.txt``, and ``runs/release14.png`` is the routed layout of that run,
+drawn by ``make release14-final-picture``.
 
 The stress soak beside it, 48 seeds of ``fault_storm`` of a million cycles in the four-state simulator,
 failed seed 147 (``SOAK FAIL: 1 of 48 seeds failed (147)``)::

@@ -58,19 +58,18 @@ slack to spare, each for a miss that the first new run showed (runs/release14.rs
 `signoff/zfsq_14.toml`, keeps the locked limits and holds release 1.2's margins as goals.
 
 One whole `make signoff` from a clean checkout of 3d9ffd6, unaided, built release 1.4 from synthesis
-with its hand-off. Its sign-off run (`zfsq_14`) had passed 21 checks, with lock, rebuilt, frozen and
-antenna not applicable, when this status was written, setup and hold slack, electrical, DRC, LVS,
-equivalence, the RTL check, gate simulation, coverage, mutants, power and IR among them; its three
-constraint audits were still running, and the checks routing, clocks, sdc, constrained, exceptions,
-goals, faults, record and levels had not reported, so no verdict is recorded for it. The slack figures
-below meet release 1.2's margins, narrowly for setup and functional hold at FF, and the final
-utilization sits at the band's upper edge. The stress soak beside it failed one of its 48 seeds (seed
-147): from about cycle 876,000 no parked group started at egress, three discards never ended and ingress
-stalled, which release 1.3 passed. A trace shows the new drain queue holding one stream twice after a
-resume in the cycle of its leaving entry's start acknowledge. A one-condition mend passes all 48 seeds
-in simulation but needs a new layout run and sign-off, so the stall stays open (runs/release14.rst,
-section Whole sign-off), the release run of `signoff/zfsq_14.toml` has not been made, and release 1.2
-(b39a666) stays the released block.
+with its hand-off, and gave `SIGNOFF PASS` for `zfsq_14`: 28 checks passed, its 10 goals among them
+(release 1.2's margins and no extra refetch), and lock, frozen, antenna, rebuilt, levels and record had
+nothing to judge (the record was written to `runs/signoff.csv`). The make target's own checks on the
+layout were still running when this was written, and `make signoff` ends with 1 because of the soak
+below. The slack figures below meet release 1.2's margins, narrowly for setup and functional hold at FF,
+and the final utilization sits at the band's upper edge. The stress soak beside it failed one of its 48
+seeds (seed 147): from about cycle 876,000 no parked group started at egress, three discards never ended
+and ingress stalled, which release 1.3 passed. A trace shows the new drain queue holding one stream
+twice after a resume in the cycle of its leaving entry's start acknowledge. A one-condition mend passes
+all 48 seeds in simulation but needs a new layout run and sign-off, so the stall stays open
+(runs/release14.rst, section Whole sign-off), the release run of `signoff/zfsq_14.toml` has not been
+made, and release 1.2 (b39a666) stays the released block.
 
 | figure | release 1.2 (its margins are goals of release 1.4) | release 1.4 | from |
 |---|---|---|---|
@@ -78,9 +77,9 @@ section Whole sign-off), the release run of `signoff/zfsq_14.toml` has not been 
 | hold at FF, functional | +9.096 ps | +9.458 ps (+25.2 at SS) | sign-off slack |
 | scan shift setup at SS | +66.209 ps | +99.775 ps | sign-off slack |
 | scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.73181 ns, +9.458 ps | sign-off slack |
-| static IR drop, power at TT | 1.83%, 182.8 mW | 1.83% (12.8 mV); power passed, its figure not yet read | sign-off ir, power |
+| static IR drop, power at TT | 1.83%, 182.8 mW | 1.83% (12.8 mV), 183.2 mW | sign-off ir, power |
 | utilization, final | 59.97% | 60.00% | utilization script on the whole run's final DEF |
-| cells, synthesized | 83,104 (release 1.3) | 83,169 | synthesis log of the whole run |
+| cells, synthesized | 83,104 (release 1.3) | 83,147 | sign-off size |
 | live throughput, latency, refill rate; extra refetches | 281.63 Gb/s, 5 cycles, 3.999 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | testbench |
 | mutants caught (all, control) | 29 of 30, 16 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | stress soak, 48 seeds of 1,000,000 cycles | 48 of 48 (release 1.3) | 47 of 48, seed 147 fails | `make release14-soak` in `make signoff` |
