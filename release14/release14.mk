@@ -12,8 +12,7 @@ R14_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco2_rtl.patch eco/eco2_
 R14_RTL_FILES := $(addprefix $(R14_SRC)/,$(RTL_FILES))
 R14_CONFIG := signoff/zfsq_14.toml
 
-.PHONY: release14 release14-src release14-handoff release14-own-checks release14-function release14-soak \
-  release14-picture
+.PHONY: release14 release14-src release14-handoff release14-own-checks release14-function release14-soak
 
 $(R14_SRC)/patched: $(R14_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh)
 	rm -rf $(R14_SRC)
@@ -51,9 +50,6 @@ release14-own-checks: release14
 release14-function: $(R14_SRC)/patched
 	signoff run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/release14_function
-
-release14-picture: release14
-	$(R14_MAKE) final-picture
 
 # the stress soak: many more and longer seeds of fault_storm than the bench check runs
 R14_SOAK_SEEDS := $(shell seq 101 148)
