@@ -84,12 +84,13 @@ made, and release 1.2 (b39a666) stays the released block.
 | mutants caught (all, control) | 29 of 30, 16 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | stress soak, 48 seeds of 1,000,000 cycles | 48 of 48 (release 1.3) | 47 of 48, seed 147 fails | `make release14-soak` in `make signoff` |
 
-The release 1.4 figures come from the whole run of 3d9ffd6 (later commits change records, documents
-and the tools' notes only), whose final DEF is bit for bit that of the working-tree build that the
-partial run r14e (v6) read ([runs/excerpts/release14_whole.txt](runs/excerpts/release14_whole.txt)).
-The mutants' survivors 15 (the parking buffer's abort-slot compare) and 20 (a bit of the discard's
-stream number in the pending set) are new with release 1.4's draw and have no test that catches them
-yet; 10, 104 and 109 are of the kinds that earlier releases left too.
+The release 1.4 figures come from the whole run of 3d9ffd6 (later commits change records, documents, one
+repeated make rule and the tools' notes only), whose final DEF is bit for bit that of the working-tree
+build that the partial run r14e (v6) read
+([runs/excerpts/release14_whole.txt](runs/excerpts/release14_whole.txt)). The mutants' survivors 15 (the
+parking buffer's abort-slot compare) and 20 (a bit of the discard's stream number in the pending set)
+are new with release 1.4's draw and have no test that catches them yet; 10, 104 and 109 are of the kinds
+that earlier releases left too.
 
 **Release 1.3, superseded and not signed off.** Release 1.3 added a third Murphi model, of the refill
 engine's drain scheduler (`murphi/drain_scheduler.m`), the constrained-random stress run
