@@ -4,7 +4,8 @@
 ROUTE_THREADS ?= 8
 # 1 goes on to detailed routing past the global-route gate (overflow or setup)
 ROUTE_FORCE ?= 0
-ROUTE_ENV = $(FLOW_ENV) THREADS=$(ROUTE_THREADS) ROUTE_FORCE=$(ROUTE_FORCE)
+ROUTE_ENV = $(FLOW_ENV) THREADS=$(ROUTE_THREADS) ROUTE_FORCE=$(ROUTE_FORCE) \
+  ECO_HOLD_STEP=tools/hooks/eco_hold.tcl ECO_ROUTED_STEP=tools/hooks/eco_routed.tcl
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/reroute.tcl
 VIEW_CORNERS := slow typical fast
 PYTHON_EXE ?= python3
@@ -34,7 +35,7 @@ $(FLOW_DIR)/route.odb: $(BUILD)/stamps/route.inputs $(FLOW_DIR)/cts.odb
 	$(call run_route_stage,route)
 
 $(BUILD)/stamps/eco.inputs: FORCE
-	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/eco.tcl
+	@scripts/hash_inputs.sh $@ $(ROUTE_COMMON) flow/eco.tcl tools/hooks/eco_hold.tcl tools/hooks/eco_routed.tcl
 
 $(FLOW_DIR)/eco.odb: $(BUILD)/stamps/eco.inputs $(FLOW_DIR)/route.odb
 	$(call run_route_stage,eco)
