@@ -67,6 +67,14 @@ proc cell_setup_slack {inst} {
   }
   return $worst
 }
+proc cell_hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 set candidates {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
@@ -94,11 +102,20 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
 }
 puts "ECO: [llength $candidates] SLVT cells with the recovery slack, $recovered(R) back to RVT, $recovered(L) to LVT"
 
+# hold repair and the repair after routing, each a step of its own
+foreach step {ECO_HOLD_STEP ECO_ROUTED_STEP} {
+  if {![info exists ::env($step)]} { error "$step names no repair step" }
+}
+set eco_hold_step $::env(ECO_HOLD_STEP)
+
 # Buffer area recovery. The outline has no area to spare, so hold and repair buffers
 # and inverters wider than the smallest drive, with up to eight loads, go down to
 # BUFx2 or INVx1 of their threshold where the worst path through them keeps the
-# downsizing slack. A second limit repair takes back any swap that breaks a slew
-# limit, and the legalization below makes room for the changed cells.
+# downsizing slack. A smaller buffer is faster, so the hold slack through it must also
+# stay above the round's hold margin or not fall. Drivers of macro pins keep their
+# drive, because sign-off derates the macros' typical views and reads their input
+# slews higher than this round does. A second limit repair takes back any swap that
+# breaks a slew limit, and the legalization below makes room for the changed cells.
 set tried 0
 set downsized 0
 foreach inst [get_cells *] {
@@ -114,11 +131,19 @@ foreach inst [get_cells *] {
   if {[$odb_inst isDoNotTouch]} continue
   set net [[$odb_inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 9} continue
+  set macro_load 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro_load 1 }
+  }
+  if {$macro_load} continue
   set slack [cell_setup_slack $inst]
   if {$slack < $eco_downsize_slack || $slack >= 1e9} continue
+  set hold [cell_hold_slack $inst]
   incr tried
   replace_cell $inst [lindex [get_lib_cells */${small}_ASAP7_75t_$flavour] 0]
-  if {[cell_setup_slack $inst] >= $eco_downsize_slack} {
+  set hold_after [cell_hold_slack $inst]
+  set hold_kept [expr {$hold_after >= $eco_hold_margin || $hold_after >= $hold}]
+  if {[cell_setup_slack $inst] >= $eco_downsize_slack && $hold_kept} {
     incr downsized
   } else {
     replace_cell $inst [lindex [get_lib_cells */$master] 0]
@@ -155,7 +180,7 @@ source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+source $eco_hold_step
 
 # port buffers again
 # The clock tree stage keeps each port's buffer out of repair. Should an input still
@@ -197,7 +222,7 @@ report_worst_slack -min -digits 1
 unset_path_exceptions -hold -from $other_starts
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $eco_hold_margin
+source $eco_hold_step
 
 # Cells that stand, or only changed threshold, are locked while the new and resized
 # ones are legalized, so that only these move and only their nets are routed again.
@@ -232,6 +257,11 @@ global_route -end_incremental
 set drc_file $build_dir/eco_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 source flow/reroute.tcl
+set violations [route_again $drc_file ECO]
+
+# A second repair on the routed wires, for the limits and hold ends that the new routes
+# broke, which sign-off would read as misses.
+source $::env(ECO_ROUTED_STEP)
 set violations [route_again $drc_file ECO]
 puts "ECO: $violations routing violations left"
 

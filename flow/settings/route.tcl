@@ -22,9 +22,11 @@ foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp
 # The round aims at 40 ps, and stops where the refill window counter's path allows.
 set eco_setup_margin 40
 
-# A hold margin of 12 ps here took 2,408 buffers and 60.2% utilization, over the
-# floorplan band, so the ECO round repairs hold to 5 ps only.
-set eco_hold_margin 5
+# Hold repair can also pad ends that meet its margin narrowly, which here took 524
+# buffers and 1,241 resized cells, so the ECO round's hold step repairs only the ends
+# under the margin (ps). That is the functional hold goal at the fast corner with 2 ps
+# for the sign-off's extraction, which read hold 0.6 ps below this round's figure.
+set eco_hold_margin 11
 
 # Scan capture hold from scan_en to the scan enables, repaired with scan_en free (ps)
 set eco_capture_hold_margin 12
