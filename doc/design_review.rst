@@ -8,7 +8,8 @@ only faults they could show with a failing case. R1 to R12 come from that review
 changed plan added S1 to S6. T1 comes from timing the scan capture mode for release 1.2, M1 to M3
 are the counterexamples of the drain scheduler model on the RTL of release 1.2, and F1 and F2 are
 faults that the stress run found in every release up to 1.2; release 1.3 mends all five. F3 to F6 are
-faults of release 1.3 seen at the ports with legal input, which release 1.4 mends. Each fix below
+faults of release 1.3 seen at the ports with legal input, which release 1.4 mends, and F7 came with
+release 1.4's drain queue and was found by its stress soak before release. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -243,6 +244,16 @@ Each run must fail on the unfixed behaviour.
        and its next group parks and waits for another turn.
      - At the turn limit with nothing left to present the turn waits for its pops and ends final.
      - drain_collide (turn end for 6 to 17 parked groups)
+   * - F7
+     - critical
+     - The stream at window entry 0 faults during its drain start, and its resume is taken before or in
+       the cycle of the merge's start acknowledge. The acknowledge clears the queued flag that the resume
+       set for the rejoin, so a later resume queues the stream a second time. Both copies enter the
+       window, one waits for its ring-list read for good, and once it is entry 0 no drain starts:
+       parking fills and ingress stops.
+     - The start acknowledge leaves the queued flag of a leaving entry as it is.
+     - drain_collide (fault and resume across the drain start, 25 offsets), fault_storm (soak seed
+       147)
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

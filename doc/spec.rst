@@ -405,6 +405,14 @@ resume. Release 1.2 corrects this. The fault timing sweep of ``landing_drop`` (s
 fails without the correction of the rotation, and from release 1.3 a second sweep fails without the
 correction of the requeue.
 
+**A fault at the start of a drain.** The queued flag of a stream refuses a second join while the stream
+waits in the short queue, the overflow set or the window. The merge's start acknowledge clears the flag
+of the stream at window entry 0, except when that entry is leaving. Its fault or failure during the
+drain start has cleared the flag already, and a resume taken since has set it again for the rejoin, so
+the acknowledge must not clear it. Otherwise a later resume queues the stream a second time, both copies
+enter the window, one of them waits for its ring-list read for good, and once it is entry 0 no drain
+starts again. The drain start sweep of ``drain_collide`` (section Testbench) fails without this rule.
+
 Drain handshakes
 ----------------
 
@@ -1008,8 +1016,9 @@ Verilator.
        from the run's seed and the next one (R1)
    * - ``drain_collide``
      - a drain under live traffic of another stream with the same sequence numbers, drains behind
-       held live beats, drain turns, and, from release 1.3, a fault in each cycle after a resume,
-       across the cycle in which the stream enters the drain window (R2, S2, S4, S6, M1)
+       held live beats, drain turns, from release 1.3, a fault in each cycle after a resume, across
+       the cycle in which the stream enters the drain window, and, from release 1.4, a fault and a
+       resume of the stream at window entry 0 across the start of its drain (R2, S2, S4, S6, M1, F7)
    * - ``spill_order``
      - B after 1 us with R early and a resume right after a spill, no record read twice without a
        cause, a fault of a queued stream, long ring lists, spills of a draining stream, and drain turns
@@ -1031,8 +1040,10 @@ Verilator.
    * - ``axi_errors``
      - SLVERR and DECERR on B and on R, a failed stream and its discard, and, from release 1.3, the
        discard of a failed stream with more ring records than a drain turn takes while another
-       stream waits behind it, and a persistent error on the record after one that the drain has
-       begun to send (R9, M3, F2)
+       stream waits behind it, a persistent error on the record after one that the drain has begun
+       to send, and, from release 1.4, the failure of a stream's only parked group as its next group
+       is appended, and the discards of two failed streams whose numbers differ in bit 4 (R9, M3,
+       F2)
    * - ``reset_core``
      - ``core_rst_n`` in mid-burst and during refill reads, after quiesce, and with ``reg_rst_n``
        (R7, R8)
@@ -1239,6 +1250,27 @@ between drop out of the ring list. Its discard leaves 19 of the 52 records unrea
 slots of older records instead, and in the four-state simulator it also sends read addresses that are
 unknown. The case builds only a failure of the second record with the first part-sent. A failure
 further down the list, or one whose pop has no unfetched record left, is left to ``fault_storm``.
+
+**Fault at a drain start.** From release 1.4, ``drain_collide`` ends with a sweep over the start of a
+drain. Each case starts from a core reset with spilling off. Stream 60 starts to drain at window entry
+0 while egress has no credit, 61 is resumed behind it, 62 to 67 fill the window, and 68 and 69 wait
+outside. When egress runs, 61 takes entry 0 and starts its drain, and its fault and a resume follow on
+consecutive edges, 0 to 24 cycles after egress runs. A second resume of 61, sent once 62 drains, must
+change nothing, and every beat must then leave in order within 2,000 cycles, including one group of
+stream 71 that is resumed last. The RTL without the rule for a fault at the start of a drain (section
+Landing slots) fails at offsets 7, 8 and 9, where the resume meets the drain start or its acknowledge.
+The second resume queues 61 again, and 71's beat never leaves.
+
+**Failure of a stream's only parked group.** From release 1.4, ``axi_errors`` also spills the only
+parked group of a faulted stream while another stream holds 124 parking slots behind a group that
+failed for good, and every write of that group fails. The stream's next group arrives 3 to 9 cycles
+before the last error response, one lead a round, so that in one round its list append meets the
+failure. No spill write may follow before the resume, since a group behind a failed one stays parked.
+
+**Discards of two failed streams.** From release 1.4, ``axi_errors`` ends with streams 72 and 88, whose
+numbers differ only in bit 4, failed together on their ring reads. Stream 72 is discarded first, and 88
+once the failed bit of 72 has cleared. Both discards must drop their backlog and clear their ``FAILED``
+bits, and ``PARKED_GROUPS`` and ``RING_USED`` must return to 0.
 
 **Descriptor return into a stream that entered again.** The second counterexample of the drain scheduler
 model has no case. In it a stream leaves the window while the descriptor read for its next record is
