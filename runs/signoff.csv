@@ -19,19 +19,19 @@ zfsq_14,bench_extra_refetches,0
 zfsq_14,bench_live_gbps,281.628
 zfsq_14,bench_live_latency_cycles,5
 zfsq_14,bench_refill_gbytes_per_s,3.997
-zfsq_14,cell_area_um2,13732
+zfsq_14,cell_area_um2,13705.1
 zfsq_14,core_area_um2,51915.8
 zfsq_14,die_area_um2,53943.7
 zfsq_14,excepted_endpoints,37678
 zfsq_14,exceptions,17
-zfsq_14,hold_slack_ns,0.009458
+zfsq_14,hold_slack_ns,0.010467
 zfsq_14,max_delays_ns,10.909
 zfsq_14,period_ns,0.909
-zfsq_14,power_mw,183.189
-zfsq_14,setup_slack_ns,0.035495
-zfsq_14,synth_cells,83147
+zfsq_14,power_mw,182.985
+zfsq_14,setup_slack_ns,0.038456
+zfsq_14,synth_cells,82945
 zfsq_14,timed_endpoints,111120
-zfsq_14,wire_length_um,1.02292e+06
+zfsq_14,wire_length_um,1.01287e+06
 zfsq_eco1,bench_extra_refetches,0
 zfsq_eco1,bench_live_gbps,281.628
 zfsq_eco1,bench_live_latency_cycles,5
