@@ -154,9 +154,11 @@ own-checks: backend
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
 # Release 1.4 from a clean checkout: synthesis, the layout to GDS and the hand-off, then its
-# sign-off with --record (its figures go to runs/signoff.csv) and the project's own checks. The
-# protocol models and the stress soak run on four other cores beside the sign-off, which takes
-# seven, so that its three constraint audits go side by side.
+# sign-off with the release bars, which compare the main figures with runs/signoff.csv, and the
+# project's own checks. After a change that moves the figures, SIGNOFF_MODE=--record writes them
+# there instead. The protocol models and the stress soak run on four other cores beside the
+# sign-off, which takes seven, so that its three constraint audits go side by side.
+SIGNOFF_MODE ?= --release
 SIGNOFF_RELEASE_THREADS ?= 7
 SIGNOFF_SIDE_THREADS ?= 4
 
@@ -174,7 +176,7 @@ signoff: handoff
 	status=0; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_SIDE_THREADS) signoff-side > $(BUILD)/signoff_side.log 2>&1 & \
 	side=$$!; \
-	signoff run $(R14_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) --record > $(BUILD)/signoff_zfsq_14.log 2>&1 \
+	signoff run $(R14_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) $(SIGNOFF_MODE) > $(BUILD)/signoff_zfsq_14.log 2>&1 \
 	  || status=1; \
 	tail -40 $(BUILD)/signoff_zfsq_14.log; \
 	wait $$side || status=1; \
