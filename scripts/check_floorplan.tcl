@@ -260,7 +260,7 @@ foreach inst $cells {
       foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
       if {$driver eq ""} break
       set driver_master [[$driver getMaster] getName]
-      if {[string match INV* $driver_master]} {
+      if {[string match INV* $driver_master] || [string match CKINV* $driver_master]} {
         incr inversions
       } elseif {![string match BUF* $driver_master]} {
         break
@@ -316,7 +316,7 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $inst
-        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }

@@ -153,7 +153,7 @@ class Tracer:
         return re.match(r"(BUF|HB)", self.cell(instance)) is not None
 
     def is_inverter(self, instance):
-        return self.cell(instance).startswith("INV")
+        return re.match(r"(CK)?INV", self.cell(instance)) is not None
 
     def is_scan_flop(self, instance):
         return self.cell(instance).startswith("SDF")
