@@ -21,9 +21,11 @@ Release 1.4 mends four faults of release 1.3 that show at the ports with legal i
 review's F3 to F6): a spill write that failed twice could join the ring list, so its contents left
 egress; a discard whose stream had a first beat waiting for a parking slot could stop the block;
 drains left the order of the drain queue; and a stream whose backlog emptied exactly at the turn limit
-stayed queued, so its next group parked. The RTL is release 1.3's with a fourth patch, and the layout is
-a new run of the layout flow from synthesis, not an ECO, so every cell, wire, scan chain and the clock
-tree are new.
+stayed queued, so its next group parked. It also mends a fault of its own drain queue that its stress
+run found before release (F7): a stream that faulted while its drain was starting, and was resumed in
+the same cycles, could be queued twice, and draining then stopped for good. The RTL is release 1.3's
+with a fourth patch, and the layout is a new run of the layout flow from synthesis, not an ECO, so
+every cell, wire, scan chain and the clock tree are new.
 
 What stays the same as release 1.2, the last signed-off release:
 
@@ -803,11 +805,6 @@ Known limits
   parking and the ring full and other streams queued, stops the block until a core reset. Drains leave
   the order of the drain queue, so a waiting stream can wait many turns. A stream whose backlog empties
   exactly at the turn limit stays queued and its next group parks.
-- Release 1.4 can stop draining for good when a stream faults while its drain is starting and is
-  resumed in the next cycle: the stream is queued twice, one copy waits in the drain window for a
-  ring-list answer that went to the other, and parking then fills and ``in_ready`` stays low (one of
-  48 stress seeds of a million cycles). A core reset ends it. The mend is known and tested in
-  simulation, and comes with the next layout run.
 - From release 1.4 the drain order is exact while at most eight streams wait outside the drain
   window; beyond that, the later streams drain in round-robin order over groups of sixteen stream
   numbers (interface, section Drains).

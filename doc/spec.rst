@@ -1398,7 +1398,9 @@ The bench catches every mutant of the sign-off draw except the ones below. The d
 fails for good now keeps its slot in the used state, which the pop search skips, and the mutant's pop
 does not wait for that search. The one other
 survivor of release 1.1, bit 1 of the match at window entry 7 stuck at 1 in ``victim_now``
-(``zfsq_refill.sv`` line 187), is caught in release 1.2 by the fault timing cases of ``landing_drop``. Each mutant below changes no
+(``zfsq_refill.sv`` line 187), is caught in release 1.2 by the fault timing cases of ``landing_drop``.
+Release 1.4's draw leaves three survivors of the kinds below: the write clock of order map macro 0,
+``lhead_more`` stuck at 0 (its line 1506) and no reset of ``window_cursor`` (its line 1482). Each mutant below changes no
 output, or only the cycle of an internal step that the ports leave free, so no check at the ports
 can catch it.
 

@@ -341,3 +341,21 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (sign-off drc, lvs)
      - 31,147 (13,968 cells, 17,179 macros; 60.00%)
+   * - v7: release 1.4 with the queued-flag mend, flow as for 3d9ffd6 (partial sign-off)
+     - working tree of e79d186 with the mend
+     - GDS, partial sign-off
+     - +34.02
+     - 0
+     - +10.46 (five slews over at macro inputs)
+     - none
+     - 0 (router)
+     - n/a (60.05%)
+   * - v7e: ECO round with hold kept in downsizing, hold at the misses only and a repair after its routing (partial sign-off)
+     - working tree of e79d186, as committed in 96d3a97 and 9e71989
+     - GDS, partial sign-off
+     - +38.46
+     - 0
+     - +10.47 (shift setup +105.9, capture setup +4.61 ns)
+     - none
+     - 0 (router)
+     - n/a (59.94%)

@@ -161,19 +161,93 @@ where release 1.3's scan checked the window.
 
 Keeping the clear off a leaving entry (``&& !window_leave[0]`` on the acknowledge's clear of
 ``queued``) passes seed 147 and all 48 seeds, with no stream queued twice, and all twelve bench runs.
-It is not in release 1.4's patch: it changes the RTL after the whole sign-off, so it needs a new layout
-run and sign-off, and a directed case for a resume in the acknowledge cycle of a leaving entry.
+
+Queued-flag mend
+----------------
+
+The mend is now in ``release14/rtl.patch`` (design review F7). The drain start sweep at the end of
+``drain_collide`` builds the fault at the ports: a fault and a resume of the stream at window entry 0
+on consecutive edges, 0 to 24 cycles after egress runs, then a second resume. On the RTL of the whole
+run above it fails (Verilator, seed 1)::
+
+  drain start: fault 7/8/9 cycles after egress ran, 1 beats still inside, 1 of them of stream 71 resumed last
+  ERROR cycle 85824: drain start: 3 of 25 fault offsets failed: 7 8 9
+
+and with the mend all 25 offsets pass. The four-state simulator fails at the same offsets. Two cases
+at the end of ``axi_errors`` now catch the mutants that survived the whole run's draw: a failure of a
+stream's only parked group met by its next group's list append (mutant 15, ``2 spill writes after the
+group behind the failed group of stream 26 parked``) and discards of streams 72 and 88 (mutant 20,
+whose discard of 72 set the pending bit of 88, so the ``FAILED`` bit of 88 stayed set). Each was run
+with its mutant put into the RTL by hand and failed, and passes without it.
+
+The mended RTL needs a new layout run. With the flow as it stood (trial v7) synthesis and the clock
+tree came out differently, hold repair at the clock tree took 5,490 buffers instead of 4,549, and two
+checks failed:
+
+- utilization 60.05%, over the band's 60% edge;
+- ``slew/func/SS: 5 pins over; worst rebuffer2401/Y 0.3424 ns (at most 0.32)``: the ECO round had taken
+  five drivers of macro write-data pins down to the smallest drive, where the round's own slew of up to
+  0.32 ns became 0.34 ns at sign-off, which derates the macros' typical views.
+
+The ECO round's log showed where the area went. Its hold repair, aimed at 5 ps, padded 1,680 ends that
+already met that margin, with 524 new buffers and 1,241 resized cells, and the downsizing had taken
+hold buffers to BUFx2, which is faster than the BUFx4 that hold repair had chosen, so the padding took
+much of it back. Three changes followed, each tried in a trial that kept the layout up to the routed
+database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 11 11 11 11
+
+   * - trial
+     - ECO round
+     - utilization
+     - setup SS
+     - hold FF
+     - limits
+   * - v7
+     - as for the whole run
+     - 60.05%
+     - +34.0
+     - +10.5
+     - 5 slews over
+   * - v7c
+     - downsizing keeps hold at the margin and leaves drivers of macro pins alone
+     - 60.09%
+     - not run
+     - not run
+     -
+   * - v7d
+     - and hold repaired to 11 ps at the misses only
+     - 59.94%
+     - not run
+     - +8.5 in the round
+     - 9 slews over in the round
+   * - v7e
+     - and a repair after the round's own routing
+     - 59.94%
+     - +38.5
+     - +10.5
+     - none
+
+A first form (v7b) also downsized the buffers that the functional constraints leave untimed, which
+found only 24 and was dropped. In v7d the round's routing moved one input path's hold to +8.5 ps and
+broke nine slew limits, which the repair after routing in v7e mends in one round
+(``Round 1 kept: setup slack 29.501, total 0.000, hold slack 11.033, pins at or over limits 0``). The
+margin of 11 ps is the functional hold goal at FF with 2 ps for the sign-off's extraction, which read
+hold 0.6 ps below the round's figure in v7 and in the whole run. Sign-off of v7e (partial runs):
+setup +38.456 ps, hold +10.467 ps at FF, shift setup +105.9 ps, capture setup +4.6098 ns, electrical,
+crossings, placement and structure passed. A rebuild from synthesis with the committed flow (v7f) gave
+v7e's final DEF bit for bit, and a partial run with ``--record`` of size, placement, routing, power and
+slack on it renewed those figures in ``runs/signoff.csv`` (82,945 synthesized cells, 182.98 mW).
 
 Still open
 ----------
 
-- The drain queue can hold a stream twice after a resume in the cycle of its leaving entry's start
-  acknowledge, which stops the drain scheduler (soak seed 147). The mend above is tested in simulation
-  only.
 - The drain order is exact only while at most eight streams wait outside the window.
-- The final utilization is at the upper edge of the band (60.00%), and setup (+35.5 ps against
-  +33.9 ps) and functional hold at FF (+9.46 ps against +9.10 ps) meet release 1.2's margins narrowly.
-- The mutants' survivors 15 and 20 of this draw have no catching test.
-- The drain scheduler model holds release 1.3's rules; release 1.4's short queue, the wait for pops at
-  the turn limit and the discard's turn end are covered by the testbench and the soak only.
-- The twelve bench runs take 66 s in all in the sign-off's bench check, over its 40 s guidance.
+- The final utilization is 59.94%, close to the upper edge of the band, and functional hold at FF
+  (+10.47 ps against +9.10 ps) meets release 1.2's margin by about a picosecond.
+- The drain scheduler model holds release 1.3's rules; release 1.4's short queue, its queued flag at a
+  drain start, the wait for pops at the turn limit and the discard's turn end are covered by the
+  testbench and the soak only.
+- The twelve bench runs take 50 s in all in the release run's bench check, over its 40 s guidance.

@@ -260,9 +260,9 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take 66 s of Verilator time together in the sign-off's bench check (whole run of
-  3d9ffd6), most of it in `landing_drop`, over the 40 s that the bench check's guidance sets for fast
-  gate simulation and mutants.
+- All twelve bench runs take 50 s of Verilator time together in the sign-off's bench check (release
+  run of f726b94), most of it in `landing_drop`, over the 40 s that the bench check's guidance sets for
+  fast gate simulation and mutants.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
   ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
   ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
@@ -270,10 +270,6 @@ Known weaknesses, none of them a sign-off miss:
 - The directed case of F2 builds only a failure of a stream's second record while its first is
   part-sent; failures further down the list, and a pop with no unfetched record left, are met only in
   `fault_storm`.
-- Release 1.4 can queue a stream twice when its resume comes in the cycle after a fault that met the
-  start of its drain, and the drain scheduler then stops for good (soak seed 147, runs/release14.rst).
-  The mend, one condition on the clear of the queued flag, passes all 48 soak seeds and the bench in
-  simulation, but needs a new layout run and sign-off, so it is not in this release's patch.
 - The drain order is exact only while at most eight streams wait outside the drain window, as the
   interface states; beyond that the later streams drain in round-robin order over groups of sixteen
   stream numbers. The overflow's flag is conservative: if every overflow stream faults away while the
@@ -289,10 +285,12 @@ Known weaknesses, none of them a sign-off miss:
   victim search's pipeline depths; a change of either must check them again.
 - A drain turn can still take a ninth group when the next parked head is ready in the cycle after the
   eighth ends, as in earlier releases.
-- The drain scheduler model holds release 1.3's rules, so release 1.4's short queue, its wait for the
-  pops at the turn limit and the discard's turn end are checked by the testbench and the soak only.
-- Release 1.4's outline has no area left: the final utilization is 60.00% against the band's upper
-  edge of 60%, after the ECO round took buffers and port buffers down to the smallest drive.
+- The drain scheduler model holds release 1.3's rules, so release 1.4's short queue, its queued flag at
+  a drain start, its wait for the pops at the turn limit and the discard's turn end are checked by the
+  testbench and the soak only.
+- Release 1.4's outline has little area left: the final utilization is 59.94% against the band's upper
+  edge of 60%, after the ECO round took buffers and port buffers down to the smallest drive and
+  repaired hold only where it missed.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
@@ -314,7 +312,7 @@ checks of release 1.4 (design, testbench, coverage and mutants). It prints one l
 | `make release14` (the default) | every stage of release 1.4 in `build/release14/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
 | `make release14-TARGET` | any flow target in release 1.4's folder, for example `release14-place`, `release14-check-floorplan` or `release14-final-picture` |
 | `make handoff` | every hand-off view of release 1.4 in `build/release14/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
-| `make signoff` | release 1.4 from a clean checkout with its hand-off, its sign-off (`zfsq_14`) with `--record`, beside it the protocol models and the stress soak, then the project's own checks on its layout |
+| `make signoff` | release 1.4 from a clean checkout with its hand-off, its sign-off (`zfsq_14`) with the release bars (`SIGNOFF_MODE=--record` writes the figures to `runs/signoff.csv` instead), beside it the protocol models and the stress soak, then the project's own checks on its layout |
 | `make release14-function` | the function checks of release 1.4's configuration (also in CI) |
 | `make release14-soak` | `fault_storm` on release 1.4's copy over 48 seeds of a million cycles (in `make signoff`) |
 | `make model` | the three Murphi protocol models (outside CI) |
