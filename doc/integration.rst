@@ -21,11 +21,9 @@ Release 1.4 mends four faults of release 1.3 that show at the ports with legal i
 review's F3 to F6): a spill write that failed twice could join the ring list, so its contents left
 egress; a discard whose stream had a first beat waiting for a parking slot could stop the block;
 drains left the order of the drain queue; and a stream whose backlog emptied exactly at the turn limit
-stayed queued, so its next group parked. It also mends a fault of its own drain queue that its stress
-run found before release (F7): a stream that faulted while its drain was starting, and was resumed in
-the same cycles, could be queued twice, and draining then stopped for good. The RTL is release 1.3's
-with a fourth patch, and the layout is a new run of the layout flow from synthesis, not an ECO, so
-every cell, wire, scan chain and the clock tree are new.
+stayed queued, so its next group parked. The RTL is release 1.3's with a fourth patch, and the layout is
+a new run of the layout flow from synthesis, not an ECO, so every cell, wire, scan chain and the clock
+tree are new.
 
 What stays the same as release 1.2, the last signed-off release:
 
@@ -752,8 +750,8 @@ Known limits
 - Release 1.0 was signed off by the whole sign-off of commit 595cee1 (section Layout sign-off
   figures), release 1.1 by that of 1de808e, and release 1.2 by that of 6134cff; the release runs
   were made at commits 6f1919b, fcd6566 and b39a666 (the README, section Status). The setup and hold
-  margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 passed
-  its whole sign-off at commit 3d9ffd6 but is not released: its stress soak found the stall below.
+  margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 was
+  signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model

@@ -359,3 +359,21 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (router)
      - n/a (59.94%)
+   * - rel14: make signoff of release 1.4 with the release bars (SIGNOFF FAIL on one fault entry)
+     - f726b94
+     - GDS, hand-off and sign-off of zfsq_14 (29 checks passed)
+     - +38.46
+     - 0
+     - +10.47 (capture +10.47, shift setup +105.93)
+     - none
+     - 0 (sign-off drc, lvs)
+     - 31,120 (13,941 cells, 17,179 macros; 59.94%)
+   * - rel14b: the same checkout at ef34cdb, release sign-off of release 1.4 (SIGNOFF PASS)
+     - ef34cdb
+     - hand-off and sign-off of zfsq_14 (30 checks passed), soak 48 of 48, own checks
+     - +38.46
+     - 0
+     - +10.47 (capture +10.47, shift setup +105.93)
+     - none
+     - 0 (sign-off drc, lvs)
+     - 31,120 (13,941 cells, 17,179 macros; 59.94%)

@@ -136,8 +136,7 @@ synthesis. Its final DEF is bit for bit that of the partial run r14e (v6). Its s
 PASS zfsq_14: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record``, with the 10
 goals and the 8 faults passed, in 7,500 s. Its figures equal the partial run's: setup +35.495 ps at SS,
 functional hold +9.458 ps at FF, shift setup +99.775 ps, capture setup +4.73181 ns. The excerpt is in
-``runs/excerpts/release14_whole.txt``, and ``runs/release14.png`` is the routed layout of that run,
-drawn by ``make release14-final-picture``.
+``runs/excerpts/release14_whole.txt``.
 
 The stress soak beside it, 48 seeds of ``fault_storm`` of a million cycles in the four-state simulator,
 failed seed 147 (``SOAK FAIL: 1 of 48 seeds failed (147)``)::
@@ -240,6 +239,39 @@ setup +38.456 ps, hold +10.467 ps at FF, shift setup +105.9 ps, capture setup +4
 crossings, placement and structure passed. A rebuild from synthesis with the committed flow (v7f) gave
 v7e's final DEF bit for bit, and a partial run with ``--record`` of size, placement, routing, power and
 slack on it renewed those figures in ``runs/signoff.csv`` (82,945 synthesized cells, 182.98 mW).
+
+Release sign-off
+----------------
+
+``make signoff`` from a clean checkout of f726b94 under the project's folder, unaided (``rel14``),
+built release 1.4 from synthesis, and its final DEF is bit for bit that of v7e. Its sign-off, now with
+the release bars, passed 29 checks, the goals and the record among them, and failed one fault entry::
+
+  ERROR faults       8 of 9 items passed, 607 s
+          error macro_off_edge: the command fails without the fault: make[1]: *** [tools/pnr.mk:66: check-floorplan] Error 1
+
+The floorplan check of the placed layout failed on the clean copy with ``FAIL 31 scan flops with the
+enable off scan_en``. Placement's repair drives those scan enables through a CKINVDCx16 inverter, and
+the check, like the scan trace that CI runs on the same netlist, followed only cells named BUF and INV.
+The clock tree stage builds the scan enable tree again, so the final netlist has no such inverter on
+it. Commit e70d122 makes both checks follow clock inverters too, and a placed netlist with that
+inverter turned into a NAND still fails the trace. Beside the sign-off the soak passed 48 of 48 seeds
+and the models gave their expected results, and ``make`` ended with 2 at the project's floorplan check
+of the placed layout, for the same reason.
+
+``make signoff`` again in the same checkout brought to ef34cdb (``rel14b``), which changes the two check
+scripts and documents only, so no stage of the layout ran again, gave::
+
+  PASS  faults       9 of 9 items passed, 611 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS zfsq_14: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the figures of the run before it: setup +38.456 ps at SS, functional hold +10.467 ps at FF, shift
+setup +105.925 ps, capture setup +4.60979 ns, IR drop 1.83%, 182.98 mW, 281.63 Gb/s, 5 cycles, 3.997
+GB/s, mutants 29 of 30 and 18 of 20. The soak passed 48 of 48 seeds, the models gave their expected
+results, the project's own checks passed (utilization 59.94%) and ``make`` ended with 0. The excerpt is
+in ``runs/excerpts/release14_release.txt``, and ``runs/release14.png`` is the routed layout of that
+run, drawn by ``make release14-final-picture``.
 
 Still open
 ----------

@@ -11,7 +11,7 @@ second functional ECO, which mends a stream that faults at the end of its drain 
 capture mode to the sign-off and the hand-off. Release 1.3, not signed off, model-checked and
 stress-tested the refill engine's drain scheduler and mended the five faults that this found, in a
 third functional ECO. Release 1.4 mends four faults of release 1.3 in its spill engine, parking buffer
-and drain scheduler, in a new run of the layout flow.
+and drain scheduler, and one of its own new drain queue, in a new run of the layout flow.
 
 ![Routed layout of release 1.4](runs/release14.png)
 
@@ -44,53 +44,52 @@ The capture row is release 1.2's, and the figures of releases 1.1 to 1.4 are in 
 
 ## Status
 
-**Release 1.4.** Release 1.4 mends four faults of release 1.3 that show at the ports with legal input
-(design review F3 to F6): a spill write whose repeated write also failed could join the ring list
-unwritten, so its contents left egress; a discard whose stream had a first beat waiting for parking
+**Release 1.4, signed off.** Release 1.4 mends four faults of release 1.3 that show at the ports with
+legal input (design review F3 to F6): a spill write whose repeated write also failed could join the ring
+list unwritten, so its contents left egress; a discard whose stream had a first beat waiting for parking
 could stop the block; drains left the order of the drain queue; and a stream whose backlog emptied at
-the turn limit stayed queued. The RTL and testbench changes are `release14/rtl.patch` and
-`release14/tb.patch`, applied after the patches of releases 1.1 to 1.3, and each fault has a directed
-case that fails on the release 1.3 RTL. The layout is a new run of the layout flow from synthesis,
-since an ECO on release 1.3's frozen layout would have started 29 ps short of release 1.2's setup
-margin. The flow gained port buffers kept out of repair, a scan capture hold repair, a second routing
-pass over any violation left, a tighter bound for the clock crossings and downsizing of buffers with
-slack to spare, each for a miss that the first new run showed (runs/release14.rst). Its configuration,
-`signoff/zfsq_14.toml`, keeps the locked limits and holds release 1.2's margins as goals.
+the turn limit stayed queued. It also mends a fault of its own drain queue that its stress soak found
+before release (F7): a stream that faulted while its drain was starting, and was resumed in the same
+cycles, could be queued twice, and draining then stopped for good. The RTL and testbench changes are
+`release14/rtl.patch` and `release14/tb.patch`, applied after the patches of releases 1.1 to 1.3, and
+each fault has a directed case that fails without its mend. The layout is a new run of the layout flow
+from synthesis, since an ECO on release 1.3's frozen layout would have started 29 ps short of release
+1.2's setup margin. The flow gained port buffers kept out of repair, a scan capture hold repair, a
+second routing pass over any violation left, a tighter bound for the clock crossings and downsizing of
+buffers with slack to spare, and its ECO round keeps hold when it downsizes, repairs hold only where it
+misses and repairs again after its own routing, each for a miss that a run showed (runs/release14.rst).
+Its configuration, `signoff/zfsq_14.toml`, keeps the locked limits and holds release 1.2's margins as
+goals.
 
-One whole `make signoff` from a clean checkout of 3d9ffd6, unaided, built release 1.4 from synthesis
-with its hand-off, and gave `SIGNOFF PASS` for `zfsq_14`: 28 checks passed, its 10 goals among them
-(release 1.2's margins and no extra refetch), and lock, frozen, antenna, rebuilt, levels and record had
-nothing to judge (the record was written to `runs/signoff.csv`). The make target's own checks on the
-layout were still running when this was written, and `make signoff` ends with 1 because of the soak
-below. The slack figures below meet release 1.2's margins, narrowly for setup and functional hold at FF,
-and the final utilization sits at the band's upper edge. The stress soak beside it failed one of its 48
-seeds (seed 147): from about cycle 876,000 no parked group started at egress, three discards never ended
-and ingress stalled, which release 1.3 passed. A trace shows the new drain queue holding one stream
-twice after a resume in the cycle of its leaving entry's start acknowledge. A one-condition mend passes
-all 48 seeds in simulation but needs a new layout run and sign-off, so the stall stays open
-(runs/release14.rst, section Whole sign-off), the release run of `signoff/zfsq_14.toml` has not been
-made, and release 1.2 (b39a666) stays the released block.
+`make signoff` at commit ef34cdb, unaided, in the clean checkout of the run before it brought to that
+commit, gave `SIGNOFF PASS` for `zfsq_14` with the release bars: 30 checks passed, among them the 10
+goals (release 1.2's margins and no extra refetch), the 9 fault entries and the record, whose 19 figures
+lie within 2% of `runs/signoff.csv`; frozen, antenna, rebuilt and levels had nothing to judge. Beside it
+the stress soak passed 48 of 48 seeds and the protocol models gave their expected results, the project's
+own checks on the layout passed, and `make` ended with 0. The run before it, from a clean checkout of
+f726b94, built the same layout from synthesis and passed every other check, but its fault entry
+`macro_off_edge` failed because the floorplan check failed on the clean placed layout: placement's
+repair drives 31 scan enables through a clock inverter, which the check did not follow. Commit e70d122
+mends the floorplan check and the scan trace, and between the two runs only they and documents changed.
+Release 1.4 is commit ef34cdb, and later commits change documents, records and the layout picture only.
 
 | figure | release 1.2 (its margins are goals of release 1.4) | release 1.4 | from |
 |---|---|---|---|
-| core_clk setup at SS | +33.896 ps | +35.495 ps (TT +148.4, FF +204.2) | sign-off slack |
-| hold at FF, functional | +9.096 ps | +9.458 ps (+25.2 at SS) | sign-off slack |
-| scan shift setup at SS | +66.209 ps | +99.775 ps | sign-off slack |
-| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.73181 ns, +9.458 ps | sign-off slack |
-| static IR drop, power at TT | 1.83%, 182.8 mW | 1.83% (12.8 mV), 183.2 mW | sign-off ir, power |
-| utilization, final | 59.97% | 60.00% | utilization script on the whole run's final DEF |
-| cells, synthesized | 83,104 (release 1.3) | 83,147 | sign-off size |
+| core_clk setup at SS | +33.896 ps | +38.456 ps (TT +144.4, FF +198.8) | sign-off slack |
+| hold at FF, functional | +9.096 ps | +10.467 ps (+23.8 at SS) | sign-off slack |
+| scan shift setup at SS | +66.209 ps | +105.925 ps | sign-off slack |
+| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.60979 ns, +10.467 ps | sign-off slack |
+| static IR drop, power at TT | 1.83%, 182.8 mW | 1.83% (12.8 mV), 183.0 mW | sign-off ir, power |
+| utilization, final | 59.97% | 59.94% | sign-off placement, utilization script |
+| cells, synthesized | 83,104 (release 1.3) | 82,945 | sign-off size |
 | live throughput, latency, refill rate; extra refetches | 281.63 Gb/s, 5 cycles, 3.999 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | testbench |
-| mutants caught (all, control) | 29 of 30, 16 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| stress soak, 48 seeds of 1,000,000 cycles | 48 of 48 (release 1.3) | 47 of 48, seed 147 fails | `make release14-soak` in `make signoff` |
+| mutants caught (all, control) | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| stress soak, 48 seeds of 1,000,000 cycles | 48 of 48 (release 1.3) | 48 of 48 | `make release14-soak` in `make signoff` |
 
-The release 1.4 figures come from the whole run of 3d9ffd6 (later commits change records, documents, one
-repeated make rule and the tools' notes only), whose final DEF is bit for bit that of the working-tree
-build that the partial run r14e (v6) read
-([runs/excerpts/release14_whole.txt](runs/excerpts/release14_whole.txt)). The mutants' survivors 15 (the
-parking buffer's abort-slot compare) and 20 (a bit of the discard's stream number in the pending set)
-are new with release 1.4's draw and have no test that catches them yet; 10, 104 and 109 are of the kinds
-that earlier releases left too.
+The release 1.4 figures come from that run of `make signoff` at ef34cdb
+([runs/excerpts/release14_release.txt](runs/excerpts/release14_release.txt)), and the run before it
+gave the same. The mutants' survivors (the order map's write clock, `lhead_more` and a reset of
+`window_cursor`) are of the kinds that earlier releases left too (specification, section Mutants).
 
 **Release 1.3, superseded and not signed off.** Release 1.3 added a third Murphi model, of the refill
 engine's drain scheduler (`murphi/drain_scheduler.m`), the constrained-random stress run
