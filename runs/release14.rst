@@ -282,4 +282,5 @@ Still open
 - The drain scheduler model holds release 1.3's rules; release 1.4's short queue, its queued flag at a
   drain start, the wait for pops at the turn limit and the discard's turn end are covered by the
   testbench and the soak only.
-- The twelve bench runs take 50 s in all in the release run's bench check, over its 40 s guidance.
+- The twelve bench runs take 45 s in all in the bench check of the release sign-off at ef34cdb, over
+  its 40 s guidance.

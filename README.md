@@ -259,9 +259,9 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take 50 s of Verilator time together in the sign-off's bench check (release
-  run of f726b94), most of it in `landing_drop`, over the 40 s that the bench check's guidance sets for
-  fast gate simulation and mutants.
+- All twelve bench runs take 45 s of Verilator time together in the sign-off's bench check (release
+  sign-off at ef34cdb), most of it in `landing_drop`, over the 40 s that the bench check's guidance sets
+  for fast gate simulation and mutants.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
   ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
   ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
