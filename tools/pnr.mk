@@ -64,4 +64,4 @@ congestion-map: $(FLOW_DIR)/place_congestion.png
 
 check-floorplan: $(FLOW_DIR)/place.def
 	@$(FLOW_ENV) CHECK_DEF=$(FLOW_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl \
-	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -E '^(ok|FAIL|floorplan check)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+	  > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; grep -E '^(ok|OPEN|FAIL|floorplan check)' $(FLOW_DIR)/check_floorplan.log; exit $$status
