@@ -11,18 +11,19 @@ SIGNOFF_CONFIG := signoff/zfsq.toml
 .DEFAULT_GOAL := all
 FORCE:
 
-all: release14
+all: release15
 
 include tools/tools.mk
 include murphi/model.mk
 include release14/release14.mk
+include release15/release15.mk
 
 # sign-off groups that need only the sources
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 lock:
-	signoff run $(R14_CONFIG) --only lock --out $(BUILD)/signoff/lock
+	signoff run $(R15_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
@@ -40,7 +41,7 @@ HANDOFF_COPIES = zfsq.odb=$(FLOW_DIR)/final.odb zfsq.def=$(FLOW_DIR)/final.def z
   zfsq_physical.v=$(FLOW_DIR)/views/zfsq_physical.v \
   $(foreach corner,$(VIEW_CORNERS),zfsq_$(corner).lib=$(FLOW_DIR)/views/zfsq_$(corner).lib)
 # From release 1.2 the hand-off holds the scan capture mode's constraints and timing models too
-# (release14/release14.mk sets HANDOFF_CAPTURE); release 1.0 was signed off in func and shift only.
+# (the release makefiles set HANDOFF_CAPTURE); release 1.0 was signed off in func and shift only.
 HANDOFF_CAPTURE ?= 0
 ifeq ($(HANDOFF_CAPTURE),1)
 HANDOFF_COPIES += $(foreach corner,$(VIEW_CORNERS),zfsq_capture_$(corner).lib=$(FLOW_DIR)/views/zfsq_capture_$(corner).lib)
@@ -59,8 +60,8 @@ HANDOFF_GIVEN = $(FLOW_DIR)/eco.odb $(BUILD)/stamps/finish.inputs $(FLOW_DIR)/fi
 # after a read-back: its verdict lines, or the end of its log, and its status
 handoff_verdict = status=$$?; grep -E '^(ok|FAIL|[A-Z -]+ (PASS|FAIL))' $(1) || tail -20 $(1); [ $$status = 0 ]
 
-# make handoff writes the views of release 1.4 (release14/release14.mk)
-handoff: release14-handoff
+# make handoff writes the views of release 1.5 (release15/release15.mk)
+handoff: release15-handoff
 
 handoff-views:
 	@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_GIVEN)) handoff-files
@@ -153,7 +154,7 @@ own-checks: backend
 	$(MAKE) four-state
 	python3 scripts/utilization.py $(BUILD)/flow/final.def
 
-# Release 1.4 from a clean checkout: synthesis, the layout to GDS and the hand-off, then its
+# Release 1.5 from a clean checkout: synthesis, the layout to GDS and the hand-off, then its
 # sign-off with the release bars, which compare the main figures with runs/signoff.csv, and the
 # project's own checks. After a change that moves the figures, SIGNOFF_MODE=--record writes them
 # there instead. The protocol models and the stress soak run on four other cores beside the
@@ -168,7 +169,7 @@ SIGNOFF_SIDE_THREADS ?= 4
 signoff-side:
 	status=0; \
 	$(MAKE) --no-print-directory model || status=1; \
-	$(MAKE) --no-print-directory release14-soak || status=1; \
+	$(MAKE) --no-print-directory release15-soak || status=1; \
 	echo "signoff-side: exit $$status"; \
 	exit $$status
 
@@ -176,12 +177,12 @@ signoff: handoff
 	status=0; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_SIDE_THREADS) signoff-side > $(BUILD)/signoff_side.log 2>&1 & \
 	side=$$!; \
-	signoff run $(R14_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) $(SIGNOFF_MODE) > $(BUILD)/signoff_zfsq_14.log 2>&1 \
+	signoff run $(R15_CONFIG) -j $(SIGNOFF_RELEASE_THREADS) $(SIGNOFF_MODE) > $(BUILD)/signoff_zfsq_15.log 2>&1 \
 	  || status=1; \
-	tail -40 $(BUILD)/signoff_zfsq_14.log; \
+	tail -40 $(BUILD)/signoff_zfsq_15.log; \
 	wait $$side || status=1; \
 	grep -E '^(SIGNOFF |SOAK |model |  [0-9]+ s, exit|signoff-side)' $(BUILD)/signoff_side.log; \
-	$(MAKE) release14-own-checks || status=1; \
+	$(MAKE) release15-own-checks || status=1; \
 	exit $$status
 
 # what CI runs on every landing

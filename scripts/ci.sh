@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every landing: the lock, the flow of release 1.4 through global placement, equivalence of the
+# Every landing: the lock, the flow of release 1.5 through global placement, equivalence of the
 # placed netlist, early constraint checks, the floorplan targets and the function checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -24,14 +24,14 @@ step() {
 }
 
 step lock make lock
-step place make release14-place THREADS="$threads"
-step cells make cells-check NETLIST=build/release14/flow/place.v
-step equiv make release14-equiv NETLIST=build/release14/flow/place.v EQUIV_SCAN=1 THREADS="$threads"
-step early make release14-early THREADS="$threads"
-step floorplan make release14-check-floorplan
-step scan make scan-sim NETLIST=build/release14/flow/place.v
-step four-state make release14-four-state
-step function make release14-function THREADS="$threads"
+step place make release15-place THREADS="$threads"
+step cells make cells-check NETLIST=build/release15/flow/place.v
+step equiv make release15-equiv NETLIST=build/release15/flow/place.v EQUIV_SCAN=1 THREADS="$threads"
+step early make release15-early THREADS="$threads"
+step floorplan make release15-check-floorplan
+step scan make scan-sim NETLIST=build/release15/flow/place.v
+step four-state make release15-four-state
+step function make release15-function THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -1,0 +1,65 @@
+# Release 1.5: the release 1.4 RTL with a drain queue that keeps the order of arrival for every
+# stream and a turn end that returns a stream to live when its last group went in the turn, laid
+# out in a new run of the layout flow (make release15)
+#
+# The copy in build/release15/src takes the patches of releases 1.1 to 1.4 and then
+# release15/rtl.patch and release15/tb.patch. The design description is designs/zfsq_15.json.
+
+R15_DIR := $(BUILD)/release15
+R15_SRC := $(R15_DIR)/src
+R15_FLOW := $(R15_DIR)/flow
+R15_PATCHES := $(R14_PATCHES) release15/rtl.patch $(wildcard release15/tb.patch)
+R15_RTL_FILES := $(addprefix $(R15_SRC)/,$(RTL_FILES))
+R15_CONFIG := signoff/zfsq_15.toml
+
+.PHONY: release15 release15-src release15-handoff release15-own-checks release15-function release15-soak
+
+$(R15_SRC)/patched: $(R15_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh)
+	rm -rf $(R15_SRC)
+	mkdir -p $(R15_SRC)
+	cp -r rtl tb $(R15_SRC)/
+	@for patch in $(R15_PATCHES); do echo "patch -p1 < $$patch"; \
+	  patch -d $(R15_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(R15_RTL_FILES): $(R15_SRC)/patched
+
+release15-src: $(R15_SRC)/patched
+
+# Every stage of the layout flow, from synthesis on, called again with the release's folder and
+# sources. make release15-TARGET runs any other target of the flow there, for example
+# release15-place or release15-check-floorplan.
+R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_DIR) KIT_DIR=$(KIT_DIR) RTL_FILES="$(R15_RTL_FILES)" \
+  SIGNOFF_CONFIG=$(R15_CONFIG) UTILIZATION_OPEN=$(R15_PLACED_OPEN)
+
+# The drain queue of 256 streams takes the utilization over the band of the fixed outline. The miss
+# is listed in signoff/pending, and the checks report it as open up to these figures, placed and final.
+R15_PLACED_OPEN := 0.625
+R15_FINAL_OPEN := 0.640
+
+release15: $(R15_SRC)/patched $(KIT_ALLOWED)
+	$(R15_MAKE) backend
+
+release15-%: $(R15_SRC)/patched $(KIT_ALLOWED)
+	$(R15_MAKE) $*
+
+release15-handoff: release15
+	$(R15_MAKE) handoff-files HANDOFF_CONFIG=$(R15_CONFIG) HANDOFF_CAPTURE=1
+
+release15-own-checks: release15
+	$(R15_MAKE) check-floorplan
+	$(R15_MAKE) scan-sim NETLIST=$(R15_FLOW)/final.v
+	$(R15_MAKE) four-state
+	python3 scripts/utilization.py $(R15_FLOW)/final.def --open-up-to $(R15_FINAL_OPEN)
+
+release15-function: $(R15_SRC)/patched
+	signoff run $(R15_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/release15_function
+
+# the stress soak: many more and longer seeds of fault_storm than the bench check runs
+R15_SOAK_SEEDS := $(shell seq 101 148)
+R15_SOAK_ARGS := +storm_cycles=1000000
+
+release15-soak: $(R15_SRC)/patched
+	$(MAKE) --no-print-directory soak SOAK_DIR=$(R15_DIR)/soak SOAK_RTL_FILES="$(R15_RTL_FILES)" \
+	  SOAK_TB=$(R15_SRC)/tb SOAK_TEST=fault_storm SOAK_SEEDS="$(R15_SOAK_SEEDS)" SOAK_ARGS="$(R15_SOAK_ARGS)"
