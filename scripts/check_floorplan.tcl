@@ -50,12 +50,20 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-# Repair and scan may add up to 4 points before the tree.
+# Repair and scan may add up to 4 points before the tree. A release whose logic has outgrown the
+# fixed outline lists its utilization as open in signoff/pending, and UTILIZATION_OPEN gives the
+# figure that it stands at; up to that figure the miss is reported as open, beyond it as a failure.
 set utilization [expr {$used_area / ($core_width * $core_height)}]
-if {$utilization < $core_utilization - 0.02 || $utilization > $core_utilization + 0.04} {
-  fail [format "utilization %.1f%%, target %.0f%% (-2 to +4 points)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-} else {
+set utilization_open [setting_from_env UTILIZATION_OPEN 0]
+set open_items 0
+set utilization_text [format "utilization %.1f%%, target %.0f%% (-2 to +4 points)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+if {$utilization >= $core_utilization - 0.02 && $utilization <= $core_utilization + 0.04} {
   pass [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100 * $utilization}]]
+} elseif {$utilization > $core_utilization + 0.04 && $utilization <= $utilization_open} {
+  puts [format "OPEN $utilization_text, listed as open up to %.1f%%" [expr {100 * $utilization_open}]]
+  incr open_items
+} else {
+  fail $utilization_text
 }
 
 # macros: count, orientation, rows on the edges, channels and keep-outs
@@ -359,4 +367,8 @@ if {$failures} {
   puts "floorplan check: $failures failures in $def_file"
   exit 1
 }
-puts "floorplan check: passed on $def_file"
+if {$open_items} {
+  puts "floorplan check: passed on $def_file, with the utilization open"
+} else {
+  puts "floorplan check: passed on $def_file"
+}

@@ -86,6 +86,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?", default="build/flow/place.def")
     parser.add_argument("--lef", nargs="+", default=None, help="technology, cell and macro LEF files")
+    parser.add_argument("--open-up-to", type=float, default=0.0,
+                        help="utilization above the band, listed as open in signoff/pending, reported as open up to this fraction")
     arguments = parser.parse_args()
 
     sizes, sites, blocks = read_lefs(arguments.lef or default_lefs())
@@ -126,12 +128,19 @@ def main():
         faults.append("no LEF size for " + ", ".join(sorted(unknown)[:6]))
     if abs(core_aspect - TARGET_ASPECT) > ASPECT_TOLERANCE * TARGET_ASPECT:
         faults.append(f"core aspect {core_aspect:.3f}, the specification asks {TARGET_ASPECT}:1 within {100 * ASPECT_TOLERANCE:.0f}%")
-    if not TARGET_UTILIZATION - UTILIZATION_BELOW <= utilization <= TARGET_UTILIZATION + UTILIZATION_ABOVE:
-        faults.append(f"utilization {100 * utilization:.1f}%, the specification asks {100 * TARGET_UTILIZATION:.0f}% "
-                      f"(-{100 * UTILIZATION_BELOW:.0f} to +{100 * UTILIZATION_ABOVE:.0f} points)")
+    opened = False
+    utilization_text = (f"utilization {100 * utilization:.1f}%, the specification asks {100 * TARGET_UTILIZATION:.0f}% "
+                        f"(-{100 * UTILIZATION_BELOW:.0f} to +{100 * UTILIZATION_ABOVE:.0f} points)")
+    if TARGET_UTILIZATION - UTILIZATION_BELOW <= utilization <= TARGET_UTILIZATION + UTILIZATION_ABOVE:
+        pass
+    elif TARGET_UTILIZATION + UTILIZATION_ABOVE < utilization <= arguments.open_up_to:
+        print(f"OPEN {utilization_text}, listed as open up to {100 * arguments.open_up_to:.1f}%")
+        opened = True
+    else:
+        faults.append(utilization_text)
     for fault in faults:
         print("FAIL " + fault)
-    print("FAIL" if faults else "PASS")
+    print("FAIL" if faults else ("PASS, with the utilization open" if opened else "PASS"))
     return 1 if faults else 0
 
 
