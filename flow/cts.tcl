@@ -216,6 +216,94 @@ dict for {buffer inst} $macro_buffers {
   puts [format "  %s clock arrives at %.1f ps" [$inst getName] [macro_arrival $inst]]
 }
 
+# scan enable grid
+# Repair alone chains the buffers of scan_en's 17,000 loads across the die, some twenty
+# stages, which scan capture setup cannot afford. Once the register tree stands, so that
+# it is built on the placement as before, the loads are split by a grid, each cell of it
+# driven by a buffer at the centre of its loads, and the buffers of one column by a
+# buffer at their centre, and repair then mends only the last stages.
+set scan_enable_net [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
+set scan_enable_net [$scan_enable_net getNet]
+
+# The buffers and inverters that repair gave the net are taken out, and every load is
+# wired to the port buffer again; a load that took scan_en inverted stops the stage.
+proc scan_enable_loads {net inverted} {
+  global old_tree
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master] && ![$inst isDoNotTouch]} {
+      lappend old_tree $inst
+      set next [expr {[regexp {^INV} $master] ? !$inverted : $inverted}]
+      lappend loads {*}[scan_enable_loads [[$inst findITerm Y] getNet] $next]
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return $loads
+}
+set old_tree {}
+set scan_enable_sinks [scan_enable_loads $scan_enable_net 0]
+set inverted_sinks {}
+foreach inst $old_tree {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach sink $scan_enable_sinks {
+  lassign $sink iterm inverted
+  $iterm connect $scan_enable_net
+  if {$inverted} { lappend inverted_sinks [get_pins [regsub -all {([][])} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {\\\1}]] }
+}
+if {[llength $inverted_sinks]} { error "scan_en tree: [llength $inverted_sinks] loads take scan_en inverted" }
+puts "scan_en tree: [llength $old_tree] buffers and inverters of repair taken out, [llength $scan_enable_sinks] loads"
+set grid_width [expr {[[$block getCoreArea] dx] / double($scan_enable_columns)}]
+set grid_height [expr {[[$block getCoreArea] dy] / double($scan_enable_rows)}]
+set grid_x0 [[$block getCoreArea] xMin]
+set grid_y0 [[$block getCoreArea] yMin]
+set cluster_pins [dict create]
+foreach iterm [$scan_enable_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set column [expr {min($scan_enable_columns - 1, int(($x - $grid_x0) / $grid_width))}]
+  set row [expr {min($scan_enable_rows - 1, int(($y - $grid_y0) / $grid_height))}]
+  set pin [regsub -all {([][])} "[$inst getName]/[[$iterm getMTerm] getName]" {\\\1}]
+  dict lappend cluster_pins "$column $row" [list $pin $x $y]
+}
+proc centre {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    set x [expr {$x + [lindex $entry 1]}]
+    set y [expr {$y + [lindex $entry 2]}]
+  }
+  list [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
+}
+set column_inputs [dict create]
+dict for {cell entries} $cluster_pins {
+  lassign [centre $entries] x y
+  set pins [get_pins [lmap entry $entries {lindex $entry 0}]]
+  set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name scan_enable -net_name scan_enable]
+  dict lappend column_inputs [lindex $cell 0] [list [regsub -all {([][])} "[get_full_name $buffer]/A" {\\\1}] $x $y]
+}
+dict for {column entries} $column_inputs {
+  lassign [centre $entries] x y
+  insert_buffer -buffer_cell $scan_enable_root_buffer -load_pins [get_pins [lmap entry $entries {lindex $entry 0}]] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name scan_enable -net_name scan_enable
+}
+puts "scan_en tree: [dict size $cluster_pins] grid buffers under [dict size $column_inputs] column buffers"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+puts "scan_en tree: widest net has [widest_fanout [[$block findBTerm scan_en] getNet]] loads"
+
 # Port budgets follow the tree: the SDC's input and output delays are taken again
 # against the mean register arrival.
 source flow/constraints.tcl

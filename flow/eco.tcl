@@ -255,7 +255,7 @@ dict for {name net} $changed_nets {
 global_route -end_incremental
 
 set drc_file $build_dir/eco_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
+detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $detail_end_iter
 source flow/reroute.tcl
 set violations [route_again $drc_file ECO]
 

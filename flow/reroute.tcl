@@ -9,6 +9,7 @@ proc route_violations {drc_file} {
 }
 
 proc route_again {drc_file label} {
+  global detail_end_iter
   set block [ord::get_db_block]
   lassign [route_violations $drc_file] violations nets
   for {set round 0} {$violations > 0 && $round < 2} {incr round} {
@@ -19,7 +20,7 @@ proc route_again {drc_file label} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route -output_drc $drc_file -verbose 1
+    detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $detail_end_iter
     lassign [route_violations $drc_file] violations nets
   }
   return $violations

@@ -66,7 +66,7 @@ if {$overflow > 0 || $setup_wns < $detail_gate_wns} {
 # antennas, then detailed route
 if {[check_antennas] > 0} { repair_antennas }
 set drc_file $build_dir/route_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
+detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $detail_end_iter
 source flow/reroute.tcl
 set violations [route_again $drc_file "Detailed route"]
 puts "Detailed route: $violations violations left"

@@ -13,6 +13,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 # round takes those with setup slack to spare down to BUFx2
 set port_buffer BUFx4_ASAP7_75t_R
 
+# scan enable tree: a grid of buffers over the core, about 23 um square, under one
+# buffer for each column
+set scan_enable_columns 12
+set scan_enable_rows 8
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_root_buffer BUFx16f_ASAP7_75t_R
+
 # Macro clock pins hang on the register tree this far ahead of the mean register
 # arrival (ps), through one buffer each, which helps their read paths and input hold.
 set macro_clock_pins {clk rclk wclk}

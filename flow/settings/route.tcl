@@ -13,6 +13,11 @@ set route_hold_margin 10
 # the slow corner (ps), as little more is won back on extracted wires.
 set detail_gate_wns -20
 
+# Detailed routing closes in a few iterations when it can. Past this many it stops, and the
+# nets of the violations left are taken up and routed again (flow/reroute.tcl), since a pin
+# of the order map macros beside their supply pins once kept it busy for 30 iterations.
+set detail_end_iter 20
+
 # Fill after routing, plain filler cells only. Every flavour is listed, since a gap
 # takes the filler of its neighbours' threshold implant.
 set fill_cells {}
