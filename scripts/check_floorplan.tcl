@@ -60,7 +60,7 @@ set utilization_text [format "utilization %.1f%%, target %.0f%% (-2 to +4 points
 if {$utilization >= $core_utilization - 0.02 && $utilization <= $core_utilization + 0.04} {
   pass [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100 * $utilization}]]
 } elseif {$utilization > $core_utilization + 0.04 && $utilization <= $utilization_open} {
-  puts [format "OPEN $utilization_text, listed as open up to %.1f%%" [expr {100 * $utilization_open}]]
+  puts "OPEN $utilization_text, listed as open up to [format %.1f%% [expr {100 * $utilization_open}]]"
   incr open_items
 } else {
   fail $utilization_text
