@@ -9,7 +9,9 @@ changed plan added S1 to S6. T1 comes from timing the scan capture mode for rele
 are the counterexamples of the drain scheduler model on the RTL of release 1.2, and F1 and F2 are
 faults that the stress run found in every release up to 1.2; release 1.3 mends all five. F3 to F6 are
 faults of release 1.3 seen at the ports with legal input, which release 1.4 mends, and F7 came with
-release 1.4's drain queue and was found by its stress soak before release. Each fix below
+release 1.4's drain queue and was found by its stress soak before release. F8 and F9 are faults of
+release 1.4 seen at the ports with legal input, which release 1.5 mends; F8 changes the drain queue's
+architecture and its area, so its row also gives the cost. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -233,9 +235,9 @@ Each run must fail on the unfixed behaviour.
        at a turn end: the window is filled from a scan of sixteen streams a cycle, which takes the
        lowest-numbered pending stream of its group, so drains leave the order of the drain queue and a
        waiting stream can wait 64 turns.
-     - A short queue keeps the first eight waiting streams in their order of arrival, and its head
-       enters the window as soon as it has room. Beyond eight, joins wait in the pending set until
-       none waits (interface, section Drains).
+     - Release 1.4 kept the first eight waiting streams in their order of arrival in a short queue,
+       whose head entered the window as soon as it had room, and F8 found the order lost beyond eight.
+       Release 1.5's drain queue holds every stream.
      - drain_collide (queue order on an idle block and under turn rotation)
    * - F6
      - minor
@@ -254,6 +256,28 @@ Each run must fail on the unfixed behaviour.
      - The start acknowledge leaves the queued flag of a leaving entry as it is.
      - drain_collide (fault and resume across the drain start, 25 offsets), fault_storm (soak seed
        147)
+   * - F8
+     - major
+     - 24 streams resumed three cycles apart while egress credits are withheld, so that no drain ends.
+       After the eighth waiting stream, F5's short queue sends every join to the pending set, and the
+       scan of sixteen streams a cycle takes the last eight in stream-number order, not in the order
+       of their resumes.
+     - A drain queue of 256 entries, one for every stream, keeps the order of arrival for any number
+       of waiting streams. A fault clears its stream's entry and the hole closes one place a cycle.
+       The 2,048 flops of stream numbers and their compares take about 1,680 um² of cells at
+       synthesis, so the utilization of the fixed outline goes over its band, which stays open.
+     - drain_collide (long drain queue: 24 resumes with credits held, and a pass with two waiting
+       streams faulted and resumed again)
+   * - F9
+     - minor
+     - A turn runs past the turn limit while no other stream waits, and other streams join while the
+       merge takes the stream's last parked group. The stop is asked at the limit, before that take,
+       and its kind is fixed then, so the turn ends as a turn end with nothing left, the stream
+       rotates with its backlog flag and its next group parks.
+     - A stop asked at the turn limit is withdrawn at the group boundary when the stream has nothing
+       left to present, and the turn waits for its pops and ends final.
+     - drain_collide (last group at a turn limit: the six resumes swept over 11 offsets, a late
+       group that must go live)
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

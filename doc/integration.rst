@@ -14,6 +14,31 @@ What is seen at the ports and registers is specified in the interface specificat
 does it in the specification. These notes cover what the chip needs on top of that.
 
 
+Release 1.5
+===========
+
+Release 1.5 mends two faults of release 1.4 that show at the ports with legal input (the design
+review's F8 and F9): drains left the order of the drain queue once more than eight streams waited, and
+a turn that took its stream's last group while other streams joined ended as a turn end, so the
+stream's next groups parked until its next turn. The RTL is release 1.4's with a fifth patch, and the
+layout is a new run of the layout flow from synthesis, so every cell, wire, scan chain and the clock
+tree are new.
+
+What stays the same as release 1.4:
+
+- the outline and the abstract's size, the macros and their places, the pin sides and the power grid;
+- the registers, the register map, the constraints of all three modes and every port's function, apart
+  from the faults' outcomes.
+
+What changes: the drain queue holds every stream (2,048 more flops and 256 clock gates), so the block
+has about 15,000 more cells and its utilization is over the band that the fixed outline was drawn for
+(README, section Status). The scan enable tree is built as a grid of buffers before repair, which
+keeps scan capture setup within release 1.2's margin despite the 2,300 new scan enables. The
+integrator must take again every hand-off view, which ``make handoff`` writes to
+build/release15/handoff/ (abstract, timing models of every mode, netlists, SPEF, GDS and constraints),
+and the scan chain description, since the chains are stitched again. The drain order that software
+sees is the interface's (section Drains), for any number of waiting streams.
+
 Release 1.4
 ===========
 
@@ -21,21 +46,12 @@ Release 1.4 mends four faults of release 1.3 that show at the ports with legal i
 review's F3 to F6): a spill write that failed twice could join the ring list, so its contents left
 egress; a discard whose stream had a first beat waiting for a parking slot could stop the block;
 drains left the order of the drain queue; and a stream whose backlog emptied exactly at the turn limit
-stayed queued, so its next group parked. The RTL is release 1.3's with a fourth patch, and the layout is
-a new run of the layout flow from synthesis, not an ECO, so every cell, wire, scan chain and the clock
-tree are new.
-
-What stays the same as release 1.2, the last signed-off release:
-
-- the outline and the abstract's size, the macros and their places, the pin sides and the power grid;
-- the registers, the register map, the constraints of all three modes and every port's function, apart
-  from the faults' outcomes.
-
-What the integrator must take again: every hand-off view, which ``make handoff`` writes to
-build/release14/handoff/ (abstract, timing models of every mode, netlists, SPEF, GDS and constraints),
-and the scan chain description, since the chains are stitched again. The drain order that software
-sees is the interface's (section Drains): exact while at most eight streams wait outside the drain
-window.
+stayed queued, so its next group parked. Release 1.5 supersedes it. Its drain order is exact only while
+at most eight streams wait outside the drain window; beyond that the later streams drain in round-robin
+order over groups of sixteen stream numbers. A turn that takes its stream's last group in the cycles in
+which other streams join leaves the stream queued with its backlog flag, so its next groups park and
+wait for its next turn. With release 1.4, software that needs the drain order should keep at most eight
+streams resumed and waiting at once.
 
 Release 1.3
 ===========
@@ -111,14 +127,16 @@ What the integrator must take again:
 The ECO builds of releases 1.1 to 1.3 and the hand-offs of releases 1.0 to 1.3 run at commit 93e6bc7
 (``make handoff-1.0``, ``handoff-1.1``, ``handoff``, ``handoff-1.3``), where each release's layout
 rebuilds with its released DEF. From release 1.4 the clock tree and ECO stages of the flow differ, so
-the current tree no longer rebuilds them.
+the current tree no longer rebuilds them. Release 1.4's layout and hand-off rebuild at commit a52c3d3
+(``make release14``, ``make handoff``); from release 1.5 the clock tree stage builds the scan enable
+tree differently, so the current tree no longer rebuilds release 1.4's layout either.
 
 
 Hand-off views
 ==============
 
-``make handoff`` brings the release 1.4 layout up to date and writes its hand-off folder,
-build/release14/handoff/, with the capture files. All views come from the one final
+``make handoff`` brings the release 1.5 layout up to date and writes its hand-off folder,
+build/release15/handoff/, with the capture files. All views come from the one final
 database. The make rule reads each file back once with the tool that would consume it, and stops at the
 first read-back that fails. Nothing in the folder is committed.
 
@@ -751,7 +769,10 @@ Known limits
   figures), release 1.1 by that of 1de808e, and release 1.2 by that of 6134cff; the release runs
   were made at commits 6f1919b, fcd6566 and b39a666 (the README, section Status). The setup and hold
   margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 was
-  signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars.
+  signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars. Release 1.5 is
+  not signed off: its whole sign-off at 986fcb6 passed every timing, layout and bench check but not the
+  ``rtl`` check, which cannot read the drain queue's stream numbers as coded (README, section Status),
+  so a chip team should take release 1.4 until release 1.5 is signed off.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model
@@ -803,9 +824,8 @@ Known limits
   parking and the ring full and other streams queued, stops the block until a core reset. Drains leave
   the order of the drain queue, so a waiting stream can wait many turns. A stream whose backlog empties
   exactly at the turn limit stays queued and its next group parks.
-- From release 1.4 the drain order is exact while at most eight streams wait outside the drain
-  window; beyond that, the later streams drain in round-robin order over groups of sixteen stream
-  numbers (interface, section Drains).
+- Release 1.4 has two faults that release 1.5 mends (the design review's F8 and F9), described in the
+  section Release 1.4.
 - Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
   Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
   run on the block, so its test coverage is not known.

@@ -443,17 +443,16 @@ buffer), oldest first, then its parked groups, oldest first. The merge drains on
 the order in which the streams joined the drain queue. A stream joins it when it is resumed with a
 backlog, when its discard is accepted, or when it leaves a full drain window of eight streams at the end
 of its turn, and a stream resumed while its window entry still leaves joins when the entry has gone.
-This order is exact while at most eight streams wait outside the window. A stream that joins while eight
-already wait, and every stream that joins after it until none waits, drains after all that joined before
-it, and among themselves in round-robin order over groups of sixteen stream numbers. The refill engine
-fetches records ahead for the streams queued behind the draining one while read tags and landing slots
-are free.
+The order holds for any number of waiting streams, up to all 256. A stream that faults while it
+waits leaves the queue, and a later resume puts it at the tail. The refill engine fetches records ahead
+for the streams queued behind the draining one while read tags and landing slots are free.
 
 A drain starts only after the last live beat of its stream has left the merge's sequence stages, so no
 drained beat ever leaves ahead of a live beat of the same stream that arrived before it. A drain takes
 only closed groups. Its turn ends after 8 groups or records (``DRAIN_TURN_GROUPS``) if another stream is
 queued, and the stream then rejoins the tail of the queue, unless that turn took its last backlog group,
-in which case it returns to live. When all that is left of the backlog is a parked group that is still
+in which case it returns to live. This holds in whichever cycle the other streams join, also when they
+join while the turn takes its last group or record. When all that is left of the backlog is a parked group that is still
 open, the drain waits for that group to close.
 
 A stream returns to live when its backlog is empty. If a first beat of the stream parks in the same

@@ -377,3 +377,75 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (sign-off drc, lvs)
      - 31,120 (13,941 cells, 17,179 macros; 59.94%)
+   * - t15a: release 1.5 RTL, flow of release 1.4 (partial sign-off, capture setup short)
+     - 34f6e79
+     - GDS, sign-off timing
+     - +36.52
+     - 0
+     - +9.88 (capture setup +3,546.7 under the +4,460 goal)
+     - none
+     - 0 (router)
+     - 33,060 (15,881 cells, 17,179 macros; 63.68%)
+   * - t15b: scan enable grid before the register tree, routing bound (not kept)
+     - not committed
+     - GDS, sign-off timing
+     - +26.06
+     - 0
+     - +9.78 (capture +4,834.2; one slew pin over)
+     - none
+     - 0 (router)
+     - 63.65%
+   * - t15c: scan enable grid after the register tree
+     - not committed
+     - GDS, sign-off timing
+     - +33.69
+     - 0
+     - +10.50 (capture +4,948.0)
+     - none
+     - 0 (router)
+     - 63.65%
+   * - t15d: ECO routed repair at the round's setup margin (release 1.5 layout)
+     - 7eb7f65
+     - GDS, sign-off timing
+     - +34.08
+     - 0
+     - +10.08 (capture +4,947.6, shift setup +100.91)
+     - none
+     - 0 (router)
+     - 33,045 (15,866 cells, 17,179 macros; 63.65%)
+   * - t15e: stream numbers in each entry's block (stopped at the ECO round)
+     - not committed
+     - detailed route
+     - +16.1 (flow)
+     - 0
+     - +9.9 (flow)
+     - none
+     - 3 (router, before the rip-up pass)
+     - 64% (flow)
+   * - t15f: stream numbers as a packed vector (stopped at the ECO round)
+     - not committed
+     - detailed route
+     - -6.4 (flow)
+     - n/a
+     - +3.6 (flow)
+     - none
+     - 0 (router)
+     - 64% (flow)
+   * - fn15: function checks of release 1.5 with the faults at every queue entry (mutants over the bars)
+     - d25bb00
+     - function checks (lock, design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 26 of 30, 18 of 20
+   * - whole15: make signoff SIGNOFF_MODE=--record of release 1.5 from a clean checkout
+     - 986fcb6
+     - GDS, hand-off and sign-off of zfsq_15, soak 48 of 48, own checks
+     - +34.08
+     - 0
+     - +10.08 (capture +10.08, shift setup +100.91)
+     - none
+     - 0 (sign-off drc, lvs)
+     - 32,809 (15,630 cells, 17,179 macros; 63.65%)

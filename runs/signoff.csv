@@ -83,3 +83,20 @@ zfsq_eco3,setup_slack_ns,0.00473
 zfsq_eco3,synth_cells,83104
 zfsq_eco3,timed_endpoints,110161
 zfsq_eco3,wire_length_um,1.01415e+06
+zfsq_15,bench_extra_refetches,0
+zfsq_15,bench_live_gbps,281.628
+zfsq_15,bench_live_latency_cycles,5
+zfsq_15,bench_refill_gbytes_per_s,3.997
+zfsq_15,cell_area_um2,15630.1
+zfsq_15,core_area_um2,51915.8
+zfsq_15,die_area_um2,53943.7
+zfsq_15,excepted_endpoints,42620
+zfsq_15,exceptions,17
+zfsq_15,hold_slack_ns,0.010081
+zfsq_15,max_delays_ns,10.909
+zfsq_15,period_ns,0.909
+zfsq_15,power_mw,184.694
+zfsq_15,setup_slack_ns,0.034081
+zfsq_15,synth_cells,95774
+zfsq_15,timed_endpoints,127649
+zfsq_15,wire_length_um,1.08786e+06

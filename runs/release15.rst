@@ -1,0 +1,181 @@
+Release 1.5: the drain queue for every stream and the final turn end, in a new layout run
+=========================================================================================
+
+Release 1.4 had two faults that show at the ports with legal input (design review F8 and F9). Its
+short drain queue kept the order of arrival for the first eight waiting streams only, and later joins
+entered the window through the scan of the pending set, in stream-number order. And a turn that ran
+past the turn limit while no other stream waited asked for a stop that was not final when others
+joined, although the merge was just taking the stream's last parked group, so the stream rotated with
+its backlog flag set and parked its next groups. Release 1.5 is a new run of the layout flow, from
+synthesis, on the release 1.4 RTL with a fifth patch (``release15/rtl.patch``,
+``release15/tb.patch``). Its configuration, ``signoff/zfsq_15.toml``, keeps the locked limits and
+holds release 1.2's margins as goals.
+
+RTL and testbench
+-----------------
+
+The drain queue now has 256 entries of one stream number each (specification, section Fault, resume and
+drain). A fault clears its stream's entry by a compare in every entry, the hole closes one place a
+cycle, and the head waits while a hole is open, so there is never more than one. The turn-limit stop is
+withdrawn at the group boundary when the stream has nothing left to present, and the turn then waits
+for its pops and ends final (specification, section Drain handshakes).
+
+Each fault has a directed case in ``drain_collide``, and each fails on the release 1.4 RTL (the
+release 1.5 testbench with release 1.4's RTL, Verilator, seed 1, ``BENCH FAIL: 4 errors``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - fault
+     - first failure lines on the release 1.4 RTL
+   * - F8
+     - ``long drain queue: 24 streams joined the drain queue in the order 200 13 120 77 250 5 160 99 230
+       18 140 66 241 2 171 90 47 46 45 44 43 42 41 40 and drained in the order 200 13 120 77 250 5 160
+       99 230 18 140 66 241 2 171 90 40 41 42 43 44 45 46 47``, and the same for the pass in which 171
+       and 45 fault while they wait and are resumed again
+   * - F9
+     - ``final turn: resumes 36 cycles after the first group of stream 30, its group sent 112 cycles
+       after its last parked beat took 29 cycles to egress with 320 beats of the joined streams still
+       inside, not live within 11 cycles``; the sweep's latencies are ``32:5 33:5 34:5 35:5 36:29 37:5
+       38:5 39:6 40:7 41:9 42:5``, and ``36:6`` with the mend
+
+On the release 1.5 RTL all twelve runs pass, and the release 1.4 testbench passes on it as well.
+
+The queue's cost was measured at synthesis. A queue whose entries select their own value, the value
+above or a join took 98,172 cells and 29,626 um² (release 1.4: 82,967 cells and 27,700 um²). With a
+clock gate on each entry's stream number, which opens when the entry moves or takes a join, the
+multiplexer per flop becomes one AND-OR gate and the queue takes 95,796 cells and 29,377 um². The 256
+compares with the fault's stream, some 2,000 AO22 cells, remain. An exact order of 256 streams needs at
+least log2(256!), about 1,684 bits, so no exact queue fits the outline's band, and the utilization
+stands in ``signoff/pending``.
+
+Layout
+------
+
+The first run with the flow as it stood (``t15a``) met every goal but scan capture setup: +3.547 ns
+at SS against the +4.460 ns goal. The path was ``scan_en`` through 22 buffers and inverters of
+repair to the scan enable of a clock gate, 2.19 ns of tree on top of the 4.0 ns input delay, since
+repair chains the buffers of a net's 17,071 loads across the die once release 1.5 has added 2,300
+scan enables. The clock tree stage now builds a grid for ``scan_en``: the buffers of repair are taken
+out, the loads are split by a grid of 12 by 8 cells, each driven by a BUFx12f at the centre of its
+loads, and the grid buffers of a column by a BUFx16f, after which repair mends the last stages.
+
+Built before the register tree (``t15b``), the grid moved placement enough that the tree came out
+differently, and setup fell to +26.1 ps, the worst path running from the queue manager's note
+registers to the refill window's record counters, with the launching flop clocked 57 ps after the
+capturing one. Built after the register tree, so that the tree is the one of ``t15a`` (``t15c``),
+setup came to +33.688 ps, 0.2 ps under the goal. The ECO round's routing had taken setup back from
++28.2 to +24.0 ps in the flow's timing, and its routed repair aimed at no setup margin, so it now aims
+at the round's own margin (``t15d``): +27.9 ps in the flow, +34.081 ps in sign-off.
+
+One run between them did not converge. Its detailed route spent 13 minutes over 31 iterations with 12
+to 15 markers at two pins of the order map macros, beside their supply pins (``waddr_in[2]``,
+``wdata_in[11]``), and was stopped. Detailed routing now stops after 20 iterations and hands the
+violations left to the rip-up pass, which closed the same layout with 3 nets routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 12 12 12
+
+   * - run
+     - flow
+     - setup SS
+     - hold FF
+     - capture SS
+     - shift SS
+   * - t15a
+     - release 1.4's
+     - +36.521
+     - +9.882
+     - +3546.7
+     - +110.3
+   * - t15b
+     - grid before the register tree, routing bound
+     - +26.062
+     - +9.784
+     - +4834.2
+     - +104.0
+   * - t15c
+     - grid after the register tree
+     - +33.688
+     - +10.503
+     - +4948.0
+     - +99.8
+   * - t15d
+     - routed repair with the round's setup margin
+     - +34.081
+     - +10.081
+     - +4947.6
+     - +100.9
+
+Figures are the sign-off's slack check (partial runs, ps). ``t15b`` also failed the electrical check on
+one pin (``slew/func/SS: u_merge.m1_beat[58]$_DFF_P_/D 0.3205 ns (at most 0.32)``). The final utilization
+is 63.65% in ``t15b`` to ``t15d`` (63.68% in ``t15a``), and the placed utilization 61.7%.
+
+Mutation check
+--------------
+
+With the testbench of the two directed cases, the function checks caught 22 of the 30 mutants drawn
+over the whole design, against the bar of 85%. Six survivors sat in the new queue, in entries that no
+case had filled: entry 85's clock gate, entry 161's valid flag in the top-of-queue prefix, the move of
+entry 112, the hole flag of entry 62, and the write and read index of one high entry's stream number.
+A third case queues 247 streams with one group each, spilled past parking, and faults six waiting
+streams at queue entries 20 to 220 (specification, section Testbench), and catches damage of each of
+those kinds in a scratch copy of the RTL. The check then caught 25 of 30, and 18 of 20 of the control
+draw. Its prover reports ``Not mapping memory \u_refill.queue_stream ... (write clock 1 is incompatible
+with other clocks)`` and stops at the unmapped ``$mem_v2`` cell, so it neither sets survivors aside nor
+tries them for equivalence, and for the whole sign-off run below the draw stood in ``signoff/pending`` as
+a tool item.
+
+Declaring the stream numbers as a packed vector, written under the same clock gates, gives the prover
+flops to map and leaves synthesis with the same cells and connections, 95,796 cells, under new names.
+With it the check set the landing macro's enable aside by its rule and caught 27 of 30, but one of its
+survivors showed a gap: a fault of one mid-queue entry taken for a fault of the top one passed every
+case. The layout flow is not blind to names, though: with the register in each entry's block the clock
+tree stage took out 960 repair buffers instead of 972 and routing ended at +16.1 ps of setup in the
+flow, and with the packed vector at -6.4 ps, against +29.1 ps for the released coding. Neither run was
+carried on, and release 1.5 keeps the coding that met the setup goal.
+
+The full queue case then also faults the waiting stream at every queue entry, at the top with and
+without a join landing in the fault's cycle, and resumes each again. It fails on damage of the top drop
+at entry 100 and with the top drop left out, and on release 1.5 it passes. With it the function checks
+(run ``fn15``, at d25bb00) caught 26 of 30 and 18 of 20, over both bars, the hole flag of entry 62
+among the caught, and the pending row went:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 555 s
+   note: nothing fails under the pending row zfsq_15:mutants:all in signoff 1.6d: remove the row if its fault is mended
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_MODE=--record`` from a clean checkout of 986fcb6, unaided (``whole15``), built
+release 1.5 from synthesis. Its final DEF is bit for bit that of ``t15d``. Its sign-off gave ``SIGNOFF FAIL zfsq_15 (not signed off):
+27 passed; failed: rtl; open: mutants``. Every timing, layout, equivalence, constraint, bench and goal
+check passed, and the 8 fault entries. The ``rtl`` check could not run:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 134 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+Its own synthesis of the RTL keeps the queue's stream numbers, an array written under 256 clock gates,
+as a RAM, the same cell at which the mutation check's prover stops. The mutation check was open under
+its pending row, with that commit's testbench at 25 of 30. The stress soak passed 48 of 48 seeds, the
+protocol models gave their expected results and the record wrote 17 figures
+(``runs/excerpts/release15_whole.txt``). Coding the stream numbers as flops, which both checks can
+read, gives synthesis the same cells under other names, and the layout must then be closed again
+(section Mutation check).
+
+Still open
+----------
+
+- The utilization is over the outline's band (``signoff/pending``).
+- The sign-off's ``rtl`` check cannot read the queue's stream numbers as coded, and release 1.5 is not
+  signed off; the fix is a coding as flops with a new layout run, closed again against the setup goal.
+- The whole sign-off ran with the testbench before the faults at every queue entry, so its mutation
+  check stood at 25 of 30 under its pending row; ``fn15`` took it over the bar. The release bars have
+  not been run on release 1.5.
+- The setup goal is met by 0.19 ps, so any later change of the layout must be judged against it.

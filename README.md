@@ -11,16 +11,18 @@ second functional ECO, which mends a stream that faults at the end of its drain 
 capture mode to the sign-off and the hand-off. Release 1.3, not signed off, model-checked and
 stress-tested the refill engine's drain scheduler and mended the five faults that this found, in a
 third functional ECO. Release 1.4 mends four faults of release 1.3 in its spill engine, parking buffer
-and drain scheduler, and one of its own new drain queue, in a new run of the layout flow.
+and drain scheduler, and one of its own new drain queue, in a new run of the layout flow. Release 1.5
+keeps the drain order for every waiting stream and returns a stream to live when its turn took its
+last group as other streams joined, in another new run of the layout flow.
 
-![Routed layout of release 1.4](runs/release14.png)
+![Routed layout of release 1.5](runs/release15.png)
 
 ## Targets and results
 
 The table gives release 1.0. Every figure comes from the whole sign-off of commit 595cee1 (`make signoff`
 from a clean checkout, record in [runs/signoff_closure.rst](runs/signoff_closure.rst), figures in
 `runs/signoff.csv`) unless another source is named, and the whole sign-off of 1de808e gave the same.
-The capture row is release 1.2's, and the figures of releases 1.1 to 1.4 are in the section Status.
+The capture row is release 1.2's, and the figures of releases 1.1 to 1.5 are in the section Status.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -43,6 +45,62 @@ The capture row is release 1.2's, and the figures of releases 1.1 to 1.4 are in 
 | DRC and LVS | no class of error beyond a stock block's | DRC 0 beyond the stock classes, LVS clean, 0 router markers | sign-off drc, lvs, routing |
 
 ## Status
+
+**Release 1.5, not signed off.** Release 1.5 mends two faults of release 1.4 that show at the ports with legal
+input (design review F8 and F9). Drains left the order of the drain queue once more than eight streams
+waited, and a turn that took its stream's last parked group as other streams joined ended as a turn
+end, so the stream's next groups parked until its next turn. The drain queue now has an entry for
+every stream, and a stop asked at the turn limit is withdrawn at the group boundary when the stream
+has nothing left, so that the turn ends final. The RTL and testbench changes are
+`release15/rtl.patch` and `release15/tb.patch`, applied after the patches of releases 1.1 to 1.4, and
+each fault has a directed case in `drain_collide` that fails on release 1.4. The layout is a new run of
+the layout flow from synthesis. The flow gained a grid for the scan enable tree, built once the
+register tree stands, a bound on detailed routing that hands what is left to the rip-up pass, and a
+setup margin for the ECO round's routed repair, each for a miss that a run showed (runs/release15.rst).
+Its configuration, `signoff/zfsq_15.toml`, keeps the locked limits and holds release 1.2's margins as
+goals.
+
+The queue's 2,048 flops of stream numbers and their compares add about 12,800 cells and 1,680 um² at
+synthesis, in an outline fixed at RTL freeze, so the utilization is over the outline's band: 61.7%
+placed and 63.65% final against 56% (-2 to +4 points). No exact queue of 256 streams fits the band, and
+the miss stands in `signoff/pending`. The floorplan check and the utilization script report it as open
+up to 62.5% placed and 64.0% final, and fail beyond.
+
+A sixth of the netlist is now the queue, and the mutation check draws many of its mutants there. The
+testbench's third case fills the queue with 247 streams and faults the waiting stream at every queue
+entry, which took the draw over the whole design from 22 to 26 of 30 caught, over the bar of 85%
+(specification, section Mutants). The check's prover cannot map the queue's stream numbers, written
+under 256 clock gates, so it tries no survivor for equivalence. A coding that it maps gives synthesis
+the same cells under other names, and the layout flow then placed and routed differently, with setup at
+-6.4 ps after routing, so release 1.5 keeps the coding that met every timing goal (runs/release15.rst).
+
+`make signoff SIGNOFF_MODE=--record` from a clean checkout of 986fcb6, unaided, built release 1.5 from
+synthesis to the hand-off, bit for bit the layout of the partial runs, and wrote its 17 figures to
+`runs/signoff.csv`. Its sign-off gave `SIGNOFF FAIL` for `zfsq_15`: 27 checks passed, among them every
+timing, layout, equivalence, constraint and bench check, the 10 goals (release 1.2's margins are met,
+setup by 0.19 ps) and the 8 fault entries; the mutation check was open under a pending row, since that
+commit's testbench caught 25 of 30; and the `rtl` check could not run: `read_slang: these cells are in
+no Liberty file and no [[macro]]: $mem_v2`. Both come from one cause. The queue's stream numbers are
+an array written under 256 clock gates, which the sign-off's own synthesis of the RTL keeps as a RAM
+that it cannot map. The testbench at d25bb00 takes the mutation check over its bar (run `fn15`), and
+its pending row is gone, but the `rtl` check needs the stream numbers coded as flops, which places and
+routes the design anew. Beside the sign-off the stress soak passed 48 of 48 seeds and the protocol
+models gave their expected results (excerpts in
+[runs/excerpts/release15_whole.txt](runs/excerpts/release15_whole.txt)). Release 1.5's release bars have
+not been run. The figures below come from that run, the mutants from `fn15`.
+
+| figure | goal (release 1.2's margins) | release 1.4 | release 1.5 | from |
+|---|---|---|---|---|
+| core_clk setup at SS | +33.896 ps | +38.456 ps | +34.081 ps (TT +144.6, FF +202.7) | sign-off slack |
+| hold at FF, functional | +9.096 ps | +10.467 ps | +10.081 ps (+20.9 at SS) | sign-off slack |
+| scan shift setup at SS | +66.209 ps | +105.925 ps | +100.905 ps | sign-off slack |
+| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.60979 ns, +10.467 ps | +4.94756 ns, +10.081 ps | sign-off slack |
+| static IR drop, power at TT | | 1.83%, 183.0 mW | 1.84% (12.9 mV), 184.7 mW | sign-off ir, power |
+| utilization, final | 56% (-2 to +4 points) | 59.94% | 63.65% (open) | utilization script |
+| cells, synthesized | 100,000 ceiling | 82,945 | 95,774 | sign-off size |
+| live throughput, latency, refill rate; extra refetches | 281.6 Gb/s, 7 cycles, 3.9 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | testbench |
+| mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 26 of 30, 18 of 20 (25 of 30 in the whole run) | sign-off mutants |
+| stress soak, 48 seeds of 1,000,000 cycles | all | 48 of 48 | 48 of 48 | `make release15-soak` in `make signoff` |
 
 **Release 1.4, signed off.** Release 1.4 mends four faults of release 1.3 that show at the ports with
 legal input (design review F3 to F6): a spill write whose repeated write also failed could join the ring
@@ -259,9 +317,13 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take 45 s of Verilator time together in the sign-off's bench check (release
-  sign-off at ef34cdb), most of it in `landing_drop`, over the 40 s that the bench check's guidance sets
-  for fast gate simulation and mutants.
+- All twelve bench runs take 66 s of Verilator time together in the sign-off's bench check (whole run
+  of release 1.5 at 986fcb6), most of it in `landing_drop`, over the 40 s that the bench check's
+  guidance sets for fast gate simulation and mutants.
+- Release 1.5 is not signed off: the sign-off's `rtl` check cannot read the drain queue's stream
+  numbers, an array written under 256 clock gates, which its synthesis keeps as a RAM. Coding them as
+  flops gives synthesis the same cells under other names, but the layout flow then places and routes
+  anew, and the two such runs made missed the setup goal after routing.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
   ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
   ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
@@ -269,13 +331,6 @@ Known weaknesses, none of them a sign-off miss:
 - The directed case of F2 builds only a failure of a stream's second record while its first is
   part-sent; failures further down the list, and a pop with no unfetched record left, are met only in
   `fault_storm`.
-- The drain order is exact only while at most eight streams wait outside the drain window, as the
-  interface states; beyond that the later streams drain in round-robin order over groups of sixteen
-  stream numbers. The overflow's flag is conservative: if every overflow stream faults away while the
-  short queue holds streams, later joins still go to the overflow until none waits, and a fault's gap
-  in the short queue holds an entry for one cycle, so a join in that cycle can overflow with seven
-  waiting. No directed case has more than eight streams waiting; scratch runs with forty did, and lost
-  or repeated no beat.
 - The bound within which a stream is live again after its last backlog beat (interface, section
   Drains) is derived for its worst case of 103 cycles from the queue manager's order of service; the
   directed cases measure 5 cycles and the stress run saw 5 to 25.
@@ -284,12 +339,21 @@ Known weaknesses, none of them a sign-off miss:
   victim search's pipeline depths; a change of either must check them again.
 - A drain turn can still take a ninth group when the next parked head is ready in the cycle after the
   eighth ends, as in earlier releases.
-- The drain scheduler model holds release 1.3's rules, so release 1.4's short queue, its queued flag at
-  a drain start, its wait for the pops at the turn limit and the discard's turn end are checked by the
-  testbench and the soak only.
-- Release 1.4's outline has little area left: the final utilization is 59.94% against the band's upper
-  edge of 60%, after the ECO round took buffers and port buffers down to the smallest drive and
-  repaired hold only where it missed.
+- The drain scheduler model holds release 1.3's rules, so the drain queue of release 1.5, the queued
+  flag at a drain start, the wait for the pops at the turn limit with its withdrawn stop and the
+  discard's turn end are checked by the testbench and the soak only.
+- Release 1.5's utilization is over the outline's band (61.7% placed, 63.65% final), listed as open
+  in `signoff/pending`; the drain queue needs the area, and the outline is fixed.
+- Release 1.5 meets the setup goal by 0.19 ps (+34.081 ps against +33.896 ps), so a later change of
+  its layout has no margin to give.
+- The directed case of F9 allows the late group 11 cycles, the live latency limit and four cycles for
+  one drain group that the merge may grant first, so a live path up to four cycles slow passes it, and
+  it fails the release 1.4 RTL at one offset of its sweep (36).
+- The cases of F8 fill the queue to 239 waiting streams, so entries 239 to 255 never hold one (at most
+  248 can wait), land one join a cycle while they fault, keep the window still during the faults, and
+  end no turn at the limit while the queue is long. The position sweep at every queue entry came after
+  the whole sign-off run of release 1.5, whose bench check ran the cases without it; the function
+  checks with it ran separately (runs/release15.rst).
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
@@ -298,30 +362,34 @@ good, and release 1.1 changes them only through the patches in `eco/`.
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's lock
-check, synthesis of release 1.4's patched copy and its layout through global placement, the cell
+check, synthesis of release 1.5's patched copy and its layout through global placement, the cell
 compliance check, equivalence of the placed netlist with the RTL, the early constraint checks, the
 floorplan and scan check, the scan shift simulation, the four-state reset simulation and the function
-checks of release 1.4 (design, testbench, coverage and mutants). It prints one line
+checks of release 1.5 (design, testbench, coverage and mutants). It prints one line
 `ci: N passed, M failed`.
 
 | target | what it builds or checks |
 |---|---|
 | `make kit` | the restricted Liberty and LEF set, derived from the installed kit by removing cells |
-| `make release14-src` | release 1.4's sources: a copy of `rtl/` and `tb/` in `build/release14/src` with the patches of releases 1.1 to 1.4 applied |
-| `make release14` (the default) | every stage of release 1.4 in `build/release14/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
-| `make release14-TARGET` | any flow target in release 1.4's folder, for example `release14-place`, `release14-check-floorplan` or `release14-final-picture` |
-| `make handoff` | every hand-off view of release 1.4 in `build/release14/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
-| `make signoff` | release 1.4 from a clean checkout with its hand-off, its sign-off (`zfsq_14`) with the release bars (`SIGNOFF_MODE=--record` writes the figures to `runs/signoff.csv` instead), beside it the protocol models and the stress soak, then the project's own checks on its layout |
-| `make release14-function` | the function checks of release 1.4's configuration (also in CI) |
-| `make release14-soak` | `fault_storm` on release 1.4's copy over 48 seeds of a million cycles (in `make signoff`) |
+| `make release15-src` | release 1.5's sources: a copy of `rtl/` and `tb/` in `build/release15/src` with the patches of releases 1.1 to 1.5 applied |
+| `make release15` (the default) | every stage of release 1.5 in `build/release15/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
+| `make release15-TARGET` | any flow target in release 1.5's folder, for example `release15-place`, `release15-check-floorplan` or `release15-final-picture` |
+| `make handoff` | every hand-off view of release 1.5 in `build/release15/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
+| `make signoff` | release 1.5 from a clean checkout with its hand-off, its sign-off (`zfsq_15`) with the release bars (`SIGNOFF_MODE=--record` writes the figures to `runs/signoff.csv` instead), beside it the protocol models and the stress soak, then the project's own checks on its layout |
+| `make release15-function` | the function checks of release 1.5's configuration (also in CI) |
+| `make release15-soak` | `fault_storm` on release 1.5's copy over 48 seeds of a million cycles (in `make signoff`) |
 | `make model` | the three Murphi protocol models (outside CI) |
 | `make synth`, `make place`, `make backend`, `make function` | the same flow on the release 1.0 sources in `build/`, and release 1.0's function checks |
 
 The ECO builds of releases 1.1 to 1.3 (`eco/`, `tools/eco*.mk`, `flow/eco1*.tcl`, `flow/eco3_trim.tcl`,
-`flow/eco_count.tcl`, `tools/hooks/`) stay in the tree outside the build. They run at commit 93e6bc7,
+`flow/eco_count.tcl`, and the hooks `eco_netlist.tcl`, `eco_repair.tcl` and `eco3_repair.tcl` in
+`tools/hooks/`) stay in the tree outside the build. They run at commit 93e6bc7,
 where `make eco`, `make eco2`, `make eco3`, `make handoff-1.0`, `make handoff-1.1`, `make handoff` (release
-1.2) and `make signoff` rebuild releases 1.0 to 1.3 with their released layouts. From release 1.4 the
-flow's clock tree and ECO stages differ, so this tree no longer rebuilds those layouts.
+1.2) and `make signoff` rebuild releases 1.0 to 1.3 with their released layouts. Release 1.4's build
+(`release14/`, `signoff/zfsq_14.toml`) stays in the tree outside the build and CI as well. It runs at
+commit a52c3d3, where `make release14`, `make handoff` and `make signoff` rebuild release 1.4 with its
+released layout. From release 1.5 the clock tree, routing and ECO stages of the flow differ, so this
+tree no longer rebuilds those layouts.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools named in
 [tools/README.rst](tools/README.rst); everything that names a particular synthesis, layout, simulation
