@@ -225,6 +225,11 @@ dict for {buffer inst} $macro_buffers {
 set scan_enable_net [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
 set scan_enable_net [$scan_enable_net getNet]
 
+# pin name for get_pins, with the brackets of bus and generate names escaped
+proc pin_pattern {name} {
+  regsub -all {([][])} $name {\\\1}
+}
+
 # The buffers and inverters that repair gave the net are taken out, and every load is
 # wired to the port buffer again; a load that took scan_en inverted stops the stage.
 proc scan_enable_loads {net inverted} {
@@ -246,7 +251,7 @@ proc scan_enable_loads {net inverted} {
 }
 set old_tree {}
 set scan_enable_sinks [scan_enable_loads $scan_enable_net 0]
-set inverted_sinks {}
+set inverted_sinks 0
 foreach inst $old_tree {
   set output [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
@@ -255,9 +260,9 @@ foreach inst $old_tree {
 foreach sink $scan_enable_sinks {
   lassign $sink iterm inverted
   $iterm connect $scan_enable_net
-  if {$inverted} { lappend inverted_sinks [get_pins [regsub -all {([][])} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {\\\1}]] }
+  incr inverted_sinks $inverted
 }
-if {[llength $inverted_sinks]} { error "scan_en tree: [llength $inverted_sinks] loads take scan_en inverted" }
+if {$inverted_sinks} { error "scan_en tree: $inverted_sinks loads take scan_en inverted" }
 puts "scan_en tree: [llength $old_tree] buffers and inverters of repair taken out, [llength $scan_enable_sinks] loads"
 set grid_width [expr {[[$block getCoreArea] dx] / double($scan_enable_columns)}]
 set grid_height [expr {[[$block getCoreArea] dy] / double($scan_enable_rows)}]
@@ -272,8 +277,7 @@ foreach iterm [$scan_enable_net getITerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set column [expr {min($scan_enable_columns - 1, int(($x - $grid_x0) / $grid_width))}]
   set row [expr {min($scan_enable_rows - 1, int(($y - $grid_y0) / $grid_height))}]
-  set pin [regsub -all {([][])} "[$inst getName]/[[$iterm getMTerm] getName]" {\\\1}]
-  dict lappend cluster_pins "$column $row" [list $pin $x $y]
+  dict lappend cluster_pins "$column $row" [list [pin_pattern [$inst getName]/[[$iterm getMTerm] getName]] $x $y]
 }
 proc centre {entries} {
   set x 0.0
@@ -290,7 +294,7 @@ dict for {cell entries} $cluster_pins {
   set pins [get_pins [lmap entry $entries {lindex $entry 0}]]
   set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins \
     -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name scan_enable -net_name scan_enable]
-  dict lappend column_inputs [lindex $cell 0] [list [regsub -all {([][])} "[get_full_name $buffer]/A" {\\\1}] $x $y]
+  dict lappend column_inputs [lindex $cell 0] [list [pin_pattern [get_full_name $buffer]/A] $x $y]
 }
 dict for {column entries} $column_inputs {
   lassign [centre $entries] x y
