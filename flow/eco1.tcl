@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/settings/route.tcl
 source flow/settings/eco1.tcl
+if {[info exists ::env(ECO_SETTINGS)]} { source $::env(ECO_SETTINGS) }
 
 set start_db [setting_from_env ECO_START build/flow/final.odb]
 set target [setting_from_env ECO_TARGET $build_dir/eco1_target.v]

@@ -7,6 +7,7 @@ source flow/settings.tcl
 source flow/settings/route.tcl
 source flow/settings/eco1.tcl
 source flow/settings/eco3.tcl
+if {[info exists ::env(ECO_SETTINGS)]} { source $::env(ECO_SETTINGS) }
 
 read_db $build_dir/eco_repair.odb
 source flow/views.tcl
@@ -102,7 +103,7 @@ set setup [worst max]
 set hold_floor [expr {$eco3_trim_hold_margin * 1e-12}]
 foreach name $candidates {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [dict exists $swapped $name]} continue
+  if {$inst eq "NULL" || [dict exists $swapped $name] || [$inst isDoNotTouch]} continue
   set old [[$inst getMaster] getName]
   if {[regexp {^(SDF|DFF|ICG|BUFx\d+f_.*_R$)} $old]} continue
   set new [neighbour_drive $old 1]
@@ -141,7 +142,7 @@ set shrink {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(SDF|DFF|ICG|TIE|FILLER|DECAP|TAP)} [$master getName]] || [$master isBlock]} continue
-  if {[dict exists $swapped [$inst getName]]} continue
+  if {[dict exists $swapped [$inst getName]] || [$inst isDoNotTouch]} continue
   set out ""
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { set out $iterm }

@@ -1,9 +1,12 @@
 # Release 1.5: the release 1.4 RTL with a drain queue that keeps the order of arrival for every
 # stream and a turn end that returns a stream to live when its last group went in the turn, laid
-# out in a new run of the layout flow (make release15)
+# out in a new run of the layout flow (make release15), and a mend of the turn limit built into
+# that layout by a functional ECO (make release15-eco)
 #
 # The copy in build/release15/src takes the patches of releases 1.1 to 1.4 and then
-# release15/rtl.patch and release15/tb.patch. The design description is designs/zfsq_15.json.
+# release15/rtl.patch and release15/tb.patch, and the layout run synthesizes it. The copy in
+# build/release15/eco/src takes release15/eco_rtl.patch on top: it is release 1.5's RTL and
+# testbench, which the design description designs/zfsq_15.json names.
 
 R15_DIR := $(BUILD)/release15
 R15_SRC := $(R15_DIR)/src
@@ -43,16 +46,59 @@ release15: $(R15_SRC)/patched $(KIT_ALLOWED)
 release15-%: $(R15_SRC)/patched $(KIT_ALLOWED)
 	$(R15_MAKE) $*
 
-release15-handoff: release15
-	$(R15_MAKE) handoff-files HANDOFF_CONFIG=$(R15_CONFIG) HANDOFF_CAPTURE=1
+# the mend of the turn limit: the full RTL of release 1.5, synthesized on its own as the sign-off's
+# netlist and as the ECO's target
+R15E_DIR := $(R15_DIR)/eco
+R15E_SRC := $(R15E_DIR)/src
+R15E_PATCHES := $(R15_PATCHES) release15/eco_rtl.patch
+R15E_RTL_FILES := $(addprefix $(R15E_SRC)/,$(RTL_FILES))
+R15E_SYNTH_DIR := $(R15E_DIR)/synth
+R15E_SYNTH := $(R15E_SYNTH_DIR)/zfsq.v
 
-release15-own-checks: release15
+$(R15E_SRC)/patched: $(R15E_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh)
+	rm -rf $(R15E_SRC)
+	mkdir -p $(R15E_SRC)
+	cp -r rtl tb $(R15E_SRC)/
+	@for patch in $(R15E_PATCHES); do echo "patch -p1 < $$patch"; \
+	  patch -d $(R15E_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(R15E_RTL_FILES): $(R15E_SRC)/patched
+
+.PHONY: release15-eco release15-eco-src release15-eco-synth release15-four-state release15-netlist-change
+
+release15-eco-src: $(R15E_SRC)/patched
+
+release15-eco-synth: $(R15E_SRC)/patched
+	@$(MAKE) --no-print-directory $(R15E_SYNTH_DIR)/cells.txt SYNTH_DIR=$(R15E_SYNTH_DIR) \
+	  SYNTH_FILES="$(R15E_RTL_FILES)"
+
+include tools/eco15.mk
+
+# Finishing, views and checks are those of the layout run, called again with the ECO's folders. The
+# ECO database is made above, so the rules take it as it stands.
+R15E_MAKE = $(MAKE) --no-print-directory -o $(R15E_FLOW)/eco.odb BUILD=$(R15E_DIR) KIT_DIR=$(KIT_DIR) \
+  RTL_FILES="$(R15E_RTL_FILES)" SIGNOFF_CONFIG=$(R15_CONFIG) UTILIZATION_OPEN=$(R15_PLACED_OPEN)
+
+release15-eco: $(R15E_FLOW)/eco.odb
+	$(R15E_MAKE) backend
+
+release15-netlist-change: $(R15E_FLOW)/netlist_change.txt
+	cat $<
+
+release15-handoff: release15-eco
+	$(R15E_MAKE) handoff-files HANDOFF_CONFIG=$(R15_CONFIG) HANDOFF_CAPTURE=1
+
+# The floorplan check reads the placed layout of the layout run, which the ECO keeps.
+release15-own-checks: release15-eco release15-four-state
 	$(R15_MAKE) check-floorplan
-	$(R15_MAKE) scan-sim NETLIST=$(R15_FLOW)/final.v
-	$(R15_MAKE) four-state
-	python3 scripts/utilization.py $(R15_FLOW)/final.def --open-up-to $(R15_FINAL_OPEN)
+	$(R15E_MAKE) scan-sim NETLIST=$(R15E_FLOW)/final.v
+	python3 scripts/utilization.py $(R15E_FLOW)/final.def --open-up-to $(R15_FINAL_OPEN)
 
-release15-function: $(R15_SRC)/patched
+release15-four-state: $(R15E_SRC)/patched
+	$(R15E_MAKE) four-state
+
+release15-function: $(R15E_SRC)/patched
 	signoff run $(R15_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/release15_function
 
@@ -60,6 +106,6 @@ release15-function: $(R15_SRC)/patched
 R15_SOAK_SEEDS := $(shell seq 101 148)
 R15_SOAK_ARGS := +storm_cycles=1000000
 
-release15-soak: $(R15_SRC)/patched
-	$(MAKE) --no-print-directory soak SOAK_DIR=$(R15_DIR)/soak SOAK_RTL_FILES="$(R15_RTL_FILES)" \
-	  SOAK_TB=$(R15_SRC)/tb SOAK_TEST=fault_storm SOAK_SEEDS="$(R15_SOAK_SEEDS)" SOAK_ARGS="$(R15_SOAK_ARGS)"
+release15-soak: $(R15E_SRC)/patched
+	$(MAKE) --no-print-directory soak SOAK_DIR=$(R15_DIR)/soak SOAK_RTL_FILES="$(R15E_RTL_FILES)" \
+	  SOAK_TB=$(R15E_SRC)/tb SOAK_TEST=fault_storm SOAK_SEEDS="$(R15_SOAK_SEEDS)" SOAK_ARGS="$(R15_SOAK_ARGS)"

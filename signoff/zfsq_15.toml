@@ -4,11 +4,28 @@ patience = 3
 
 # Release 1.5: the release 1.4 RTL with a drain queue that keeps the order of arrival for every
 # stream and a turn end that returns a stream to live when the turn took its last group, laid out in
-# a new run and signed off in the functional, scan shift and scan capture modes
+# a new run, with the mend of the turn limit built in by a functional ECO, and signed off in the
+# functional, scan shift and scan capture modes
 [files]
-synth = "build/release15/synth/zfsq.v"
-def = "build/release15/flow/final.def"
-gds = "build/release15/flow/final.gds"
+synth = "build/release15/eco/synth/zfsq.v"
+def = "build/release15/eco/flow/final.def"
+gds = "build/release15/eco/flow/final.gds"
+
+# The turn-limit mend is a functional ECO on the layout run's final layout, which stays as it is but
+# for the cells below: the netlist change removes the first three, and the repair's legalizer moved
+# the others a few sites along their rows beside resized and new neighbours. The list is the removed
+# cells of scripts/eco_changes.py between the two final DEFs and the ECO stage's eco1_moved.txt.
+[frozen]
+start = "build/release15/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "rebuffer18923", "rebuffer26980", "remap15320", "_102549_", "_103317_", "_108604_", "_137806_",
+  "_154559_", "_160810_", "_160813_", "_160897_", "_168522_", "_168740_", "_168754_", "hold56115",
+  "rebuffer10988", "rebuffer11000", "rebuffer11002", "rebuffer11005", "rebuffer11076",
+  "rebuffer26679", "rebuffer7115", "rebuffer7216", "rebuffer7227", "rebuffer7235", "rebuffer7237",
+  "remap15250", "remap18442", "remap23161", 'u_spill.spill_done_stream\[2\]$_DFFE_PP_'
+]
+reason = "the netlist change of the turn-limit mend removes the first three, and the repair's legalizer moved the others a few sites along their rows to make room for resized and new neighbours"
 
 # no refill record is read twice
 [[goal]]
@@ -266,32 +283,32 @@ reason = "in func the pin clears u_reg_reset_sync.stable asynchronously, and the
 
 [[fault]]
 name = "banned_cell"
-build = "python3 tests/faults/banned_cell.py build/release15/flow/final.v"
-command = "make BUILD=build/release15 KIT_DIR=build/kit -o build/release15/flow/final.v -o build/kit/allowed_cells.txt final-cells"
+build = "python3 tests/faults/banned_cell.py build/release15/eco/flow/final.v"
+command = "make BUILD=build/release15/eco KIT_DIR=build/kit -o build/release15/eco/flow/final.v -o build/kit/allowed_cells.txt final-cells"
 says = "banned cell INVxp33_ASAP7_75t_R"
-needs = ["build/release15/flow/final.v"]
+needs = ["build/release15/eco/flow/final.v"]
 
 [[fault]]
 name = "scan_link_bypassed"
-build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/flow/final.v"
-command = "make scan-sim NETLIST=build/release15/flow/final.v"
+build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/eco/flow/final.v"
+command = "make scan-sim NETLIST=build/release15/eco/flow/final.v"
 says = "the scan path reaches"
-needs = ["build/release15/flow/final.v"]
+needs = ["build/release15/eco/flow/final.v"]
 
 # the chain description of the hand-off, written for pattern generation
 [[fault]]
 name = "scan_chain_description_broken"
-build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/flow/final.v"
-command = "python3 scripts/scan_chains.py build/release15/flow/final.v build/release15/flow/zfsq_chains.txt --models $FLOW_HOME/platforms/asap7/verilog/stdcell"
+build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/eco/flow/final.v"
+command = "python3 scripts/scan_chains.py build/release15/eco/flow/final.v build/release15/eco/flow/zfsq_chains.txt --models $FLOW_HOME/platforms/asap7/verilog/stdcell"
 says = "breaks after"
-needs = ["build/release15/flow/final.v"]
+needs = ["build/release15/eco/flow/final.v"]
 
 [[fault]]
 name = "scan_flop_falling_edge"
-build = "python3 tests/faults/scan_chain_damage.py falling-edge build/release15/flow/final.v"
-command = "make scan-sim NETLIST=build/release15/flow/final.v"
+build = "python3 tests/faults/scan_chain_damage.py falling-edge build/release15/eco/flow/final.v"
+command = "make scan-sim NETLIST=build/release15/eco/flow/final.v"
 says = "SCAN SHIFT FAIL"
-needs = ["build/release15/flow/final.v"]
+needs = ["build/release15/eco/flow/final.v"]
 
 # the patch damages the locked RTL, from which make copies and patches the release's sources
 [[fault]]
@@ -303,12 +320,12 @@ says = "unknown axi_awvalid"
 # The report reads the final DEF and SPEF once for each mode, about five minutes.
 [[fault]]
 name = "clock_net_load"
-build = "python3 tests/faults/clock_net_load.py build/release15/flow/final.spef"
-command = "make BUILD=build/release15 KIT_DIR=build/kit -o build/release15/flow/final.def -o build/release15/flow/final.spef clock-report"
+build = "python3 tests/faults/clock_net_load.py build/release15/eco/flow/final.spef"
+command = "make BUILD=build/release15/eco KIT_DIR=build/kit -o build/release15/eco/flow/final.def -o build/release15/eco/flow/final.spef clock-report"
 says = "FAIL clock tree"
 needs = [
-  "build/release15/flow/final.def",
-  "build/release15/flow/final.spef",
+  "build/release15/eco/flow/final.def",
+  "build/release15/eco/flow/final.spef",
   "build/kit/lib/asap7sc7p5t_SEQ_RVT_SS.lib",
   "build/kit/lib/asap7sc7p5t_SEQ_LVT_SS.lib",
   "build/kit/lib/asap7sc7p5t_SEQ_SLVT_SS.lib",
@@ -334,14 +351,14 @@ needs = ["build/release15/flow/place.def"]
 # the stress soak, on three short seeds, with the discard fix of release 1.3 taken out of the copy
 [[fault]]
 name = "soak_discard_turn_room"
-build = "python3 tests/faults/discard_turn_room.py build/release15/src/rtl/zfsq_refill.sv"
-command = "make -o build/release15/src/patched release15-soak R14_SOAK_SEEDS='1 2 3' R14_SOAK_ARGS="
+build = "python3 tests/faults/discard_turn_room.py build/release15/eco/src/rtl/zfsq_refill.sv"
+command = "make -o build/release15/eco/src/patched release15-soak R15_SOAK_SEEDS='1 2 3' R15_SOAK_ARGS="
 says = "SOAK FAIL"
-needs = ["build/release15/src/patched", "build/release15/src/rtl/zfsq_refill.sv"]
+needs = ["build/release15/eco/src/patched", "build/release15/eco/src/rtl/zfsq_refill.sv"]
 
 [[fault]]
 name = "buffers_doubled"
-build = "python3 tests/faults/double_buffers.py build/release15/flow/final.def"
-command = "python3 scripts/utilization.py build/release15/flow/final.def --open-up-to 0.640"
+build = "python3 tests/faults/double_buffers.py build/release15/eco/flow/final.def"
+command = "python3 scripts/utilization.py build/release15/eco/flow/final.def --open-up-to 0.640"
 says = "FAIL utilization"
-needs = ["build/release15/flow/final.def"]
+needs = ["build/release15/eco/flow/final.def"]
