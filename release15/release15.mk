@@ -73,6 +73,11 @@ release15-eco-synth: $(R15E_SRC)/patched
 	@$(MAKE) --no-print-directory $(R15E_SYNTH_DIR)/cells.txt SYNTH_DIR=$(R15E_SYNTH_DIR) \
 	  SYNTH_FILES="$(R15E_RTL_FILES)"
 
+# The ECO starts from the layout run's final database and SPEF, which the layout rules make in the
+# release's own folder; they are asked each time, and redo only the stages whose inputs changed.
+$(R15_FLOW)/final.odb $(R15_FLOW)/final.spef &: FORCE $(R15_SRC)/patched $(KIT_ALLOWED)
+	$(R15_MAKE) $(R15_FLOW)/final.odb $(R15_FLOW)/final.spef
+
 include tools/eco15.mk
 
 # Finishing, views and checks are those of the layout run, called again with the ECO's folders. The
