@@ -11,7 +11,8 @@ faults that the stress run found in every release up to 1.2; release 1.3 mends a
 faults of release 1.3 seen at the ports with legal input, which release 1.4 mends, and F7 came with
 release 1.4's drain queue and was found by its stress soak before release. F8 and F9 are faults of
 release 1.4 seen at the ports with legal input, which release 1.5 mends; F8 changes the drain queue's
-architecture and its area, so its row also gives the cost. Each fix below
+architecture and its area, so its row also gives the cost. F10 came with F9's mend and is mended in
+release 1.5 too. Each fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -278,6 +279,16 @@ Each run must fail on the unfixed behaviour.
        left to present, and the turn waits for its pops and ends final.
      - drain_collide (last group at a turn limit: the six resumes swept over 11 offsets, a late
        group that must go live)
+   * - F10
+     - minor
+     - A stream's eighth parked group is followed by a last group of one beat, and another stream
+       waits. At the turn limit the stop is asked, and a cycle later ``phead_more`` falls, because the
+       last group is read whole into the parked head queue, though the merge has not started it. The
+       stop is withdrawn, and the merge takes that group as the turn's ninth.
+     - A group staged in the parked head queue, or a bank read on its way to it, counts as left to
+       present, both for the withdrawal and for the wait at the turn limit.
+     - drain_collide (one-beat ninth group: the second resume swept over four offsets; one-beat last
+       groups in the turn-end cases)
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

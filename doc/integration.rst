@@ -20,9 +20,11 @@ Release 1.5
 Release 1.5 mends two faults of release 1.4 that show at the ports with legal input (the design
 review's F8 and F9): drains left the order of the drain queue once more than eight streams waited, and
 a turn that took its stream's last group while other streams joined ended as a turn end, so the
-stream's next groups parked until its next turn. The RTL is release 1.4's with a fifth patch, and the
-layout is a new run of the layout flow from synthesis, so every cell, wire, scan chain and the clock
-tree are new.
+stream's next groups parked until its next turn. It also mends a fault of F9's own mend (F10): a turn
+whose stream had a one-beat group after its eighth took that group as a ninth. The RTL is release 1.4's with
+a fifth patch, and the layout is a new run of the layout flow from synthesis, so every cell, wire, scan
+chain and the clock tree are new. F10's mend is a functional ECO on that run's final layout, which
+adds 9 cells, removes 3 and resizes 235.
 
 What stays the same as release 1.4:
 
@@ -35,7 +37,7 @@ has about 15,000 more cells and its utilization is over the band that the fixed 
 (README, section Status). The scan enable tree is built as a grid of buffers before repair, which
 keeps scan capture setup within release 1.2's margin despite the 2,300 new scan enables. The
 integrator must take again every hand-off view, which ``make handoff`` writes to
-build/release15/handoff/ (abstract, timing models of every mode, netlists, SPEF, GDS and constraints),
+build/release15/eco/handoff/ (abstract, timing models of every mode, netlists, SPEF, GDS and constraints),
 and the scan chain description, since the chains are stitched again. The drain order that software
 sees is the interface's (section Drains), for any number of waiting streams.
 
@@ -136,7 +138,7 @@ Hand-off views
 ==============
 
 ``make handoff`` brings the release 1.5 layout up to date and writes its hand-off folder,
-build/release15/handoff/, with the capture files. All views come from the one final
+build/release15/eco/handoff/, with the capture files. All views come from the one final
 database. The make rule reads each file back once with the tool that would consume it, and stops at the
 first read-back that fails. Nothing in the folder is committed.
 
@@ -769,10 +771,9 @@ Known limits
   figures), release 1.1 by that of 1de808e, and release 1.2 by that of 6134cff; the release runs
   were made at commits 6f1919b, fcd6566 and b39a666 (the README, section Status). The setup and hold
   margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 was
-  signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars. Release 1.5 is
-  not signed off: its whole sign-off at 986fcb6 passed every timing, layout and bench check but not the
-  ``rtl`` check, which cannot read the drain queue's stream numbers as coded (README, section Status),
-  so a chip team should take release 1.4 until release 1.5 is signed off.
+  signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars. Release 1.5 passed the
+  sign-off command with the release bars at commit 4a5c87e, but its stress soak failed seed 140 (one
+  sequence gap counted), so it is not released, and a chip team should take release 1.4 until it is.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model

@@ -328,7 +328,9 @@ different stream that is queued and outside the window, so the entries and the o
 places whenever a stream is in the window. With the window empty the head enters in every cycle without
 a hole, and a cycle with a hole follows a fault, which takes a stream off the queue, so the queue cannot
 fill then either. The stream numbers take 2,048 flops behind one clock gate per entry, which opens when
-the entry moves or takes a join. With the compares this is about 1,680 um² of cells at synthesis, which
+the entry moves or takes a join. They are read only through a copy of the whole array, so that a
+reader of the RTL that infers memories from arrays read by index keeps them as flops rather than a RAM
+with 256 write clocks. With the compares this is about 1,680 um² of cells at synthesis, which
 takes the utilization of the fixed outline over its band (section Outline). The refill engine walks the
 ring lists of the queued streams in the same order, oldest record first, and goes on into the next
 streams while tags and landing slots are free, so the tags stay busy when streams have only a few
@@ -432,20 +434,25 @@ classifier parks a first beat of that stream in the acknowledge cycle. In that c
 and takes the new group. The classifier clears the stream's backlog flag in the cycle of a stop that
 returns it to live.
 
-A turn that reaches the turn limit while the stream has no record and no parked group left to present
-waits for the pops of the groups it took, so that the turn that takes the stream's last backlog group
-ends with a final stop and the stream returns to live. The merge cannot start a ninth group meanwhile,
-because the parking buffer raises ``phead_more`` before it presents another group.
+A stream has something left to present while the refill engine holds a record of it that the merge
+has not taken, or the parking buffer a parked group. For parked groups the parking buffer gives two
+flags: ``phead_more``, raised while another group follows those being read, and ``phead_staged``,
+raised while a beat waits in the two-entry parked head queue or a bank read is on its way to it.
+``phead_more`` falls as soon as the last group is being read, before the merge has taken it, so the
+refill engine counts a staged group as left too.
+
+A turn that reaches the turn limit while the stream has nothing left to present waits for the pops of
+the groups it took, so that the turn that takes the stream's last backlog group ends with a final stop
+and the stream returns to live. The merge cannot start a ninth group meanwhile, since it takes only a
+group that is staged in the head queue, and a staged group counts as left to present.
 
 The kind of a stop at the turn limit is settled at the group boundary, not when it is asked. The limit
-can be reached while no other stream waits, and the turn then runs on until one joins. The refill engine
-asks for the stop while the merge may still be taking the stream's last group or record, which
-``phead_more`` and the record counts still show. At the boundary the stop is withdrawn if the stream has
-nothing left to present, the merge acknowledges nothing, and the turn waits for its pops as above and
-ends with a final stop. The merge cannot start a group in the cycle of the withdrawal, since there is none
-to start. Release 1.4 fixed the kind when it asked, so such a turn ended as a turn end, the stream
-rotated with its backlog flag set and parked its next groups until its next turn. The late group case of
-``drain_collide`` (section Testbench) fails on release 1.4.
+can be reached while no other stream waits, and the turn then runs on until one joins. The refill
+engine asks for the stop while the merge may still be taking the stream's last group or record. At the
+boundary the stop is withdrawn if the stream has nothing left to present, the merge acknowledges
+nothing, and the turn waits for its pops as above and ends with a final stop. A group that is staged at
+the boundary but not started, such as a last group of one beat read whole into the head queue, keeps
+the stop, so the turn ends after eight groups and that group leaves in the stream's next turn.
 
 The refill engine asks for a turn end instead of a final stop while a first beat of the stream waits in
 I0 or I1 for a parking slot (the classifier's ``stall_wait`` and ``block_drain``) and another stream
@@ -1289,8 +1296,7 @@ egress credits, so that no drain can end. The 24 streams are resumed three cycle
 streams must leave egress in the order of their resumes, each backlog being shorter than a turn, and no
 beat may leave while the credits are held. A second pass faults 171 and 45 while they wait in the
 middle of the queue and resumes them again, 45 first, and both must then drain last, in that order.
-Release 1.4 drains the last eight of the first pass in the order 40 to 47, and 90 ahead of 171 and the
-last eight in stream-number order in the second. The case has 24 streams, not 256, parked groups only
+The case has 24 streams, not 256, parked groups only
 and no turn that ends at the limit.
 
 **A full drain queue.** From release 1.5, ``drain_collide`` then fills the queue. With spilling on, 247
@@ -1317,9 +1323,17 @@ egress, one offset a round. A one-beat group of 30 offered 112 cycles after its 
 than the 103 cycles of the interface's bound, must leave egress live, within the live latency limit and
 four cycles more, since one four-beat drain group of the six can go first, while the six still hold
 beats. At the first offset a joined stream must drain ahead of the last group of 30 and at the last
-offset none may, so that the sweep is seen to cross the cycle. Release 1.4 fails at offset 36, where
-the late group parks and leaves after 29 cycles. The bound of 11 cycles passes a live path that is up
+offset none may, so that the sweep is seen to cross the cycle. The bound of 11 cycles passes a live path that is up
 to four cycles slow, which only ``workload`` and ``live_rr`` would catch.
+
+**A one-beat ninth group.** From release 1.5, ``drain_collide`` also drains stream 160, which has
+eight parked two-beat groups and a ninth of one beat, while 161, with sixteen parked four-beat groups,
+is resumed 1, 2, 7 or 12 cycles after it and waits in the drain window before the eighth group of 160
+is taken. At every offset the turn of 160 must end after eight groups, a turn of 161 must come before
+the ninth group of 160, and every beat of both streams must leave egress once and in order. The turn
+end after exactly eight parked groups, and the sweep of the last group at a turn limit over offsets 33
+to 36, are also run with a last group of one beat, and each turn that takes the stream's last group
+must still end with a final stop, so that the late group goes live.
 
 **Failure of a stream's only parked group.** From release 1.4, ``axi_errors`` also spills the only
 parked group of a faulted stream while another stream holds 124 parking slots behind a group that
@@ -1486,25 +1500,10 @@ can catch it.
        and popped in ring order, so a used slot 0 always holds the next record to pop. Only the cycle
        of the pop and of the ring slot's release changes.
 
-Release 1.5's draw differs, since a sixth of its netlist is the new drain queue. Its bench catches 26
-of the 30 mutants of the whole design and 18 of the 20 of the control logic, over both bars. The two
-control survivors are ``lhead_more`` stuck at 0 (above, now line 1530) and bit 1 of ``present_beat``
-stuck at 0 where the landed-record search loads it (line 523), where the value loaded is 0 in any
-case. The four survivors of the whole design are the order map's write clock (above) and the three
-below. The check's prover cannot model the queue's stream numbers, written under 256 clock gates, so it
-sets none of them aside and tries none for equivalence.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - place and change (release 1.5)
-     - why no run can catch it
-   * - ``zfsq_sram_64x256.sv`` line 11, chip enable of landing macro 3 held on
-     - The macro reads in every idle cycle, and each read of a record beat is taken the cycle after it
-       is asked, so the words taken are the same.
-   * - ``zfsq_park.sv``, the address of one reset write of ``alloc_index`` inverted
-     - One bank's index keeps its value through reset, but ``alloc_valid`` is reset and the index is
-       written in every cycle after reset before it is used.
-   * - ``zfsq_refill.sv`` line 1500, reset value of ``window_leave`` set
-     - The flag is read only while its entry is valid, and an insert writes it.
+Release 1.5's draw differs, since a sixth of its netlist is the new drain queue. Its bench catches 29
+of the 30 mutants of the whole design and 19 of the 20 of the control logic, over both bars. The
+survivor of the whole design is the order map's write clock, and that of the control logic is
+``lhead_more`` stuck at 0 (both above; ``lhead_more`` is now at line 1540). Of the other mutants drawn,
+the check's prover showed two equivalent, a reset write of one bank's ``alloc_index`` with its address
+inverted and the reset value of ``window_leave`` set, and set aside by its rule the chip enable of
+landing macro 3 held on and bit 1 of ``present_beat`` stuck at 0 where the landed-record search loads it.

@@ -449,3 +449,93 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (sign-off drc, lvs)
      - 32,809 (15,630 cells, 17,179 macros; 63.65%)
+   * - rtl16: rtl check of release 1.5 with the stream numbers read through a copy of the array
+     - c0a1d54
+     - sign-off rtl (6 of 6)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same netlist and final DEF as t15d
+   * - fn16: function checks of release 1.5 with that coding
+     - c0a1d54
+     - function checks (lock, design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30, 19 of 20
+   * - t16a: new run from synthesis with the turn-limit mend (stopped after the clock tree)
+     - not committed
+     - clock tree
+     - -13.4 (flow)
+     - n/a
+     - +9.2 (flow)
+     - none
+     - n/a
+     - 62.0% placed
+   * - e16a: turn-limit ECO, repair to +28 ps (flow), hold padding every narrow end
+     - not committed
+     - GDS, sign-off timing
+     - +32.43
+     - 0
+     - +10.55
+     - none
+     - 0 (router)
+     - 63.66%
+   * - e16b: hold only under the margin, repair to +30 ps, trim
+     - not committed
+     - GDS, sign-off timing
+     - +33.03
+     - 0
+     - +10.31
+     - none
+     - 0 (router)
+     - 63.650%
+   * - e16c: registers keep their size in the repair (release 1.5 layout)
+     - 00a9e5b
+     - GDS, sign-off timing
+     - +34.09
+     - 0
+     - +10.29 (capture +4,947.6, shift setup +101.34)
+     - none
+     - 0 (router)
+     - 63.650%
+   * - e16p: the same layout, sign-off's layout, equivalence and frozen checks
+     - 00a9e5b
+     - sign-off frozen, size, equiv, rtl, structure, placement, routing, macros, grid, drc, lvs, power, ir, crossings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (sign-off drc, lvs)
+     - n/a
+   * - e16f: fault entries of release 1.5 with the ECO
+     - 00a9e5b
+     - sign-off faults (8 of 8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - fn16b: function checks of release 1.5 with the turn-limit mend
+     - 00a9e5b
+     - function checks (lock, design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30, 19 of 20
+   * - rel16: make handoff, then make signoff (release bars), of release 1.5 from a clean checkout
+     - 4a5c87e
+     - GDS, hand-off and SIGNOFF PASS of zfsq_15 (31 passed), soak 47 of 48 (seed 140 fails), own checks
+     - +34.09
+     - 0
+     - +10.29 (capture +4,947.6, shift setup +101.34)
+     - none
+     - 0 (sign-off drc, lvs)
+     - 32,809 (15,629 cells, 17,179 macros; 63.65%)

@@ -169,13 +169,119 @@ protocol models gave their expected results and the record wrote 17 figures
 read, gives synthesis the same cells under other names, and the layout must then be closed again
 (section Mutation check).
 
+The stream numbers as flops
+---------------------------
+
+The sign-off reads the RTL with its own front end, which takes every array read by index as a memory.
+An array written under 256 entry clocks is one it cannot map to flops, so the ``$mem_v2`` cell stayed.
+An array that is also read as a whole is not taken for a memory, so the queue now reads its stream
+numbers only through a copy of the whole array, ``queue_read`` (c0a1d54). Synthesis writes the same
+netlist byte for byte, and the layout flow the same final DEF as ``t15d`` and ``whole15``. The ``rtl``
+check passed on it (partial run ``rtl16``, 6 of 6), and the function checks caught 29 of 30 mutants of
+the whole design and 19 of 20 of the control logic (``fn16``), with the prover proving two equivalent
+and setting two aside by its rule.
+
+A ninth group at the turn limit (F10)
+-------------------------------------
+
+F9's mend withdraws a turn-limit stop when the stream has nothing left to present, and release 1.5
+read that from ``phead_more`` and the record counts. ``phead_more`` falls once the parking buffer reads
+the stream's last group, before the merge has taken it. A stream with eight parked two-beat groups and
+a ninth of one beat, with another stream waiting, had the stop asked at the limit and withdrawn a cycle
+later, while the ninth group sat whole in the parked head queue, and the merge took it as the turn's
+ninth. The wait at the limit without a stop rested on the same reading. The mend
+(``release15/eco_rtl.patch``) counts a beat in the head queue, or a bank read on its way to it, as left
+to present (``phead_staged``), in both places. The new case of ``drain_collide`` resumes the waiting
+stream 1, 2, 7 and 12 cycles after the first, and the turn-end cases also run with a last group of one
+beat. Without the mend the case fails at every offset (all nine groups of stream 160 in one turn, and
+at every offset from 1 to 16 in a trial sweep):
+
+.. code-block:: text
+
+   ERROR cycle 65588: ninth group: with the resume of 161 at offset 1 after that of 160, the first turn
+   of 160 took 9 groups, the turn limit is 8, and its one-beat ninth group left egress before the first
+   group of 161 (turns began 160 161, expected 160 161 160 161)
+
+With it, ``ninth group: ... 1:8:45 2:8:44 7:8:39 12:8:34`` (offset, groups in the first turn, cycles
+from the second resume to the eighth group), and all twelve runs pass. The function checks on the mended
+copy caught 29 of 30 and 19 of 20 (``fn16b``), with the same two survivors at their new line numbers.
+Release 1.4 fixed the kind of a turn-limit stop when it asked, so a turn that took the stream's last
+group as others joined ended as a turn end; the late group case fails on release 1.4 at offset 36, where
+the late group parks and leaves after 29 cycles, and the long queue case drains the last eight of its
+first pass in the order 40 to 47.
+
+The ECO
+-------
+
+A new run from synthesis was tried first on the mended RTL (``t16a``). Synthesis gave 95,278 cells, but
+the placed utilization came out at 62.0%, over the 61.7% of the layout run, and setup after the clock
+tree at -13.4 ps in the flow against +23.3 ps for ``t15d``, so it was stopped. The mend is instead a
+functional ECO on the final layout of the layout run (``make release15-eco``), with the stages of
+release 1.3's ECO. The netlist change is small:
+
+.. code-block:: text
+
+   netlist change: 8 cells added, 3 removed, 0 resized, 8 cells that stay with 8 pins on other nets, 26 nets touched
+
+It puts two gates on the path from window entry 0's record counts through the stop request to the
+landing and parking present registers, and setup fell to -234.9 ps in the flow before repair. The
+repair round trips went as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - run
+     - repair
+     - setup (sign-off, ps)
+     - utilization, final
+   * - ``e16a``
+     - to +28 ps in the flow, 2,206 hold buffers by the hold step
+     - +32.433
+     - 63.66% before the trim
+   * - ``e16b``
+     - hold only under its margin, setup to +30 ps, trim
+     - +33.030
+     - 63.650%
+   * - ``e16c``
+     - registers keep their size, trim
+     - +34.090
+     - 63.650%
+
+In ``e16b`` the worst path ran from ``note_stream`` to ``window_unfetched[0][3]``, whose flop the first
+repair round had upsized for the paths it launches: the larger scan flop's setup time took 5.2 ps from
+its own input, which the sign-off reads only 3.9 ps above the flow's wires. With every register's size
+kept during the repair, the worst path is again the layout run's (``candidate_q`` to
+``candidate_pointer``), at +34.090 ps. The trim gave 65 cells with at least 200 ps of slack a smaller
+drive, which took the utilization back to 63.650%. Against the layout run the ECO removes 3 cells,
+adds 9, resizes 235 and moves 27, which the frozen table of ``signoff/zfsq_15.toml`` lists; the
+partial run ``e16p`` passed the frozen, equivalence, placement and structure checks.
+
+Release run
+-----------
+
+``make handoff`` and then ``make signoff``, in a clean checkout of 4a5c87e, unaided (``rel16``), built
+release 1.5 from synthesis. The layout run's final DEF is bit for bit that of ``t15d`` and
+``whole15``, and the ECO's that of ``e16c``. Its sign-off with the release bars gave
+``SIGNOFF PASS zfsq_15: 31 passed; not applicable: antenna, rebuilt, levels``, with the setup goal met
+by 0.19 ps and the record within its bounds, and the project's own checks passed with the utilization
+open. The protocol models gave their expected results, but the stress soak failed one of its 48 seeds,
+so ``make`` ended with 2 (``runs/excerpts/release15_release.txt``):
+
+.. code-block:: text
+
+   ERROR cycle 1005999: register 007 gap count after the storm: read 00000001, expected 00000000 (mask ffffffff)
+   SOAK FAIL: 1 of 48 seeds failed (140)
+
+The soak passed 48 of 48 on the RTL without the turn-limit mend (``whole15``). Its cause is not traced,
+and release 1.5 is not released. The rtl check notes that 2 of its 53,983 compare points rest
+on 20,000 random cycles rather than a proof. ``runs/release15.png`` is the ECO's final layout, drawn
+by ``flow/picture.tcl``.
+
 Still open
 ----------
 
-- The utilization is over the outline's band (``signoff/pending``).
-- The sign-off's ``rtl`` check cannot read the queue's stream numbers as coded, and release 1.5 is not
-  signed off; the fix is a coding as flops with a new layout run, closed again against the setup goal.
-- The whole sign-off ran with the testbench before the faults at every queue entry, so its mutation
-  check stood at 25 of 30 under its pending row; ``fn15`` took it over the bar. The release bars have
-  not been run on release 1.5.
+- The utilization is over the outline's band (``signoff/pending``), at 61.7% placed and 63.650% final.
+- Stress soak seed 140 fails with one sequence gap counted (cause not traced); release 1.5 is not
+  released until it passes.
 - The setup goal is met by 0.19 ps, so any later change of the layout must be judged against it.

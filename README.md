@@ -46,61 +46,63 @@ The capture row is release 1.2's, and the figures of releases 1.1 to 1.5 are in 
 
 ## Status
 
-**Release 1.5, not signed off.** Release 1.5 mends two faults of release 1.4 that show at the ports with legal
+**Release 1.5, signed off by the sign-off command, not released.** Release 1.5 mends two faults of release 1.4 that show at the ports with legal
 input (design review F8 and F9). Drains left the order of the drain queue once more than eight streams
 waited, and a turn that took its stream's last parked group as other streams joined ended as a turn
 end, so the stream's next groups parked until its next turn. The drain queue now has an entry for
 every stream, and a stop asked at the turn limit is withdrawn at the group boundary when the stream
-has nothing left, so that the turn ends final. The RTL and testbench changes are
-`release15/rtl.patch` and `release15/tb.patch`, applied after the patches of releases 1.1 to 1.4, and
-each fault has a directed case in `drain_collide` that fails on release 1.4. The layout is a new run of
-the layout flow from synthesis. The flow gained a grid for the scan enable tree, built once the
-register tree stands, a bound on detailed routing that hands what is left to the rip-up pass, and a
-setup margin for the ECO round's routed repair, each for a miss that a run showed (runs/release15.rst).
-Its configuration, `signoff/zfsq_15.toml`, keeps the locked limits and holds release 1.2's margins as
-goals.
+has nothing left, so that the turn ends final. It also mends F10, a fault of that withdrawal: a last
+parked group of one beat, staged whole in the parked head queue, looked like nothing left, and the
+turn took it as a ninth group. The RTL and testbench changes are `release15/rtl.patch`,
+`release15/eco_rtl.patch` (F10) and `release15/tb.patch`, applied after the patches of releases 1.1 to
+1.4, and each fault has a directed case in `drain_collide` that fails without its mend. The layout is a
+new run of the layout flow from synthesis on the RTL without F10's mend, and F10's mend is a functional
+ECO on its final layout (`make release15-eco`). The flow gained a grid for the scan enable tree, built
+once the register tree stands, a bound on detailed routing that hands what is left to the rip-up pass,
+and a setup margin for the ECO round's routed repair, each for a miss that a run showed
+(runs/release15.rst). Its configuration, `signoff/zfsq_15.toml`, keeps the locked limits, holds
+release 1.2's margins as goals and freezes the layout run's layout for the ECO.
 
 The queue's 2,048 flops of stream numbers and their compares add about 12,800 cells and 1,680 um² at
 synthesis, in an outline fixed at RTL freeze, so the utilization is over the outline's band: 61.7%
 placed and 63.65% final against 56% (-2 to +4 points). No exact queue of 256 streams fits the band, and
 the miss stands in `signoff/pending`. The floorplan check and the utilization script report it as open
-up to 62.5% placed and 64.0% final, and fail beyond.
+up to 62.5% placed and 64.0% final, and fail beyond. The ECO keeps the placed layout, and its trim gives
+cells with ample slack a smaller drive so that the final utilization stays at 63.650%.
 
 A sixth of the netlist is now the queue, and the mutation check draws many of its mutants there. The
 testbench's third case fills the queue with 247 streams and faults the waiting stream at every queue
-entry, which took the draw over the whole design from 22 to 26 of 30 caught, over the bar of 85%
-(specification, section Mutants). The check's prover cannot map the queue's stream numbers, written
-under 256 clock gates, so it tries no survivor for equivalence. A coding that it maps gives synthesis
-the same cells under other names, and the layout flow then placed and routed differently, with setup at
--6.4 ps after routing, so release 1.5 keeps the coding that met every timing goal (runs/release15.rst).
+entry. Each entry's stream number is written under its own clock gate, and the stream numbers are read
+only through a copy of the whole array, so that the sign-off's own reading of the RTL keeps them as
+flops rather than a RAM with 256 write clocks (runs/release15.rst). The function checks catch 29 of 30
+mutants of the whole design and 19 of 20 of the control logic, over both bars (specification, section
+Mutants); the two survivors are of the kinds that earlier releases left too.
 
-`make signoff SIGNOFF_MODE=--record` from a clean checkout of 986fcb6, unaided, built release 1.5 from
-synthesis to the hand-off, bit for bit the layout of the partial runs, and wrote its 17 figures to
-`runs/signoff.csv`. Its sign-off gave `SIGNOFF FAIL` for `zfsq_15`: 27 checks passed, among them every
-timing, layout, equivalence, constraint and bench check, the 10 goals (release 1.2's margins are met,
-setup by 0.19 ps) and the 8 fault entries; the mutation check was open under a pending row, since that
-commit's testbench caught 25 of 30; and the `rtl` check could not run: `read_slang: these cells are in
-no Liberty file and no [[macro]]: $mem_v2`. Both come from one cause. The queue's stream numbers are
-an array written under 256 clock gates, which the sign-off's own synthesis of the RTL keeps as a RAM
-that it cannot map. The testbench at d25bb00 takes the mutation check over its bar (run `fn15`), and
-its pending row is gone, but the `rtl` check needs the stream numbers coded as flops, which places and
-routes the design anew. Beside the sign-off the stress soak passed 48 of 48 seeds and the protocol
-models gave their expected results (excerpts in
-[runs/excerpts/release15_whole.txt](runs/excerpts/release15_whole.txt)). Release 1.5's release bars have
-not been run. The figures below come from that run, the mutants from `fn15`.
+`make handoff` and then `make signoff`, in a clean checkout of 4a5c87e, unaided, built release 1.5 from
+synthesis: the layout run, bit for bit the final DEF of the whole run at 986fcb6, then the ECO, bit for
+bit that of the partial run `e16c`, and the hand-off. Its sign-off with the release bars gave
+`SIGNOFF PASS` for `zfsq_15`: 31 checks passed, among them the 10 goals (release 1.2's margins, met
+for setup by 0.19 ps, and no extra refetch), the frozen table against the layout run, the 9 fault entries
+and the record, whose figures lie within 2% of `runs/signoff.csv`; antenna, rebuilt and levels had nothing to judge. Beside it the protocol models gave their expected
+results and the project's own checks on the layout passed with the utilization open, but the stress
+soak failed one seed of 48: seed 140 ends with the sequence-gap counter at 1 where 0 is expected
+(`ERROR cycle 1005999: register 007 gap count after the storm`), so `make` ended with 2 and release 1.5
+is not released (excerpts in [runs/excerpts/release15_release.txt](runs/excerpts/release15_release.txt)).
+The same soak passed 48 of 48 on the RTL without the turn-limit mend (whole run at 986fcb6), and the
+cause is not yet traced. The figures below come from the run at 4a5c87e.
 
 | figure | goal (release 1.2's margins) | release 1.4 | release 1.5 | from |
 |---|---|---|---|---|
-| core_clk setup at SS | +33.896 ps | +38.456 ps | +34.081 ps (TT +144.6, FF +202.7) | sign-off slack |
-| hold at FF, functional | +9.096 ps | +10.467 ps | +10.081 ps (+20.9 at SS) | sign-off slack |
-| scan shift setup at SS | +66.209 ps | +105.925 ps | +100.905 ps | sign-off slack |
-| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.60979 ns, +10.467 ps | +4.94756 ns, +10.081 ps | sign-off slack |
+| core_clk setup at SS | +33.896 ps | +38.456 ps | +34.090 ps (TT +144.7, FF +203.6) | sign-off slack |
+| hold at FF, functional | +9.096 ps | +10.467 ps | +10.289 ps (+21.0 at SS) | sign-off slack |
+| scan shift setup at SS | +66.209 ps | +105.925 ps | +101.344 ps | sign-off slack |
+| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.60979 ns, +10.467 ps | +4.94759 ns, +10.289 ps | sign-off slack |
 | static IR drop, power at TT | | 1.83%, 183.0 mW | 1.84% (12.9 mV), 184.7 mW | sign-off ir, power |
 | utilization, final | 56% (-2 to +4 points) | 59.94% | 63.65% (open) | utilization script |
-| cells, synthesized | 100,000 ceiling | 82,945 | 95,774 | sign-off size |
+| cells, synthesized | 100,000 ceiling | 82,945 | 95,278 | sign-off size |
 | live throughput, latency, refill rate; extra refetches | 281.6 Gb/s, 7 cycles, 3.9 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | testbench |
-| mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 26 of 30, 18 of 20 (25 of 30 in the whole run) | sign-off mutants |
-| stress soak, 48 seeds of 1,000,000 cycles | all | 48 of 48 | 48 of 48 | `make release15-soak` in `make signoff` |
+| mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| stress soak, 48 seeds of 1,000,000 cycles | all | 48 of 48 | 47 of 48 (seed 140 fails, open) | `make release15-soak` in `make signoff` |
 
 **Release 1.4, signed off.** Release 1.4 mends four faults of release 1.3 that show at the ports with
 legal input (design review F3 to F6): a spill write whose repeated write also failed could join the ring
@@ -317,13 +319,17 @@ Known weaknesses, none of them a sign-off miss:
 - The testbench's slot count of the refill progress check holds a landing slot until the record's
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
-- All twelve bench runs take 66 s of Verilator time together in the sign-off's bench check (whole run
-  of release 1.5 at 986fcb6), most of it in `landing_drop`, over the 40 s that the bench check's
+- All twelve bench runs take 65 s of Verilator time together in the sign-off's bench check (whole run
+  of release 1.5 at 4a5c87e), most of it in `landing_drop`, over the 40 s that the bench check's
   guidance sets for fast gate simulation and mutants.
-- Release 1.5 is not signed off: the sign-off's `rtl` check cannot read the drain queue's stream
-  numbers, an array written under 256 clock gates, which its synthesis keeps as a RAM. Coding them as
-  flops gives synthesis the same cells under other names, but the layout flow then places and routes
-  anew, and the two such runs made missed the setup goal after routing.
+- Release 1.5 is not released: stress soak seed 140 ends with one sequence gap counted (register 007),
+  which no directed case shows and whose cause is not traced.
+- Release 1.5 meets the setup goal by 0.19 ps, on the layout run's path from `candidate_q` to
+  `candidate_pointer`, so any change of its layout must be judged against it. Its ECO keeps every
+  register's size during repair, since an upsized scan flop's setup time took 5 ps from window entry
+  0's counters, which the sign-off reads closer than the flow's own wires do.
+- The sign-off's `rtl` check of release 1.5 proves 53,981 of its 53,983 compare points; two
+  (`u_refill.axi_arid[4]`, `u_spill.read_inflight_step[3]`) rest on 20,000 random cycles only.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
   ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
   ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
@@ -337,11 +343,10 @@ Known weaknesses, none of them a sign-off miss:
 - The spill engine's mend keeps a stream out of the victim choice for two cycles after an ignored
   response and reads its give-up three cycles on, counts that follow the queue manager's and the
   victim search's pipeline depths; a change of either must check them again.
-- A drain turn can still take a ninth group when the next parked head is ready in the cycle after the
-  eighth ends, as in earlier releases.
 - The drain scheduler model holds release 1.3's rules, so the drain queue of release 1.5, the queued
-  flag at a drain start, the wait for the pops at the turn limit with its withdrawn stop and the
-  discard's turn end are checked by the testbench and the soak only.
+  flag at a drain start, the wait for the pops at the turn limit with its withdrawn stop, the staged
+  group that keeps a turn-limit stop (F10) and the discard's turn end are checked by the testbench and
+  the soak only.
 - Release 1.5's utilization is over the outline's band (61.7% placed, 63.65% final), listed as open
   in `signoff/pending`; the drain queue needs the area, and the outline is fixed.
 - Release 1.5 meets the setup goal by 0.19 ps (+34.081 ps against +33.896 ps), so a later change of
@@ -374,7 +379,7 @@ checks of release 1.5 (design, testbench, coverage and mutants). It prints one l
 | `make release15-src` | release 1.5's sources: a copy of `rtl/` and `tb/` in `build/release15/src` with the patches of releases 1.1 to 1.5 applied |
 | `make release15` (the default) | every stage of release 1.5 in `build/release15/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
 | `make release15-TARGET` | any flow target in release 1.5's folder, for example `release15-place`, `release15-check-floorplan` or `release15-final-picture` |
-| `make handoff` | every hand-off view of release 1.5 in `build/release15/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
+| `make handoff` | every hand-off view of release 1.5 in `build/release15/eco/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
 | `make signoff` | release 1.5 from a clean checkout with its hand-off, its sign-off (`zfsq_15`) with the release bars (`SIGNOFF_MODE=--record` writes the figures to `runs/signoff.csv` instead), beside it the protocol models and the stress soak, then the project's own checks on its layout |
 | `make release15-function` | the function checks of release 1.5's configuration (also in CI) |
 | `make release15-soak` | `fault_storm` on release 1.5's copy over 48 seeds of a million cycles (in `make signoff`) |
