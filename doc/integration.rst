@@ -21,8 +21,8 @@ Release 1.5 mends two faults of release 1.4 that show at the ports with legal in
 review's F8 and F9): drains left the order of the drain queue once more than eight streams waited, and
 a turn that took its stream's last group while other streams joined ended as a turn end, so the
 stream's next groups parked until its next turn. It also mends a fault of F9's own mend (F10): a turn
-whose stream had a one-beat group after its eighth took that group as a ninth. The RTL is release 1.4's with
-a fifth patch, and the layout is a new run of the layout flow from synthesis, so every cell, wire, scan
+whose stream had a one-beat group after its eighth took that group as a ninth. The RTL is release
+1.4's with a fifth patch, and the layout is a new run of the layout flow from synthesis, so every cell, wire, scan
 chain and the clock tree are new. F10's mend is a functional ECO on that run's final layout, which
 adds 9 cells, removes 3 and resizes 235.
 
@@ -771,9 +771,10 @@ Known limits
   figures), release 1.1 by that of 1de808e, and release 1.2 by that of 6134cff; the release runs
   were made at commits 6f1919b, fcd6566 and b39a666 (the README, section Status). The setup and hold
   margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 was
-  signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars. Release 1.5 passed the
-  sign-off command with the release bars at commit 4a5c87e, but its stress soak failed seed 140 (one
-  sequence gap counted), so it is not released, and a chip team should take release 1.4 until it is.
+  signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars. Release 1.5
+  passed the sign-off command with the release bars at commit 4a5c87e, but its stress soak failed seed
+  140 (one sequence gap counted), so it is not released, and a chip team should take release 1.4 until
+  it is.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model

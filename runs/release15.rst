@@ -238,7 +238,7 @@ repair round trips went as follows:
    * - ``e16a``
      - to +28 ps in the flow, 2,206 hold buffers by the hold step
      - +32.433
-     - 63.66% before the trim
+     - 63.66%, no trim
    * - ``e16b``
      - hold only under its margin, setup to +30 ps, trim
      - +33.030

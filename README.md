@@ -46,8 +46,8 @@ The capture row is release 1.2's, and the figures of releases 1.1 to 1.5 are in 
 
 ## Status
 
-**Release 1.5, signed off by the sign-off command, not released.** Release 1.5 mends two faults of release 1.4 that show at the ports with legal
-input (design review F8 and F9). Drains left the order of the drain queue once more than eight streams
+**Release 1.5, `SIGNOFF PASS` but not released.** Release 1.5 mends two faults of release 1.4 that
+show at the ports with legal input (design review F8 and F9). Drains left the order of the drain queue once more than eight streams
 waited, and a turn that took its stream's last parked group as other streams joined ended as a turn
 end, so the stream's next groups parked until its next turn. The drain queue now has an entry for
 every stream, and a stop asked at the turn limit is withdrawn at the group boundary when the stream
@@ -83,8 +83,8 @@ synthesis: the layout run, bit for bit the final DEF of the whole run at 986fcb6
 bit that of the partial run `e16c`, and the hand-off. Its sign-off with the release bars gave
 `SIGNOFF PASS` for `zfsq_15`: 31 checks passed, among them the 10 goals (release 1.2's margins, met
 for setup by 0.19 ps, and no extra refetch), the frozen table against the layout run, the 9 fault entries
-and the record, whose figures lie within 2% of `runs/signoff.csv`; antenna, rebuilt and levels had nothing to judge. Beside it the protocol models gave their expected
-results and the project's own checks on the layout passed with the utilization open, but the stress
+and the record (19 of 19 items against `runs/signoff.csv`); antenna, rebuilt and levels had nothing
+to judge. Beside it the protocol models gave their expected results and the project's own checks on the layout passed with the utilization open, but the stress
 soak failed one seed of 48: seed 140 ends with the sequence-gap counter at 1 where 0 is expected
 (`ERROR cycle 1005999: register 007 gap count after the storm`), so `make` ended with 2 and release 1.5
 is not released (excerpts in [runs/excerpts/release15_release.txt](runs/excerpts/release15_release.txt)).
