@@ -324,10 +324,10 @@ Known weaknesses, none of them a sign-off miss:
   guidance sets for fast gate simulation and mutants.
 - Release 1.5 is not released: stress soak seed 140 ends with one sequence gap counted (register 007),
   which no directed case shows and whose cause is not traced.
-- Release 1.5 meets the setup goal by 0.19 ps, on the layout run's path from `candidate_q` to
-  `candidate_pointer`, so any change of its layout must be judged against it. Its ECO keeps every
-  register's size during repair, since an upsized scan flop's setup time took 5 ps from window entry
-  0's counters, which the sign-off reads closer than the flow's own wires do.
+- Release 1.5 meets the setup goal by 0.19 ps (+34.090 ps against +33.896 ps), on the layout run's
+  path from `candidate_q` to `candidate_pointer`, so any change of its layout must be judged against
+  it. Its ECO keeps every register's size during repair, since an upsized scan flop's setup time took
+  5 ps from window entry 0's counters, which the sign-off reads closer than the flow's own wires do.
 - The sign-off's `rtl` check of release 1.5 proves 53,981 of its 53,983 compare points; two
   (`u_refill.axi_arid[4]`, `u_spill.read_inflight_step[3]`) rest on 20,000 random cycles only.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
@@ -349,8 +349,6 @@ Known weaknesses, none of them a sign-off miss:
   the soak only.
 - Release 1.5's utilization is over the outline's band (61.7% placed, 63.65% final), listed as open
   in `signoff/pending`; the drain queue needs the area, and the outline is fixed.
-- Release 1.5 meets the setup goal by 0.19 ps (+34.081 ps against +33.896 ps), so a later change of
-  its layout has no margin to give.
 - The directed case of F9 allows the late group 11 cycles, the live latency limit and four cycles for
   one drain group that the merge may grant first, so a live path up to four cycles slow passes it, and
   it fails the release 1.4 RTL at one offset of its sweep (36).
