@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/zfsq.toml
 .DEFAULT_GOAL := all
 FORCE:
 
-all: release15-eco
+all: release15-mend
 
 include tools/tools.mk
 include murphi/model.mk

@@ -1,21 +1,21 @@
 {
   "top": "zfsq",
   "files": [
-    "build/release15/eco/src/rtl/zfsq_pkg.sv",
-    "build/release15/eco/src/rtl/zfsq_sram_256x64.sv",
-    "build/release15/eco/src/rtl/zfsq_sram_2p_128x64.sv",
-    "build/release15/eco/src/rtl/zfsq_sram_64x256.sv",
-    "build/release15/eco/src/rtl/zfsq_clock_gate.sv",
-    "build/release15/eco/src/rtl/zfsq_sync.sv",
-    "build/release15/eco/src/rtl/zfsq_reset_sync.sv",
-    "build/release15/eco/src/rtl/zfsq_classifier.sv",
-    "build/release15/eco/src/rtl/zfsq_merge.sv",
-    "build/release15/eco/src/rtl/zfsq_regs.sv",
-    "build/release15/eco/src/rtl/zfsq_park_bank.sv",
-    "build/release15/eco/src/rtl/zfsq_park.sv",
-    "build/release15/eco/src/rtl/zfsq_spill.sv",
-    "build/release15/eco/src/rtl/zfsq_refill.sv",
-    "build/release15/eco/src/rtl/zfsq.sv"
+    "build/release15/mend/src/rtl/zfsq_pkg.sv",
+    "build/release15/mend/src/rtl/zfsq_sram_256x64.sv",
+    "build/release15/mend/src/rtl/zfsq_sram_2p_128x64.sv",
+    "build/release15/mend/src/rtl/zfsq_sram_64x256.sv",
+    "build/release15/mend/src/rtl/zfsq_clock_gate.sv",
+    "build/release15/mend/src/rtl/zfsq_sync.sv",
+    "build/release15/mend/src/rtl/zfsq_reset_sync.sv",
+    "build/release15/mend/src/rtl/zfsq_classifier.sv",
+    "build/release15/mend/src/rtl/zfsq_merge.sv",
+    "build/release15/mend/src/rtl/zfsq_regs.sv",
+    "build/release15/mend/src/rtl/zfsq_park_bank.sv",
+    "build/release15/mend/src/rtl/zfsq_park.sv",
+    "build/release15/mend/src/rtl/zfsq_spill.sv",
+    "build/release15/mend/src/rtl/zfsq_refill.sv",
+    "build/release15/mend/src/rtl/zfsq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,10 +45,10 @@
   "bench": {
     "top": "zfsq_tb",
     "files": [
-      "build/release15/eco/src/tb/zfsq_tb.sv"
+      "build/release15/mend/src/tb/zfsq_tb.sv"
     ],
     "inc": [
-      "build/release15/eco/src/tb"
+      "build/release15/mend/src/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -69,7 +69,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/release15/eco/src/tb/zfsq_ref_model.sv",
+  "model": "build/release15/mend/src/tb/zfsq_ref_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64",

@@ -12,7 +12,8 @@ faults of release 1.3 seen at the ports with legal input, which release 1.4 mend
 release 1.4's drain queue and was found by its stress soak before release. F8 and F9 are faults of
 release 1.4 seen at the ports with legal input, which release 1.5 mends; F8 changes the drain queue's
 architecture and its area, so its row also gives the cost. F10 came with F9's mend and is mended in
-release 1.5 too. Each fix below
+release 1.5 too, as is F11, a fault of releases 1.4 and 1.5 that release 1.5's stress soak found. Each
+fix below
 is in the Zeravshan-FSQ specification and, where it shows at the ports, in the Zeravshan-FSQ interface
 document. The last column names the testbench run, Murphi model or sign-off check that covers each case.
 Each run must fail on the unfixed behaviour.
@@ -289,6 +290,18 @@ Each run must fail on the unfixed behaviour.
        present, both for the withdrawal and for the wait at the turn limit.
      - drain_collide (one-beat ninth group: the second resume swept over four offsets; one-beat last
        groups in the turn-end cases)
+   * - F11
+     - minor
+     - A stream faults as its drain takes its last group and is resumed at the next edge. The resume
+       reaches the refill engine in the cycle of the final stop that returns the stream to live, was
+       judged with the backlog flag of the cycle before, and marks the leaving window entry for a
+       rejoin. The stream takes an empty drain turn, whose stop writes the drain register back over
+       a live beat's update of the order map, and ``GAP_COUNT`` counts its next beat.
+     - In the cycle after such a stop the rejoin mark is cleared, a rejoin in that cycle is dropped and
+       the stream's queued and pending flags are cleared again. A resume that reaches the refill engine
+       as its stream's discard end is reported is not taken.
+     - drain_collide (a fault and a resume at a final stop, swept over five offsets around the last
+       parked beat)
 
 Two further points were raised and taken into the plan, though they were not faults. The macros' 2,668
 inputs need about 50 ps of hold, so 5,000 to 13,000 integer hold buffers are allowed for in the pin

@@ -421,6 +421,21 @@ the acknowledge must not clear it. Otherwise a later resume queues the stream a 
 enter the window, one of them waits for its ring-list read for good, and once it is entry 0 no drain
 starts again. The drain start sweep of ``drain_collide`` (section Testbench) fails without this rule.
 
+**A resume at a final stop.** The classifier judges a resume by the stream's backlog flag in the cycle
+after the edge that accepts it, and the refill engine takes it a cycle later. A final stop that returns
+the stream to live in that later cycle has ended the backlog, yet a stream that faulted as its drain
+took its last group still has its window entry leaving, so the resume marks the entry for a rejoin and
+sets the stream's queued and pending flags. The stream would then join the drain queue with no backlog,
+and its empty turn would write the drain register back over the order map after a live beat of the
+stream had updated it, so that ``GAP_COUNT`` counted the stream's next beat although no beat was lost
+or out of order. Release 1.5 clears the mark in the next cycle, on the classifier's registered stop
+(``drain_stop_cleared``), drops the rejoin if the entry leaves in that cycle, and clears the two flags
+again. The stop cannot be read in the cycle of the resume itself, since the live stop settles about
+750 ps into the cycle. A resume that reaches the refill engine in the cycle in which its stream's
+discard end is reported was accepted while the stream was failed, and is not taken. Release 1.4 has
+the fault too. The sweep of a fault and a resume at a final stop in ``drain_collide`` (section
+Testbench) fails without the correction.
+
 Drain handshakes
 ----------------
 
@@ -1045,7 +1060,8 @@ Verilator.
        the cycle in which the stream enters the drain window, from release 1.4, a fault and a
        resume of the stream at window entry 0 across the start of its drain, and, from release 1.5,
        24 streams and a full queue of 247 waiting in the drain queue, with faults at every queue
-       entry, and a turn that takes its last group as others join (R2, S2, S4, S6, M1, F7, F8, F9)
+       entry, a turn that takes its last group as others join, and a fault and a resume of a stream
+       at its final stop (R2, S2, S4, S6, M1, F7, F8, F9, F11)
    * - ``spill_order``
      - B after 1 us with R early and a resume right after a spill, no record read twice without a
        cause, a fault of a queued stream, long ring lists, spills of a draining stream, and drain turns
@@ -1334,6 +1350,21 @@ the ninth group of 160, and every beat of both streams must leave egress once an
 end after exactly eight parked groups, and the sweep of the last group at a turn limit over offsets 33
 to 36, are also run with a last group of one beat, and each turn that takes the stream's last group
 must still end with a final stop, so that the late group goes live.
+
+**A fault and a resume at a final stop.** From release 1.5, ``drain_collide`` ends with a sweep over
+the cycle in which a stream's drain takes its last group. Each point starts from a core reset with
+spilling off, and credits return at once. Streams 118, 207 and 229 are faulted, 118 parks one or two
+two-beat groups from seq 0 and 207 sixteen four-beat groups, and 118 and 207 are resumed two cycles
+apart. A fault and a resume of 118 then follow on consecutive edges, with the fault from three cycles
+before the edge at which the last parked beat of 118 leaves egress to one cycle after it. That edge
+is measured in a point without the two events. From the 32nd cycle after its first resume, 118 sends
+thirty one-beat live groups, each followed by 3, 5 or 7 one-beat groups of 229, which park. Idle
+cycles take their place once 90 groups of 229 have parked, so that parking never fills. Every beat
+of 118 and 207 must leave egress once and in order, no beat of 229 may leave before its resume, and
+``GAP_COUNT`` and ``STALL_CYCLES`` must read 0. Without the correction the sweep fails at the edge of
+the last parked beat with 3 and 5 groups of 229 between the live groups (4 of its 30 points), where
+``GAP_COUNT`` reads 1. With 7 groups between, the stream still takes its empty turn, but its next live
+beat comes after the write-back, so the ports show nothing.
 
 **Failure of a stream's only parked group.** From release 1.4, ``axi_errors`` also spills the only
 parked group of a faulted stream while another stream holds 124 parking slots behind a group that

@@ -1,12 +1,14 @@
 # Release 1.5: the release 1.4 RTL with a drain queue that keeps the order of arrival for every
 # stream and a turn end that returns a stream to live when its last group went in the turn, laid
-# out in a new run of the layout flow (make release15), and a mend of the turn limit built into
-# that layout by a functional ECO (make release15-eco)
+# out in a new run of the layout flow (make release15), with a mend of the turn limit (make
+# release15-eco) and a mend of a resume at a final stop (make release15-mend) built into that
+# layout by two functional ECOs
 #
 # The copy in build/release15/src takes the patches of releases 1.1 to 1.4 and then
 # release15/rtl.patch and release15/tb.patch, and the layout run synthesizes it. The copy in
-# build/release15/eco/src takes release15/eco_rtl.patch on top: it is release 1.5's RTL and
-# testbench, which the design description designs/zfsq_15.json names.
+# build/release15/eco/src takes release15/eco_rtl.patch on top, and the copy in
+# build/release15/mend/src release15/resume_rtl.patch and release15/resume_tb.patch as well: the
+# last is release 1.5's RTL and testbench, which the design description designs/zfsq_15.json names.
 
 R15_DIR := $(BUILD)/release15
 R15_SRC := $(R15_DIR)/src
@@ -65,7 +67,7 @@ $(R15E_SRC)/patched: $(R15E_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh)
 
 $(R15E_RTL_FILES): $(R15E_SRC)/patched
 
-.PHONY: release15-eco release15-eco-src release15-eco-synth release15-four-state release15-netlist-change
+.PHONY: release15-eco release15-eco-src release15-eco-synth release15-netlist-change release15-four-state
 
 release15-eco-src: $(R15E_SRC)/patched
 
@@ -91,19 +93,58 @@ release15-eco: $(R15E_FLOW)/eco.odb
 release15-netlist-change: $(R15E_FLOW)/netlist_change.txt
 	cat $<
 
-release15-handoff: release15-eco
-	$(R15E_MAKE) handoff-files HANDOFF_CONFIG=$(R15_CONFIG) HANDOFF_CAPTURE=1
+# The mend of a resume that meets a final stop (design review F11): release 1.5's RTL and testbench
+# in build/release15/mend/src, with release15/resume_rtl.patch on top of the turn-limit mend. It is
+# built into the turn-limit ECO's final layout by a second functional ECO (make release15-mend).
+R15M_DIR := $(R15_DIR)/mend
+R15M_SRC := $(R15M_DIR)/src
+R15M_PATCHES := $(R15E_PATCHES) release15/resume_rtl.patch release15/resume_tb.patch
+R15M_RTL_FILES := $(addprefix $(R15M_SRC)/,$(RTL_FILES))
+R15M_SYNTH_DIR := $(R15M_DIR)/synth
 
-# The floorplan check reads the placed layout of the layout run, which the ECO keeps.
-release15-own-checks: release15-eco release15-four-state
+$(R15M_SRC)/patched: $(R15M_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh)
+	rm -rf $(R15M_SRC)
+	mkdir -p $(R15M_SRC)
+	cp -r rtl tb $(R15M_SRC)/
+	@for patch in $(R15M_PATCHES); do echo "patch -p1 < $$patch"; \
+	  patch -d $(R15M_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(R15M_RTL_FILES): $(R15M_SRC)/patched
+
+.PHONY: release15-mend release15-mend-src release15-mend-synth release15-mend-netlist-change
+
+release15-mend-src: $(R15M_SRC)/patched
+
+# the sign-off's netlist of the mended RTL; the ECO's target is a patch of the layout's own netlist
+release15-mend-synth: $(R15M_SRC)/patched
+	@$(MAKE) --no-print-directory $(R15M_SYNTH_DIR)/cells.txt SYNTH_DIR=$(R15M_SYNTH_DIR) \
+	  SYNTH_FILES="$(R15M_RTL_FILES)"
+
+include tools/eco17.mk
+
+R15M_MAKE = $(MAKE) --no-print-directory -o $(R15M_FLOW)/eco.odb BUILD=$(R15M_DIR) KIT_DIR=$(KIT_DIR) \
+  RTL_FILES="$(R15M_RTL_FILES)" SIGNOFF_CONFIG=$(R15_CONFIG) UTILIZATION_OPEN=$(R15_PLACED_OPEN)
+
+release15-mend: $(R15M_FLOW)/eco.odb release15-mend-synth
+	$(R15M_MAKE) backend
+
+release15-mend-netlist-change: $(R15M_FLOW)/netlist_change.txt
+	cat $<
+
+release15-handoff: release15-mend
+	$(R15M_MAKE) handoff-files HANDOFF_CONFIG=$(R15_CONFIG) HANDOFF_CAPTURE=1
+
+# The floorplan check reads the placed layout of the layout run, which the ECOs keep.
+release15-own-checks: release15-mend release15-four-state
 	$(R15_MAKE) check-floorplan
-	$(R15E_MAKE) scan-sim NETLIST=$(R15E_FLOW)/final.v
-	python3 scripts/utilization.py $(R15E_FLOW)/final.def --open-up-to $(R15_FINAL_OPEN)
+	$(R15M_MAKE) scan-sim NETLIST=$(R15M_FLOW)/final.v
+	python3 scripts/utilization.py $(R15M_FLOW)/final.def --open-up-to $(R15_FINAL_OPEN)
 
-release15-four-state: $(R15E_SRC)/patched
-	$(R15E_MAKE) four-state
+release15-four-state: $(R15M_SRC)/patched
+	$(R15M_MAKE) four-state
 
-release15-function: $(R15E_SRC)/patched
+release15-function: $(R15M_SRC)/patched
 	signoff run $(R15_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/release15_function
 
@@ -111,6 +152,6 @@ release15-function: $(R15E_SRC)/patched
 R15_SOAK_SEEDS := $(shell seq 101 148)
 R15_SOAK_ARGS := +storm_cycles=1000000
 
-release15-soak: $(R15E_SRC)/patched
-	$(MAKE) --no-print-directory soak SOAK_DIR=$(R15_DIR)/soak SOAK_RTL_FILES="$(R15E_RTL_FILES)" \
-	  SOAK_TB=$(R15E_SRC)/tb SOAK_TEST=fault_storm SOAK_SEEDS="$(R15_SOAK_SEEDS)" SOAK_ARGS="$(R15_SOAK_ARGS)"
+release15-soak: $(R15M_SRC)/patched
+	$(MAKE) --no-print-directory soak SOAK_DIR=$(R15_DIR)/soak SOAK_RTL_FILES="$(R15M_RTL_FILES)" \
+	  SOAK_TB=$(R15M_SRC)/tb SOAK_TEST=fault_storm SOAK_SEEDS="$(R15_SOAK_SEEDS)" SOAK_ARGS="$(R15_SOAK_ARGS)"

@@ -4,28 +4,40 @@ patience = 3
 
 # Release 1.5: the release 1.4 RTL with a drain queue that keeps the order of arrival for every
 # stream and a turn end that returns a stream to live when the turn took its last group, laid out in
-# a new run, with the mend of the turn limit built in by a functional ECO, and signed off in the
-# functional, scan shift and scan capture modes
+# a new run, with the mends of the turn limit and of a resume at a final stop built in by two
+# functional ECOs, and signed off in the functional, scan shift and scan capture modes
 [files]
-synth = "build/release15/eco/synth/zfsq.v"
-def = "build/release15/eco/flow/final.def"
-gds = "build/release15/eco/flow/final.gds"
+synth = "build/release15/mend/synth/zfsq.v"
+def = "build/release15/mend/flow/final.def"
+gds = "build/release15/mend/flow/final.gds"
 
-# The turn-limit mend is a functional ECO on the layout run's final layout, which stays as it is but
-# for the cells below: the netlist change removes the first three, and the repair's legalizer moved
-# the others a few sites along their rows beside resized and new neighbours. The list is the removed
-# cells of scripts/eco_changes.py between the two final DEFs and the ECO stage's eco1_moved.txt.
+# Release 1.5's two mends are functional ECOs on the layout run's final layout, which stays as it is
+# but for the cells below: the turn-limit mend's netlist change removes three, and the repair's
+# legalizer moved the others a few sites along their rows beside resized and new neighbours. The list
+# is the removed and moved cells of scripts/eco_changes.py between the two final DEFs.
 [frozen]
 start = "build/release15/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "rebuffer18923", "rebuffer26980", "remap15320", "_102549_", "_103317_", "_108604_", "_137806_",
-  "_154559_", "_160810_", "_160813_", "_160897_", "_168522_", "_168740_", "_168754_", "hold56115",
-  "rebuffer10988", "rebuffer11000", "rebuffer11002", "rebuffer11005", "rebuffer11076",
-  "rebuffer26679", "rebuffer7115", "rebuffer7216", "rebuffer7227", "rebuffer7235", "rebuffer7237",
-  "remap15250", "remap18442", "remap23161", 'u_spill.spill_done_stream\[2\]$_DFFE_PP_'
+  "_099235_", "_100374_", "_102549_", "_103317_", "_108604_", "_124406_", "_124419_", "_134633_",
+  "_136718_", "_137647_", "_137806_", "_153094_", "_154559_", "_155251_", "_155807_", "_159237_",
+  "_159256_", "_160810_", "_160813_", "_160897_", "_163212_", "_165039_", "_166993_", "_168522_",
+  "_168740_", "_168754_", "_170994_", "_171120_", "_171161_", "_171176_", "_171177_", "_173498_",
+  "hold56115", "hold61243", "rebuffer10988", "rebuffer11000", "rebuffer11002", "rebuffer11005",
+  "rebuffer11076", "rebuffer11084", "rebuffer11142", "rebuffer11544", "rebuffer12804",
+  "rebuffer12825", "rebuffer12975", "rebuffer14960", "rebuffer14994", "rebuffer18276",
+  "rebuffer18923", "rebuffer2124", "rebuffer26679", "rebuffer26980", "rebuffer29678", "rebuffer3721",
+  "rebuffer45139", "rebuffer5564", "rebuffer5569", "rebuffer57657", "rebuffer58118", "rebuffer58155",
+  "rebuffer6178", "rebuffer6257", "rebuffer6323", "rebuffer6413", "rebuffer7115", "rebuffer7216",
+  "rebuffer7227", "rebuffer7235", "rebuffer7237", "rebuffer7298", "rebuffer7471", "remap13903",
+  "remap13955", "remap15250", "remap15320", "remap18442", "remap19389", "remap21275", "remap23160",
+  "remap23161", "remap23224", 'u_classifier.notify_stream_q\[1\]$_DFF_P_',
+  'u_classifier.notify_stream_q\[2\]$_DFF_P_', 'u_refill.join_valid\[1\]$_SDFF_PP0_',
+  'u_refill.landing_index\[2\]\[5\]$_DFFE_PP_', 'u_refill.pending\[208\]$_DFFE_PP_',
+  'u_refill.pending\[51\]$_DFFE_PP_', 'u_refill.queued\[67\]$_DFFE_PP_',
+  'u_spill.spill_done_stream\[2\]$_DFFE_PP_'
 ]
-reason = "the netlist change of the turn-limit mend removes the first three, and the repair's legalizer moved the others a few sites along their rows to make room for resized and new neighbours"
+reason = "the netlist change of the turn-limit mend removes three of them, and the repairs' legalizer moved the others a few sites along their rows to make room for resized and new neighbours"
 
 # no refill record is read twice
 [[goal]]
@@ -283,32 +295,32 @@ reason = "in func the pin clears u_reg_reset_sync.stable asynchronously, and the
 
 [[fault]]
 name = "banned_cell"
-build = "python3 tests/faults/banned_cell.py build/release15/eco/flow/final.v"
-command = "make BUILD=build/release15/eco KIT_DIR=build/kit -o build/release15/eco/flow/final.v -o build/kit/allowed_cells.txt final-cells"
+build = "python3 tests/faults/banned_cell.py build/release15/mend/flow/final.v"
+command = "make BUILD=build/release15/mend KIT_DIR=build/kit -o build/release15/mend/flow/final.v -o build/kit/allowed_cells.txt final-cells"
 says = "banned cell INVxp33_ASAP7_75t_R"
-needs = ["build/release15/eco/flow/final.v"]
+needs = ["build/release15/mend/flow/final.v"]
 
 [[fault]]
 name = "scan_link_bypassed"
-build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/eco/flow/final.v"
-command = "make scan-sim NETLIST=build/release15/eco/flow/final.v"
+build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/mend/flow/final.v"
+command = "make scan-sim NETLIST=build/release15/mend/flow/final.v"
 says = "the scan path reaches"
-needs = ["build/release15/eco/flow/final.v"]
+needs = ["build/release15/mend/flow/final.v"]
 
 # the chain description of the hand-off, written for pattern generation
 [[fault]]
 name = "scan_chain_description_broken"
-build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/eco/flow/final.v"
-command = "python3 scripts/scan_chains.py build/release15/eco/flow/final.v build/release15/eco/flow/zfsq_chains.txt --models $FLOW_HOME/platforms/asap7/verilog/stdcell"
+build = "python3 tests/faults/scan_chain_damage.py bypass build/release15/mend/flow/final.v"
+command = "python3 scripts/scan_chains.py build/release15/mend/flow/final.v build/release15/mend/flow/zfsq_chains.txt --models $FLOW_HOME/platforms/asap7/verilog/stdcell"
 says = "breaks after"
-needs = ["build/release15/eco/flow/final.v"]
+needs = ["build/release15/mend/flow/final.v"]
 
 [[fault]]
 name = "scan_flop_falling_edge"
-build = "python3 tests/faults/scan_chain_damage.py falling-edge build/release15/eco/flow/final.v"
-command = "make scan-sim NETLIST=build/release15/eco/flow/final.v"
+build = "python3 tests/faults/scan_chain_damage.py falling-edge build/release15/mend/flow/final.v"
+command = "make scan-sim NETLIST=build/release15/mend/flow/final.v"
 says = "SCAN SHIFT FAIL"
-needs = ["build/release15/eco/flow/final.v"]
+needs = ["build/release15/mend/flow/final.v"]
 
 # the patch damages the locked RTL, from which make copies and patches the release's sources
 [[fault]]
@@ -320,12 +332,12 @@ says = "unknown axi_awvalid"
 # The report reads the final DEF and SPEF once for each mode, about five minutes.
 [[fault]]
 name = "clock_net_load"
-build = "python3 tests/faults/clock_net_load.py build/release15/eco/flow/final.spef"
-command = "make BUILD=build/release15/eco KIT_DIR=build/kit -o build/release15/eco/flow/final.def -o build/release15/eco/flow/final.spef clock-report"
+build = "python3 tests/faults/clock_net_load.py build/release15/mend/flow/final.spef"
+command = "make BUILD=build/release15/mend KIT_DIR=build/kit -o build/release15/mend/flow/final.def -o build/release15/mend/flow/final.spef clock-report"
 says = "FAIL clock tree"
 needs = [
-  "build/release15/eco/flow/final.def",
-  "build/release15/eco/flow/final.spef",
+  "build/release15/mend/flow/final.def",
+  "build/release15/mend/flow/final.spef",
   "build/kit/lib/asap7sc7p5t_SEQ_RVT_SS.lib",
   "build/kit/lib/asap7sc7p5t_SEQ_LVT_SS.lib",
   "build/kit/lib/asap7sc7p5t_SEQ_SLVT_SS.lib",
@@ -351,14 +363,14 @@ needs = ["build/release15/flow/place.def"]
 # the stress soak, on three short seeds, with the discard fix of release 1.3 taken out of the copy
 [[fault]]
 name = "soak_discard_turn_room"
-build = "python3 tests/faults/discard_turn_room.py build/release15/eco/src/rtl/zfsq_refill.sv"
-command = "make -o build/release15/eco/src/patched release15-soak R15_SOAK_SEEDS='1 2 3' R15_SOAK_ARGS="
+build = "python3 tests/faults/discard_turn_room.py build/release15/mend/src/rtl/zfsq_refill.sv"
+command = "make -o build/release15/mend/src/patched release15-soak R15_SOAK_SEEDS='1 2 3' R15_SOAK_ARGS="
 says = "SOAK FAIL"
-needs = ["build/release15/eco/src/patched", "build/release15/eco/src/rtl/zfsq_refill.sv"]
+needs = ["build/release15/mend/src/patched", "build/release15/mend/src/rtl/zfsq_refill.sv"]
 
 [[fault]]
 name = "buffers_doubled"
-build = "python3 tests/faults/double_buffers.py build/release15/eco/flow/final.def"
-command = "python3 scripts/utilization.py build/release15/eco/flow/final.def --open-up-to 0.640"
+build = "python3 tests/faults/double_buffers.py build/release15/mend/flow/final.def"
+command = "python3 scripts/utilization.py build/release15/mend/flow/final.def --open-up-to 0.640"
 says = "FAIL utilization"
-needs = ["build/release15/eco/flow/final.def"]
+needs = ["build/release15/mend/flow/final.def"]

@@ -377,7 +377,7 @@ checks of release 1.5 (design, testbench, coverage and mutants). It prints one l
 | `make release15-src` | release 1.5's sources: a copy of `rtl/` and `tb/` in `build/release15/src` with the patches of releases 1.1 to 1.5 applied |
 | `make release15` (the default) | every stage of release 1.5 in `build/release15/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
 | `make release15-TARGET` | any flow target in release 1.5's folder, for example `release15-place`, `release15-check-floorplan` or `release15-final-picture` |
-| `make handoff` | every hand-off view of release 1.5 in `build/release15/eco/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
+| `make handoff` | every hand-off view of release 1.5 in `build/release15/mend/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
 | `make signoff` | release 1.5 from a clean checkout with its hand-off, its sign-off (`zfsq_15`) with the release bars (`SIGNOFF_MODE=--record` writes the figures to `runs/signoff.csv` instead), beside it the protocol models and the stress soak, then the project's own checks on its layout |
 | `make release15-function` | the function checks of release 1.5's configuration (also in CI) |
 | `make release15-soak` | `fault_storm` on release 1.5's copy over 48 seeds of a million cycles (in `make signoff`) |
