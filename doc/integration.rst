@@ -21,10 +21,13 @@ Release 1.5 mends two faults of release 1.4 that show at the ports with legal in
 review's F8 and F9): drains left the order of the drain queue once more than eight streams waited, and
 a turn that took its stream's last group while other streams joined ended as a turn end, so the
 stream's next groups parked until its next turn. It also mends a fault of F9's own mend (F10): a turn
-whose stream had a one-beat group after its eighth took that group as a ninth. The RTL is release
-1.4's with a fifth patch, and the layout is a new run of the layout flow from synthesis, so every cell, wire, scan
-chain and the clock tree are new. F10's mend is a functional ECO on that run's final layout, which
-adds 9 cells, removes 3 and resizes 235.
+whose stream had a one-beat group after its eighth took that group as a ninth. And it mends a fault
+that release 1.4 has too (F11): a stream that faulted as its drain took its last group, and was
+resumed at the next edge, could be queued again after it had returned to live, and its empty drain
+turn made ``GAP_COUNT`` count a gap although every beat left once and in order. The RTL is release
+1.4's with a fifth patch, and the layout is a new run of the layout flow from synthesis, so every
+cell, wire, scan chain and the clock tree are new. The mends of F10 and F11 are two functional ECOs on
+that run's final layout, which together add 592 cells, remove 3 and resize 576.
 
 What stays the same as release 1.4:
 
@@ -37,7 +40,7 @@ has about 15,000 more cells and its utilization is over the band that the fixed 
 (README, section Status). The scan enable tree is built as a grid of buffers before repair, which
 keeps scan capture setup within release 1.2's margin despite the 2,300 new scan enables. The
 integrator must take again every hand-off view, which ``make handoff`` writes to
-build/release15/eco/handoff/ (abstract, timing models of every mode, netlists, SPEF, GDS and constraints),
+build/release15/mend/handoff/ (abstract, timing models of every mode, netlists, SPEF, GDS and constraints),
 and the scan chain description, since the chains are stitched again. The drain order that software
 sees is the interface's (section Drains), for any number of waiting streams.
 
@@ -53,7 +56,9 @@ at most eight streams wait outside the drain window; beyond that the later strea
 order over groups of sixteen stream numbers. A turn that takes its stream's last group in the cycles in
 which other streams join leaves the stream queued with its backlog flag, so its next groups park and
 wait for its next turn. With release 1.4, software that needs the drain order should keep at most eight
-streams resumed and waiting at once.
+streams resumed and waiting at once. Release 1.4 also has F11: a fault and a resume of one stream on
+consecutive edges, met at its drain's final stop, can make ``GAP_COUNT`` count a sequence gap with no
+beat lost or out of order.
 
 Release 1.3
 ===========
@@ -138,7 +143,7 @@ Hand-off views
 ==============
 
 ``make handoff`` brings the release 1.5 layout up to date and writes its hand-off folder,
-build/release15/eco/handoff/, with the capture files. All views come from the one final
+build/release15/mend/handoff/, with the capture files. All views come from the one final
 database. The make rule reads each file back once with the tool that would consume it, and stops at the
 first read-back that fails. Nothing in the folder is committed.
 
@@ -441,7 +446,8 @@ the full line rate of 281.6 Gb/s each credit must return within 24 cycles of its
 writes all use ID 0, and refill reads use IDs 0 to ``REFILL_TAGS`` minus 1 (``REFILL_TAGS`` is 16), each
 ID with at most one read outstanding. Read data of different IDs may interleave. Every burst is eight
 beats of 32 bytes to a 256-byte aligned address. The block keeps ``axi_rready`` high and takes B responses
-within a few cycles. The interconnect must return only responses to requests that the block issued. An
+within a few cycles, except while four write retries wait behind a write that has not yet passed AW
+and W. The interconnect must return only responses to requests that the block issued. An
 R beat with an ID of 16 or more is dropped, and any other unexpected response leaves the block's
 behaviour undefined (the interface specification, section AXI4 manager).
 
@@ -774,7 +780,8 @@ Known limits
   signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars. Release 1.5
   passed the sign-off command with the release bars at commit 4a5c87e, but its stress soak failed seed
   140 (one sequence gap counted), so it is not released, and a chip team should take release 1.4 until
-  it is.
+  it is. Release 1.4 has the same fault (F11, section Release 1.4): a sequence gap counted with no beat
+  lost or out of order.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model
@@ -826,8 +833,8 @@ Known limits
   parking and the ring full and other streams queued, stops the block until a core reset. Drains leave
   the order of the drain queue, so a waiting stream can wait many turns. A stream whose backlog empties
   exactly at the turn limit stays queued and its next group parks.
-- Release 1.4 has two faults that release 1.5 mends (the design review's F8 and F9), described in the
-  section Release 1.4.
+- Release 1.4 has three faults that release 1.5 mends (the design review's F8, F9 and F11), described
+  in the section Release 1.4. With F11 a sequence gap is counted with no beat lost or out of order.
 - Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
   Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
   run on the block, so its test coverage is not known.

@@ -522,7 +522,9 @@ number of reads on AR.
 OKAY (2'b00) and EXOKAY (2'b01) are success, SLVERR (2'b10) and DECERR (2'b11) are errors.
 ``axi_rready`` is high whenever the core is out of reset and the sweep has ended, so the interconnect is
 not held back on R. ``axi_bready`` is high while a spill write is outstanding, except in cycles in which
-the block is still recording an earlier response, so a B response may wait a few cycles. ``axi_bid`` is
+the block is still recording an earlier response, which takes a few cycles, and while four write
+retries wait behind a write that has not yet passed AW and W. A B response can then wait until that
+write has passed AW and W. ``axi_bid`` is
 expected to be 0, and ``axi_rid`` is expected to name a tag with a read outstanding. An R beat whose
 ID is REFILL_TAGS or more is taken and dropped. The block's behaviour after any other unexpected ID, or
 after a response without a request, is undefined. Read data of

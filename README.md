@@ -322,8 +322,10 @@ Known weaknesses, none of them a sign-off miss:
 - All twelve bench runs take 65 s of Verilator time together in the sign-off's bench check (whole run
   of release 1.5 at 4a5c87e), most of it in `landing_drop`, over the 40 s that the bench check's
   guidance sets for fast gate simulation and mutants.
-- Release 1.5 is not released: stress soak seed 140 ends with one sequence gap counted (register 007),
-  which no directed case shows and whose cause is not traced.
+- Release 1.5 is not released: stress soak seed 140 ends with one sequence gap counted (register 007).
+  A fault and a resume of one stream on consecutive edges, met at its drain's final stop, queue the
+  stream again after it has returned to live, and its empty turn makes `GAP_COUNT` count a gap with no
+  beat lost or out of order (design review F11). Release 1.4 has the same fault.
 - Release 1.5 meets the setup goal by 0.19 ps (+34.090 ps against +33.896 ps), on the layout run's
   path from `candidate_q` to `candidate_pointer`, so any change of its layout must be judged against
   it. Its ECO keeps every register's size during repair, since an upsized scan flop's setup time took
