@@ -779,9 +779,10 @@ Known limits
   margins are smaller than those of the first full pass, for reasons the README gives. Release 1.4 was
   signed off by ``make signoff`` at commit ef34cdb, whose sign-off has the release bars. Release 1.5
   passed the sign-off command with the release bars at commit 4a5c87e, but its stress soak failed seed
-  140 (one sequence gap counted), so it is not released, and a chip team should take release 1.4 until
-  it is. Release 1.4 has the same fault (F11, section Release 1.4): a sequence gap counted with no beat
-  lost or out of order.
+  140 (one sequence gap counted, F11). The layout with F11's mend, at commit 4ee85b4, has passed the
+  stress soak and partial sign-offs, but its whole sign-off has not finished, so release 1.5 is not
+  released, and a chip team should take release 1.4 until it is. Release 1.4 has the same fault (F11,
+  section Release 1.4): a sequence gap counted with no beat lost or out of order.
 - The SRAM macros (fakeram_256x64, fakeregfile_128x64 and fakeram7_64x256) have typical Liberty views
   only. Sign-off uses them at every corner with a derate of 10%, so the slow and fast timing models, the
   margins on every path to or from a macro, the power and the IR drop are estimates. The timing-model

@@ -1534,7 +1534,8 @@ can catch it.
 Release 1.5's draw differs, since a sixth of its netlist is the new drain queue. Its bench catches 29
 of the 30 mutants of the whole design and 19 of the 20 of the control logic, over both bars. The
 survivor of the whole design is the order map's write clock, and that of the control logic is
-``lhead_more`` stuck at 0 (both above; ``lhead_more`` is now at line 1540). Of the other mutants drawn,
-the check's prover showed two equivalent, a reset write of one bank's ``alloc_index`` with its address
-inverted and the reset value of ``window_leave`` set, and set aside by its rule the chip enable of
-landing macro 3 held on and bit 1 of ``present_beat`` stuck at 0 where the landed-record search loads it.
+``lhead_more`` stuck at 0 (both above; ``lhead_more`` is at line 1554 of the mended copy). Of the
+other mutants drawn, the check's prover showed two equivalent, a reset write of one bank's
+``alloc_index`` with its address inverted and the reset value of ``window_leave`` set, and set aside
+by its rule the chip enable of landing macro 3 held on and bit 1 of ``present_beat`` stuck at 0 where
+the landed-record search loads it.

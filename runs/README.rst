@@ -539,3 +539,66 @@ and macros). A record of each run stands beside this table.
      - none
      - 0 (sign-off drc, lvs)
      - 32,809 (15,629 cells, 17,179 macros; 63.65%)
+   * - e17a: resume mend in the classifier, ECO towards its synthesized netlist (release 1.5)
+     - before 4ee85b4 (uncommitted)
+     - ECO repair in the flow, stopped
+     - -578.6 (flow, -889.8 before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 679 cells added, 182 removed
+   * - e17b: the resume mend as built, ECO towards its synthesized netlist
+     - before 4ee85b4 (uncommitted)
+     - ECO netlist change in the flow, stopped
+     - -1,465.7 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,523 cells added, 345 removed
+   * - n17: new layout run from synthesis with the mends of F10 and F11
+     - before 4ee85b4 (uncommitted)
+     - GDS, sign-off timing
+     - +33.272 (goal +33.896)
+     - 0
+     - +10.039
+     - none
+     - 0 (router)
+     - 64.20% (bound 64.0%)
+   * - m17: the mend's gates added to the turn-limit ECO's netlist, ECO on its final layout
+     - 4ee85b4
+     - GDS, flow timing
+     - +27.9 (flow, -344.5 before repair)
+     - 0
+     - +11.0 (flow)
+     - none
+     - 0 (router)
+     - 63.772%
+   * - m17t, m17l: sign-off of the same layout
+     - 4ee85b4
+     - sign-off slack, corners, parasitics, electrical, size, structure, placement, equiv, crossings, frozen, routing, rtl
+     - +34.09
+     - 0
+     - +10.25 (capture +4,948.6, shift setup +101.31)
+     - none
+     - 0 (sign-off routing)
+     - n/a
+   * - fn17: function checks of release 1.5 with the resume mend
+     - 4ee85b4
+     - function checks (lock, design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30, 19 of 20
+   * - rel17: make handoff, then make signoff (release bars), of release 1.5 with the resume mend from a clean checkout
+     - 4ee85b4
+     - GDS and hand-off; sign-off not finished (23 checks passed, routing, audits, goals, faults, record and own checks not reported), soak 48 of 48
+     - n/a (m17t +34.09)
+     - n/a
+     - n/a (m17t +10.25)
+     - none
+     - 0 (sign-off drc, lvs)
+     - 63.772%

@@ -273,15 +273,148 @@ so ``make`` ended with 2 (``runs/excerpts/release15_release.txt``):
    ERROR cycle 1005999: register 007 gap count after the storm: read 00000001, expected 00000000 (mask ffffffff)
    SOAK FAIL: 1 of 48 seeds failed (140)
 
-The soak passed 48 of 48 on the RTL without the turn-limit mend (``whole15``). Its cause is not traced,
-and release 1.5 is not released. The rtl check notes that 2 of its 53,983 compare points rest
+The soak passed 48 of 48 on the RTL without the turn-limit mend (``whole15``), which only moved the
+soak's timing onto the fault, F11 of the next section. The rtl check notes that 2 of its 53,983 compare points rest
 on 20,000 random cycles rather than a proof. ``runs/release15.png`` is the ECO's final layout, drawn
 by ``flow/picture.tcl``.
+
+A resume at a final stop (F11)
+------------------------------
+
+Seed 140 of the stress soak failed in ``rel16`` with one gap counted while every beat left once and in
+order. The cause lies in the classifier and the refill engine, and release 1.4 has it too. A stream
+faults at the edge at which its drain's last parked beat leaves and is resumed at the next edge. The
+classifier judges the resume with the backlog flag that is still set, and the registered resume
+reaches the refill engine in the cycle in which the merge decides the drain's final stop. Window entry
+0 is leaving for the fault, so the resume marks it for a rejoin, and when the stop removes the entry
+the stream is queued with no backlog. Its later empty turn writes the drain register's seq back over
+the update of a live beat, and the next beat is counted as a gap.
+
+The classifier's check of a stop in the resume's own cycle cannot be moved a cycle later in place:
+the live stop settles about 750 ps into the cycle, and the resume path to the 512 queued and pending
+flags needs about 440 ps. The mend (``release15/resume_rtl.patch``) therefore acts a cycle after the
+stop, on the classifier's registered stop (``drain_stop_cleared``). It clears entry 0's rejoin mark,
+drops a rejoin of the entry in that cycle and clears the stream's queued and pending flags again. A
+resume that meets its stream's discard end in the same cycle is dropped in the classifier.
+
+Four ways of building it into the layout were tried:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - build
+     - result
+   * - ``e17a``
+     - the stop check a cycle later in the classifier, ECO with the synthesized netlist as target
+     - 679 cells added and 182 removed, setup -889.8 ps after the netlist change and -578.6 ps after
+       repair in the flow; stopped
+   * - ``e17b``
+     - the mend as built, ECO with the synthesized netlist as target
+     - 1,523 cells added and 345 removed, setup -1,465.7 ps after the netlist change; stopped
+   * - ``n17``
+     - new layout run from synthesis with both mends
+     - setup +33.272 ps at sign-off (goal +33.896 ps), final utilization 64.20% (bound 64.0%)
+   * - ``m17``
+     - the mend's gates added to the turn-limit ECO's final netlist, ECO with that as target
+     - see below
+
+Synthesis of the mended copy rebuilds the queued and pending logic of all 256 streams and the resume
+multiplexers, so an ECO towards its netlist replaces far more than the mend. ``flow/eco17_patch.tcl``
+instead adds the mend's 597 gates to the layout's own netlist: an OR of the two registered flags,
+taps of entry 0's stream, a decoder of 32 gates, an OA21 on each of the 512 flag inputs and the gates
+on the rejoin mark, the rejoin's join and the classifier's resume output. The router's netlist update
+added 565 of them and drove the 32 other loads from cells already in the layout. Setup fell to
+-344.5 ps in the flow after the netlist change, since each decoder gate drove 32 flag gates with a
+slew of 755 ps. The repair changed 513 cells and moved 60 and brought setup to +27.9 ps in the flow,
+2 ps short of its target, with hold at +11.0 ps. The trim found nothing to give a smaller drive, and
+the final utilization is 63.772%, within the bound of 64.0%. Against the layout run the two ECOs add
+592 cells, remove 3, resize 576 and move 86, which the frozen table lists. The partial sign-offs
+``m17t`` and ``m17l`` of this layout passed every check they ran:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1748 s
+   PASS  parasitics   3 of 3 items passed, 1758 s
+   PASS  slack        60 of 60 items passed, 1766 s
+   PASS  corners      14 of 14 items passed, 1766 s
+   figures: period_ns=0.909 setup_slack_ns=0.03409 hold_slack_ns=0.010253
+   PASS  size         2 of 2 items passed, 94 s
+   PASS  structure    7 of 7 items passed, 128 s
+   PASS  placement    4 of 4 items passed, 246 s
+   PASS  equiv        6 of 6 items passed, 340 s
+   PASS  crossings    12 of 12 items passed, 378 s
+   PASS  frozen       7 of 7 items passed, 632 s
+   PASS  routing      6 of 6 items passed, 1297 s
+   PASS  rtl          6 of 6 items passed, 1817 s
+
+The worst setup path is still the layout run's, from ``candidate_q`` to ``candidate_pointer``, at
++34.090 ps against the goal of +33.896 ps, and hold at FF is +10.253 ps. The ``rtl`` check now proves
+every compare point. The function checks (``fn17``) passed with the new case: bench 16 of 16, and the
+mutation check caught 29 of 30 and 19 of 20, with the survivors of the turn-limit ECO's draw.
+
+Checks on the RTL: seed 140 passes on the mended copy and fails on the turn-limit copy, and the 48
+soak seeds pass (``make release15-soak``). The sweep of a fault and a resume at a final stop in
+``drain_collide`` fails the turn-limit copy at 4 of its 30 points, all at the edge of the last
+parked beat with 3 or 5 groups of 229 between the live groups, also on the simulator with seeds 1 to
+6 and with REFILL_TAGS 32, and passes on the mended copy at REFILL_TAGS 16 and 32. The discard term is
+checked by reasoning only: a discard ends with a final stop that clears the backlog two or more cycles before the
+discard end is reported, so the ports cannot show it. The sweep's points with 7 groups between take
+the empty turn on the turn-limit copy without a gap at the ports, and the case cannot see the empty
+turn itself. It finds the stop's cycle from the measured egress of the last parked beat, so a later
+change of the drain's timing can move the failing point out of its five offsets.
+
+Release run of the resume mend
+------------------------------
+
+``make handoff`` and then ``make signoff``, in a clean checkout of 4ee85b4, unaided (``rel17``),
+built release 1.5 from synthesis. The turn-limit ECO's final DEF is bit for bit that of ``rel16``,
+and the resume ECO's that of ``m17``. The sign-off ran slower than that of ``rel16`` beside the soak
+and the models (bench 662 s against 253 s), and it had not finished when the session ended: 23 checks
+had passed, routing and the constraint audits were still running after 2 hours, and goals, faults,
+record and the project's own checks had not started. Beside it the stress soak passed all 48 seeds and
+the protocol models gave their expected results (``runs/excerpts/release15_mend.txt``):
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 5207 s
+   PASS  mutants      2 of 2 items passed, 5345 s
+   SOAK PASS: 48 seeds
+   signoff-side: exit 0
+
+Release 1.5 is not released until a whole run passes, and its ``signoff/pending`` row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``rel16`` (4a5c87e)
+     - ``m17t``, ``m17l``, ``rel17`` (4ee85b4)
+   * - setup at SS
+     - +34.090 ps
+     - +34.090 ps
+   * - hold at FF, functional
+     - +10.289 ps
+     - +10.253 ps
+   * - scan shift setup at SS, capture setup at SS
+     - +101.344 ps, +4.94759 ns
+     - +101.305 ps, +4.94856 ns
+   * - utilization, final
+     - 63.650%
+     - 63.772%
+   * - cells, synthesized
+     - 95,278
+     - 97,069
+   * - stress soak
+     - 47 of 48 (seed 140 fails)
+     - 48 of 48
 
 Still open
 ----------
 
-- The utilization is over the outline's band (``signoff/pending``), at 61.7% placed and 63.650% final.
-- Stress soak seed 140 fails with one sequence gap counted (cause not traced); release 1.5 is not
-  released until it passes.
+- The utilization is over the outline's band (``signoff/pending``), at 61.7% placed and 63.772% final.
 - The setup goal is met by 0.19 ps, so any later change of the layout must be judged against it.
+- The whole sign-off of the layout with the resume mend has not finished, so release 1.5 is not
+  released.

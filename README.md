@@ -13,7 +13,8 @@ stress-tested the refill engine's drain scheduler and mended the five faults tha
 third functional ECO. Release 1.4 mends four faults of release 1.3 in its spill engine, parking buffer
 and drain scheduler, and one of its own new drain queue, in a new run of the layout flow. Release 1.5
 keeps the drain order for every waiting stream and returns a stream to live when its turn took its
-last group as other streams joined, in another new run of the layout flow.
+last group as other streams joined, in another new run of the layout flow, and mends a fault of that
+return and a resume met at a final stop by two functional ECOs on its layout.
 
 ![Routed layout of release 1.5](runs/release15.png)
 
@@ -46,63 +47,70 @@ The capture row is release 1.2's, and the figures of releases 1.1 to 1.5 are in 
 
 ## Status
 
-**Release 1.5, `SIGNOFF PASS` but not released.** Release 1.5 mends two faults of release 1.4 that
-show at the ports with legal input (design review F8 and F9). Drains left the order of the drain queue once more than eight streams
-waited, and a turn that took its stream's last parked group as other streams joined ended as a turn
-end, so the stream's next groups parked until its next turn. The drain queue now has an entry for
-every stream, and a stop asked at the turn limit is withdrawn at the group boundary when the stream
-has nothing left, so that the turn ends final. It also mends F10, a fault of that withdrawal: a last
-parked group of one beat, staged whole in the parked head queue, looked like nothing left, and the
-turn took it as a ninth group. The RTL and testbench changes are `release15/rtl.patch`,
-`release15/eco_rtl.patch` (F10) and `release15/tb.patch`, applied after the patches of releases 1.1 to
-1.4, and each fault has a directed case in `drain_collide` that fails without its mend. The layout is a
-new run of the layout flow from synthesis on the RTL without F10's mend, and F10's mend is a functional
-ECO on its final layout (`make release15-eco`). The flow gained a grid for the scan enable tree, built
-once the register tree stands, a bound on detailed routing that hands what is left to the rip-up pass,
-and a setup margin for the ECO round's routed repair, each for a miss that a run showed
-(runs/release15.rst). Its configuration, `signoff/zfsq_15.toml`, keeps the locked limits, holds
-release 1.2's margins as goals and freezes the layout run's layout for the ECO.
+**Release 1.5, not released: the whole sign-off of its resume mend has not finished.** Release 1.5
+mends two faults of release 1.4 that show at the ports with legal input (design review F8 and F9).
+Drains left the order of the drain queue once more than eight streams waited, and a turn that took its
+stream's last parked group as other streams joined ended as a turn end, so the stream's next groups
+parked until its next turn. The drain queue now has an entry for every stream, and a stop asked at the
+turn limit is withdrawn at the group boundary when the stream has nothing left, so that the turn ends
+final. It also mends F10, a fault of that withdrawal: a last parked group of one beat, staged whole in
+the parked head queue, looked like nothing left, and the turn took it as a ninth group. And it mends
+F11, which release 1.4 has too: a stream that faulted as its drain took its last group, and was resumed
+at the next edge, was queued again after its final stop had returned it to live, and its empty turn
+made `GAP_COUNT` count a gap although every beat left once and in order. A cycle after such a stop the
+refill engine now clears the rejoin mark and the stream's queued and pending flags. The RTL and
+testbench changes are `release15/rtl.patch`, `release15/eco_rtl.patch` (F10),
+`release15/resume_rtl.patch` (F11), `release15/tb.patch` and `release15/resume_tb.patch`, applied after
+the patches of releases 1.1 to 1.4, and each fault has a directed case in `drain_collide` that fails
+without its mend. The layout is a new run of the layout flow from synthesis on the RTL without the
+mends of F10 and F11, which are two functional ECOs on its final layout (`make release15-eco`, `make
+release15-mend`). F11's ECO takes as its target the layout's own netlist with the mend's 597 gates
+added, since synthesis of the mended RTL rebuilds the flag logic of all 256 streams. The flow gained a
+grid for the scan enable tree, built once the register tree stands, a bound on detailed routing that
+hands what is left to the rip-up pass, and a setup margin for the ECO round's routed repair, each for a
+miss that a run showed (runs/release15.rst). Its configuration, `signoff/zfsq_15.toml`, keeps the
+locked limits, holds release 1.2's margins as goals and freezes the layout run's layout for the ECOs.
 
 The queue's 2,048 flops of stream numbers and their compares add about 12,800 cells and 1,680 um² at
 synthesis, in an outline fixed at RTL freeze, so the utilization is over the outline's band: 61.7%
-placed and 63.65% final against 56% (-2 to +4 points). No exact queue of 256 streams fits the band, and
-the miss stands in `signoff/pending`. The floorplan check and the utilization script report it as open
-up to 62.5% placed and 64.0% final, and fail beyond. The ECO keeps the placed layout, and its trim gives
-cells with ample slack a smaller drive so that the final utilization stays at 63.650%.
+placed and 63.77% final against 56% (-2 to +4 points). No exact queue of 256 streams fits the band,
+and the miss stands in `signoff/pending`. The floorplan check and the utilization script report it as
+open up to 62.5% placed and 64.0% final, and fail beyond. The ECOs keep the placed layout, and the
+trims give cells with ample slack a smaller drive where the final utilization needs it.
 
 A sixth of the netlist is now the queue, and the mutation check draws many of its mutants there. The
 testbench's third case fills the queue with 247 streams and faults the waiting stream at every queue
 entry. Each entry's stream number is written under its own clock gate, and the stream numbers are read
 only through a copy of the whole array, so that the sign-off's own reading of the RTL keeps them as
-flops rather than a RAM with 256 write clocks (runs/release15.rst). The function checks catch 29 of 30
-mutants of the whole design and 19 of 20 of the control logic, over both bars (specification, section
-Mutants); the two survivors are of the kinds that earlier releases left too.
+flops rather than a RAM with 256 write clocks (runs/release15.rst). The function checks catch
+29 of 30 mutants of the whole design and 19 of 20 of the control logic, over both bars
+(specification, section Mutants); the two survivors are of the kinds that earlier releases left too.
 
-`make handoff` and then `make signoff`, in a clean checkout of 4a5c87e, unaided, built release 1.5 from
-synthesis: the layout run, bit for bit the final DEF of the whole run at 986fcb6, then the ECO, bit for
-bit that of the partial run `e16c`, and the hand-off. Its sign-off with the release bars gave
-`SIGNOFF PASS` for `zfsq_15`: 31 checks passed, among them the 10 goals (release 1.2's margins, met
-for setup by 0.19 ps, and no extra refetch), the frozen table against the layout run, the 9 fault entries
-and the record (19 of 19 items against `runs/signoff.csv`); antenna, rebuilt and levels had nothing
-to judge. Beside it the protocol models gave their expected results and the project's own checks on the layout passed with the utilization open, but the stress
-soak failed one seed of 48: seed 140 ends with the sequence-gap counter at 1 where 0 is expected
-(`ERROR cycle 1005999: register 007 gap count after the storm`), so `make` ended with 2 and release 1.5
-is not released (excerpts in [runs/excerpts/release15_release.txt](runs/excerpts/release15_release.txt)).
-The same soak passed 48 of 48 on the RTL without the turn-limit mend (whole run at 986fcb6), and the
-cause is not yet traced. The figures below come from the run at 4a5c87e.
+`make handoff` in a clean checkout of 4ee85b4, unaided, built release 1.5 from synthesis: the layout
+run and the turn-limit ECO, whose final DEF is bit for bit that of the release run at 4a5c87e, then the
+resume ECO, bit for bit that of the run `m17`, and the hand-off. The `make signoff` that followed in
+that checkout did not finish: when it was stopped, its sign-off had passed 23 checks, among them size,
+equivalence, rtl, frozen, bench, coverage, mutants, gatesim, slack, corners, electrical, lvs, drc, ir
+and power, and was still running routing, the constraint audits, goals, faults and record, and beside
+it the stress soak had passed 48 of 48 seeds and the protocol models had given their expected results;
+the project's own checks on the layout did not run. The partial sign-offs `m17t` and `m17l` of the same
+layout had passed the timing, corner, parasitic, electrical, size, structure, placement, equivalence,
+crossing, frozen, routing and rtl checks (runs/release15.rst). Release 1.5 therefore stays unreleased,
+and F11 stays open, until a whole run of `make signoff` passes; the last finished whole run is that of
+4a5c87e (`SIGNOFF PASS`, soak 47 of 48). The figures below come from the partial runs of this layout.
 
 | figure | goal (release 1.2's margins) | release 1.4 | release 1.5 | from |
 |---|---|---|---|---|
-| core_clk setup at SS | +33.896 ps | +38.456 ps | +34.090 ps (TT +144.7, FF +203.6) | sign-off slack |
-| hold at FF, functional | +9.096 ps | +10.467 ps | +10.289 ps (+21.0 at SS) | sign-off slack |
-| scan shift setup at SS | +66.209 ps | +105.925 ps | +101.344 ps | sign-off slack |
-| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.60979 ns, +10.467 ps | +4.94759 ns, +10.289 ps | sign-off slack |
-| static IR drop, power at TT | | 1.83%, 183.0 mW | 1.84% (12.9 mV), 184.7 mW | sign-off ir, power |
-| utilization, final | 56% (-2 to +4 points) | 59.94% | 63.65% (open) | utilization script |
-| cells, synthesized | 100,000 ceiling | 82,945 | 95,278 | sign-off size |
-| live throughput, latency, refill rate; extra refetches | 281.6 Gb/s, 7 cycles, 3.9 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | testbench |
-| mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| stress soak, 48 seeds of 1,000,000 cycles | all | 48 of 48 | 47 of 48 (seed 140 fails, open) | `make release15-soak` in `make signoff` |
+| core_clk setup at SS | +33.896 ps | +38.456 ps | +34.090 ps (TT +144.8, FF +203.6) | sign-off slack of `m17t` |
+| hold at FF, functional | +9.096 ps | +10.467 ps | +10.253 ps (+21.0 at SS) | sign-off slack of `m17t` |
+| scan shift setup at SS | +66.209 ps | +105.925 ps | +101.305 ps | sign-off slack of `m17t` |
+| scan capture setup at SS, worst hold | +4.45993 ns, +5.164 ps | +4.60979 ns, +10.467 ps | +4.94856 ns, +10.253 ps | sign-off slack of `m17t` |
+| static IR drop, power at TT | | 1.83%, 183.0 mW | 1.84% (12.9 mV), power not read | sign-off ir of the unfinished run at 4ee85b4 |
+| utilization, final | 56% (-2 to +4 points) | 59.94% | 63.77% (open) | the ECO's trim (`m17`) |
+| cells, synthesized | 100,000 ceiling | 82,945 | 97,069 | sign-off size of `m17l` |
+| live throughput, latency, refill rate; extra refetches | 281.6 Gb/s, 7 cycles, 3.9 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | 281.63 Gb/s, 5 cycles, 3.997 GB/s; 0 | testbench (`fn17`) |
+| mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | sign-off mutants (`fn17`) |
+| stress soak, 48 seeds of 1,000,000 cycles | all | 48 of 48 | 48 of 48 | `make release15-soak` in the unfinished `make signoff` at 4ee85b4 |
 
 **Release 1.4, signed off.** Release 1.4 mends four faults of release 1.3 that show at the ports with
 legal input (design review F3 to F6): a spill write whose repeated write also failed could join the ring
@@ -320,18 +328,26 @@ Known weaknesses, none of them a sign-off miss:
   last beat leaves egress, while the RTL frees it once the merge has taken that beat, so the count can
   be one slot high while a beat waits for a credit.
 - All twelve bench runs take 65 s of Verilator time together in the sign-off's bench check (whole run
-  of release 1.5 at 4a5c87e), most of it in `landing_drop`, over the 40 s that the bench check's
-  guidance sets for fast gate simulation and mutants.
-- Release 1.5 is not released: stress soak seed 140 ends with one sequence gap counted (register 007).
-  A fault and a resume of one stream on consecutive edges, met at its drain's final stop, queue the
-  stream again after it has returned to live, and its empty turn makes `GAP_COUNT` count a gap with no
-  beat lost or out of order (design review F11). Release 1.4 has the same fault.
+  of release 1.5 at 4a5c87e, 177 s in the loaded run at 4ee85b4), most of it in `landing_drop`, over
+  the 40 s that the bench check's guidance sets for fast gate simulation and mutants. The case of F11
+  adds about 9 s to `drain_collide`.
+- Release 1.4 has the fault F11 that release 1.5 mends: a fault and a resume of one stream on
+  consecutive edges, met at its drain's final stop, queue the stream again after it has returned to
+  live, and its empty turn makes `GAP_COUNT` count a gap with no beat lost or out of order.
+- The directed case of F11 fails the RTL without its mend at 4 of its 30 points, all at the edge of
+  the last parked beat. It finds that edge from a run without the fault, so a later change of the
+  drain's timing can move the failing point out of its five offsets, and with 7 groups between the
+  live groups the stream takes its empty turn with no gap at the ports, which the case cannot see. The
+  mend's discard term (a resume that meets its stream's discard end) has no testbench run, since a
+  discard's final stop clears the backlog at least two cycles before the discard end; it rests on
+  reasoning and the stress soak.
 - Release 1.5 meets the setup goal by 0.19 ps (+34.090 ps against +33.896 ps), on the layout run's
   path from `candidate_q` to `candidate_pointer`, so any change of its layout must be judged against
-  it. Its ECO keeps every register's size during repair, since an upsized scan flop's setup time took
+  it. Its ECOs keep every register's size during repair, since an upsized scan flop's setup time took
   5 ps from window entry 0's counters, which the sign-off reads closer than the flow's own wires do.
-- The sign-off's `rtl` check of release 1.5 proves 53,981 of its 53,983 compare points; two
-  (`u_refill.axi_arid[4]`, `u_spill.read_inflight_step[3]`) rest on 20,000 random cycles only.
+- The sign-off's `rtl` check of the layout with the resume mend proves every compare point; that of
+  the release run at 4a5c87e left two (`u_refill.axi_arid[4]`, `u_spill.read_inflight_step[3]`) on
+  20,000 random cycles only.
 - The directed case of F1 builds the refused final stop only with three beats of the faulted stream
   ahead of the draining stream's first beat; with two or four it passes without the fix too, and the
   ports cannot show that the refused stop was reached. Its bound of 78 cycles leans on the 64-cycle
@@ -349,16 +365,14 @@ Known weaknesses, none of them a sign-off miss:
   flag at a drain start, the wait for the pops at the turn limit with its withdrawn stop, the staged
   group that keeps a turn-limit stop (F10) and the discard's turn end are checked by the testbench and
   the soak only.
-- Release 1.5's utilization is over the outline's band (61.7% placed, 63.65% final), listed as open
+- Release 1.5's utilization is over the outline's band (61.7% placed, 63.77% final), listed as open
   in `signoff/pending`; the drain queue needs the area, and the outline is fixed.
 - The directed case of F9 allows the late group 11 cycles, the live latency limit and four cycles for
   one drain group that the merge may grant first, so a live path up to four cycles slow passes it, and
   it fails the release 1.4 RTL at one offset of its sweep (36).
 - The cases of F8 fill the queue to 239 waiting streams, so entries 239 to 255 never hold one (at most
   248 can wait), land one join a cycle while they fault, keep the window still during the faults, and
-  end no turn at the limit while the queue is long. The position sweep at every queue entry came after
-  the whole sign-off run of release 1.5, whose bench check ran the cases without it; the function
-  checks with it ran separately (runs/release15.rst).
+  end no turn at the limit while the queue is long.
 
 **RTL freeze** was declared at commit a64381c with the outline above. The one RTL change after it is the
 queue manager fix, found by the testbench. The RTL and testbench of release 1.0 are now frozen for
@@ -376,8 +390,10 @@ checks of release 1.5 (design, testbench, coverage and mutants). It prints one l
 | target | what it builds or checks |
 |---|---|
 | `make kit` | the restricted Liberty and LEF set, derived from the installed kit by removing cells |
-| `make release15-src` | release 1.5's sources: a copy of `rtl/` and `tb/` in `build/release15/src` with the patches of releases 1.1 to 1.5 applied |
-| `make release15` (the default) | every stage of release 1.5 in `build/release15/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
+| `make release15-src` | the layout run's sources: a copy of `rtl/` and `tb/` in `build/release15/src` with the patches of releases 1.1 to 1.4 and `release15/rtl.patch` and `release15/tb.patch` applied |
+| `make release15` | every stage of the layout run in `build/release15/`: synthesis, floorplan, scan, placement, clock tree, routing, ECO round, fill, GDS, abstract, timing models, netlists, clock report and cell check |
+| `make release15-eco` | the turn-limit mend (`release15/eco_rtl.patch`) as a functional ECO on the layout run's final layout, in `build/release15/eco/` |
+| `make release15-mend` (the default) | release 1.5: the resume mend (`release15/resume_rtl.patch`, `release15/resume_tb.patch`) as a second functional ECO on the turn-limit ECO's final layout, in `build/release15/mend/`, with its sources in `build/release15/mend/src` |
 | `make release15-TARGET` | any flow target in release 1.5's folder, for example `release15-place`, `release15-check-floorplan` or `release15-final-picture` |
 | `make handoff` | every hand-off view of release 1.5 in `build/release15/mend/handoff/`, capture constraints, models and chain description included, each read back (see doc/integration.rst) |
 | `make signoff` | release 1.5 from a clean checkout with its hand-off, its sign-off (`zfsq_15`) with the release bars (`SIGNOFF_MODE=--record` writes the figures to `runs/signoff.csv` instead), beside it the protocol models and the stress soak, then the project's own checks on its layout |
