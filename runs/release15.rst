@@ -371,7 +371,7 @@ Release run of the resume mend
 ``make handoff`` and then ``make signoff``, in a clean checkout of 4ee85b4, unaided (``rel17``),
 built release 1.5 from synthesis. The turn-limit ECO's final DEF is bit for bit that of ``rel16``,
 and the resume ECO's that of ``m17``. The sign-off ran slower than that of ``rel16`` beside the soak
-and the models (bench 662 s against 253 s), and it had not finished when the session ended: 23 checks
+and the models (bench 662 s against 253 s), and it had not finished when it was stopped: 23 checks
 had passed, routing and the constraint audits were still running after 2 hours, and goals, faults,
 record and the project's own checks had not started. Beside it the stress soak passed all 48 seeds and
 the protocol models gave their expected results (``runs/excerpts/release15_mend.txt``):
