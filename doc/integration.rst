@@ -835,7 +835,7 @@ Known limits
   the order of the drain queue, so a waiting stream can wait many turns. A stream whose backlog empties
   exactly at the turn limit stays queued and its next group parks.
 - Release 1.4 has three faults that release 1.5 mends (the design review's F8, F9 and F11), described
-  in the section Release 1.4. With F11 a sequence gap is counted with no beat lost or out of order.
+  in the section Release 1.4.
 - Scan reaches no logic that only feeds the SRAM macros or only depends on their read data (section
   Scan test), the macros have no memory test, and no pattern generation or fault simulation has been
   run on the block, so its test coverage is not known.
